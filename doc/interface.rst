@@ -1,0 +1,617 @@
+Interface
+=========
+
+Craton-NDP is seen from outside through five interfaces: the host port on
+host_clk, one DFI slice per rank on dfi_clk0 to dfi_clk3, the AXI4-Lite
+register port on cfg_clk, the clock and reset inputs, and the scan port. Every
+port is registered at the engine's boundary unless a table says otherwise.
+Signals ending in ``_n`` are active low. All other control signals are active
+high.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``core_clk``
+     - in
+     - 800 MHz engine clock
+   * - ``cfg_clk``
+     - in
+     - 400 MHz, core_clk divided by 2 in the clock unit. Its rising edges
+       coincide with every other rising edge of core_clk.
+   * - ``host_clk``
+     - in
+     - 1,100 MHz host-side clock, asynchronous to all others
+   * - ``dfi_clk0`` to ``dfi_clk3``
+     - in
+     - 550 MHz DFI clock of rank 0 to 3, asynchronous to each other and to
+       all others
+   * - ``scan_clk``
+     - in
+     - 100 MHz tester clock, used only while ``test_mode`` is high
+   * - ``core_rst_n``, ``cfg_rst_n``, ``host_rst_n``, ``dfi_rst_n0`` to ``dfi_rst_n3``
+     - in
+     - Reset of each domain. Asserted asynchronously, released through a
+       synchronizer in its domain. Held inactive inside the engine while
+       ``test_mode`` is high.
+
+Host port
+---------
+
+All host port signals are sampled and driven on the rising edge of host_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``host_idx_valid``
+     - in
+     - 1
+     - Index word offered
+   * - ``host_idx_ready``
+     - out
+     - 1
+     - Index queue can take a word. A word moves when valid and ready are
+       both high.
+   * - ``host_idx_data``
+     - in
+     - 256
+     - Eight lookups, lookup k in bits [32k+31:32k], lookup 0 first
+   * - ``host_res_valid``
+     - out
+     - 1
+     - A result beat is offered
+   * - ``host_res_ready``
+     - in
+     - 1
+     - Host takes the beat when valid and ready are both high
+   * - ``host_res_data``
+     - out
+     - 256
+     - Result beat, layout below
+   * - ``host_res_last``
+     - out
+     - 1
+     - High on beat 15, the last beat of a bag
+   * - ``host_grant_valid``
+     - in
+     - 1
+     - One-cycle pulse that grants rank ``host_grant_rank`` to the engine
+   * - ``host_grant_rank``
+     - in
+     - 2
+     - Rank of the grant
+   * - ``host_grant_timer``
+     - in
+     - 12
+     - dfi_clk cycles until the rank's next refresh falls due
+   * - ``host_grant_postponed``
+     - in
+     - 4
+     - Refreshes already postponed on the rank
+   * - ``host_release_valid``
+     - in
+     - 1
+     - One-cycle pulse that asks for rank ``host_release_rank`` back
+   * - ``host_release_rank``
+     - in
+     - 2
+     - Rank of the release request
+   * - ``host_ack_valid``
+     - out
+     - 1
+     - One-cycle pulse: rank ``host_ack_rank`` is handed back
+   * - ``host_ack_rank``
+     - out
+     - 2
+     - Rank of the acknowledge
+   * - ``host_ack_timer``
+     - out
+     - 12
+     - dfi_clk cycles until the rank's next refresh falls due, already
+       shortened by the crossing time
+   * - ``host_ack_postponed``
+     - out
+     - 4
+     - Refreshes postponed at hand-back
+   * - ``host_ack_lost``
+     - out
+     - 1
+     - The rank's refresh state was lost by a dfi reset. The timer reads 0
+       and the count reads the postponed-refresh limit.
+
+Lookup format
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - ``last``
+     - Closes the bag after this lookup
+   * - 30:28
+     - ``table``
+     - Selects one of eight table bases
+   * - 27
+     - ``valid``
+     - Low marks an unused slot. Such a lookup is dropped at the rank's
+       ingress, and its ``last`` and ``table`` bits are ignored.
+   * - 26:0
+     - ``row``
+     - Row index in 64-byte slices from the table base
+
+The burst address of a lookup on a rank is ``(TABLE_BASE[table] + row) mod
+2**27``. It maps onto the rank's DRAM as follows, with the bank group lowest
+so that consecutive rows fall in different bank groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Burst address bits
+     - DRAM field
+   * - 2:0
+     - Bank group BG[2:0]
+   * - 4:3
+     - Bank BA[1:0]
+   * - 10:5
+     - Column C[9:4] (C[3:0] are zero for BL16)
+   * - 26:11
+     - Row R[15:0]
+
+Result layout
+~~~~~~~~~~~~~
+
+A bag's result is 128 FP32 sums, element ``32r+e`` being element ``e`` of the
+slice on rank ``r``. It leaves as 16 beats. Beat k carries, for each rank r,
+elements ``32r+2k`` in bits [64r+31:64r] and ``32r+2k+1`` in bits
+[64r+63:64r+32]. Bags leave in the order in which their ``last`` lookups were
+written.
+
+DFI slices
+----------
+
+Each rank r has its own slice with prefix ``dfiN_`` (N = r), timed on
+dfi_clkN. The ratio is 1:4, so each dfi_clk cycle carries four DRAM clock
+cycles (phases 0 to 3, tCK = dfi_clk period / 4, phase 0 earliest). The
+rank is one 32-bit DDR5 subchannel of x8 devices, 16 Gb, eight bank groups
+of four banks, BL16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``dfiN_cs_n``
+     - out
+     - 4
+     - Chip select of phase p in bit p, low on the first cycle of a command
+   * - ``dfiN_ca``
+     - out
+     - 56
+     - Command/address of phase p in bits [14p+13:14p]
+   * - ``dfiN_rddata_en``
+     - out
+     - 1
+     - High for the two dfi_clk cycles that start ``RD_LATENCY`` cycles
+       after the cycle that carried a read's first half
+   * - ``dfiN_rddata``
+     - in
+     - 256
+     - Read data, 16 BF16 elements, element j in bits [16j+15:16j]
+   * - ``dfiN_rddata_valid``
+     - in
+     - 1
+     - Read data present. A read returns two words on two consecutive
+       cycles: elements 0 to 15, then 16 to 31. The PHY returns them at
+       most 6 cycles after the matching ``dfiN_rddata_en`` cycles. Read data
+       cannot be stalled.
+
+Commands
+~~~~~~~~
+
+Commands use the DDR5 encoding. A two-cycle command has ``cs_n`` low on its
+first cycle and high on its second, which is the next phase (phase 0 of the
+next dfi_clk cycle after phase 3). The engine issues only the commands
+below. Bits not listed are driven high. CID bits are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Cycles
+     - First cycle CA[4:0]
+     - Other fields
+   * - ACT
+     - 2
+     - CA[1:0] = 00, CA[5:2] = R[3:0]
+     - First: CA[7:6] = BA, CA[10:8] = BG, CA[13:11] = 000.
+       Second: CA[11:0] = R[15:4], CA[13:12] = 00
+   * - RD
+     - 2
+     - 11101 (CA0 first: H L H H H)
+     - First: CA5 = 1 (BL16), CA[7:6] = BA, CA[10:8] = BG,
+       CA[13:11] = 000. Second: CA[8:0] = C[10:2] with C[3:2] = 00,
+       CA9 = 1, CA10 = 1 (no auto-precharge), CA[13:11] = 111
+   * - PREpb
+     - 1
+     - 11011 (H H L H H)
+     - CA[7:6] = BA, CA[10:8] = BG, CA[13:11] = 000
+   * - PREab
+     - 1
+     - 01011 (H H L H L)
+     - CA10 = 0, CA[13:11] = 000
+   * - REFab
+     - 1
+     - 10011 (H H L L H)
+     - CA10 = 0, CA[13:11] = 000
+
+In this encoding RD and a write differ only in CA4, which is why every CA
+and chip-select register of a slice is reset and updated on the same edge.
+
+Command timing is held in whole dfi_clk cycles from the registers below,
+counted between the dfi_clk cycles that carry the commands' first halves.
+Refresh is all-bank, issued only while every bank is closed and the rank is
+owned.
+
+AXI4-Lite register port
+-----------------------
+
+The port is an AXI4-Lite slave on cfg_clk with 8-bit byte addresses and
+32-bit data. ``axil_awprot`` and ``axil_arprot`` are not implemented.
+Responses are OKAY (00) or SLVERR (10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+   * - ``axil_awvalid``, ``axil_awready``
+     - in, out
+     - 1
+   * - ``axil_awaddr``
+     - in
+     - 8
+   * - ``axil_wvalid``, ``axil_wready``
+     - in, out
+     - 1
+   * - ``axil_wdata``
+     - in
+     - 32
+   * - ``axil_wstrb``
+     - in
+     - 4
+   * - ``axil_bvalid``, ``axil_bready``
+     - out, in
+     - 1
+   * - ``axil_bresp``
+     - out
+     - 2
+   * - ``axil_arvalid``, ``axil_arready``
+     - in, out
+     - 1
+   * - ``axil_araddr``
+     - in
+     - 8
+   * - ``axil_rvalid``, ``axil_rready``
+     - out, in
+     - 1
+   * - ``axil_rdata``
+     - out
+     - 32
+   * - ``axil_rresp``
+     - out
+     - 2
+
+Registers
+~~~~~~~~~
+
+Timing values count dfi_clk cycles. Reset values fit DDR5-4400 at 16 Gb.
+A write whose strobes are not all high, or to an unlisted address, returns
+SLVERR and changes nothing. Reads of unlisted addresses return zero with
+SLVERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - STATUS
+     - 0
+     - W1C
+     - 1
+     - ABORT: the stream was aborted. While set, ``host_idx_ready`` and
+       ``host_res_valid`` stay low.
+   * -
+     -
+     - 1
+     - RO
+     -
+     - IDLE: the index queue, every rank's ingress, lookahead and lanes
+       and the result path are empty
+   * -
+     -
+     - 2
+     - RO
+     -
+     - REPLAY: the configuration replay into the ranks is running
+   * -
+     -
+     - 7:4
+     - RO
+     -
+     - OWNED: rank r is owned by the engine
+   * -
+     -
+     - 11:8
+     - W1C
+     - 0
+     - LOST: rank r was handed back with its refresh state lost
+   * - 0x10 + 4t
+     - TABLE_BASE0 to 7
+     - 26:0
+     - RW
+     - 0
+     - Table base of table t in 64-byte slices. A write while IDLE is low
+       returns SLVERR and changes nothing.
+   * - 0x30
+     - TRCD
+     - 5:0
+     - RW
+     - 9
+     - ACT to RD, same bank
+   * - 0x34
+     - TRP
+     - 5:0
+     - RW
+     - 9
+     - PRE to ACT, same bank, and PREab to REFab
+   * - 0x38
+     - TRAS
+     - 5:0
+     - RW
+     - 18
+     - ACT to PRE, same bank
+   * - 0x3C
+     - TRC
+     - 5:0
+     - RW
+     - 27
+     - ACT to ACT, same bank
+   * - 0x40
+     - TRRD_S
+     - 3:0
+     - RW
+     - 2
+     - ACT to ACT, different bank group
+   * - 0x44
+     - TRRD_L
+     - 3:0
+     - RW
+     - 3
+     - ACT to ACT, same bank group
+   * - 0x48
+     - TFAW
+     - 5:0
+     - RW
+     - 10
+     - Window holding at most four ACTs
+   * - 0x4C
+     - TCCD_S
+     - 3:0
+     - RW
+     - 2
+     - RD to RD, different bank group
+   * - 0x50
+     - TCCD_L
+     - 3:0
+     - RW
+     - 3
+     - RD to RD, same bank group
+   * - 0x54
+     - TRTP
+     - 3:0
+     - RW
+     - 5
+     - RD to PRE, same bank
+   * - 0x58
+     - TRFC
+     - 8:0
+     - RW
+     - 163
+     - REFab to the next command
+   * - 0x5C
+     - TREFI
+     - 11:0
+     - RW
+     - 2145
+     - Average refresh interval
+   * - 0x60
+     - RD_LATENCY
+     - 3:0
+     - RW
+     - 9
+     - RD to ``dfiN_rddata_en``. Values 4 to 10 only; any other value
+       returns SLVERR and changes nothing.
+   * - 0x64
+     - REF_LIMIT
+     - 3:0
+     - RW
+     - 4
+     - Postponed-refresh limit, 1 to 8; any other value returns SLVERR
+
+Each rank keeps its own copy of the table bases and the timing set. A
+timing write reaches a rank's scheduler only while that rank is not owned;
+one written while it is owned takes effect at its release.
+
+Scan and test
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``test_mode``
+     - in
+     - 1
+     - Selects scan_clk into every clock tree, holds resets inactive and
+       opens every clock gate
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift enable
+   * - ``scan_in``
+     - in
+     - chains
+     - Chain inputs, west edge
+   * - ``scan_out``
+     - out
+     - chains
+     - Chain outputs, west edge
+
+Rank partition boundary
+-----------------------
+
+``ndp_rank`` is hardened once and placed four times. Its ports are listed here
+for chip integration and for the top's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``, ``dfi_clk``
+     - in
+     - 1
+     -
+     - Clocks, already muxed for test at the top
+   * - ``core_rst_n``, ``dfi_rst_n``
+     - in
+     - 1
+     -
+     - Synchronized resets from the top. They assert and release on their
+       own clock's edge.
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - Test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 13
+     -
+     - Chains 0 to 7 on dfi_clk, 8 to 12 on core_clk
+   * - ``lk_valid``
+     - in
+     - 1
+     - core
+     - A lookup is sent. The top sends only while it holds a credit.
+   * - ``lk_data``
+     - in
+     - 32
+     - core
+     - The lookup
+   * - ``lk_credit``
+     - out
+     - 1
+     - core
+     - One-cycle pulse returning one credit. The rank has four buffer
+       entries, and the top starts with no credits after reset or abort.
+   * - ``lk_abort``
+     - in
+     - 1
+     - core
+     - Level. While high the rank drops all queued lookups, partial sums and
+       returning read data, and withholds credits.
+   * - ``lk_idle``
+     - out
+     - 1
+     - core
+     - Level. High when the rank holds no lookup, read or sum, neither
+       domain is in reset, and no returning read data is being dropped.
+   * - ``fl_valid``
+     - out
+     - 1
+     - core
+     - A flush word is offered
+   * - ``fl_ready``
+     - in
+     - 1
+     - core
+     - The top takes the word when valid and ready are both high
+   * - ``fl_data``
+     - out
+     - 128
+     - core
+     - Word w of a bag, elements 4w to 4w+3, element 4w+i in bits
+       [32i+31:32i]. Words leave in order 0 to 7.
+   * - ``cfg_toggle``
+     - in
+     - 1
+     - cfg
+     - Changes once for each configuration write
+   * - ``cfg_addr``
+     - in
+     - 5
+     - cfg
+     - 0 to 7: table base. 8 to 21: timing field in register order, from
+       TRCD (8) to REF_LIMIT (21).
+   * - ``cfg_data``
+     - in
+     - 27
+     - cfg
+     - Value, right-aligned. Held from the toggle until the next write.
+   * - ``own_req``
+     - in
+     - 1
+     - host
+     - Level. Rising grants the rank, falling asks for it back.
+   * - ``own_grant_timer``, ``own_grant_postponed``
+     - in
+     - 12, 4
+     - host
+     - Refresh state of the grant, held from before ``own_req`` rises
+   * - ``own_host_rst_n``
+     - in
+     - 1
+     - host
+     - Host domain in reset, seen as the rank's peer
+   * - ``own_owned``
+     - out
+     - 1
+     - dfi
+     - Level. High while the engine owns the rank.
+   * - ``own_ack_timer``, ``own_ack_postponed``
+     - out
+     - 12, 4
+     - dfi
+     - Refresh state handed back, held from before ``own_owned`` falls
+   * - ``dfi_cs_n``, ``dfi_ca``, ``dfi_rddata_en``, ``dfi_rddata``, ``dfi_rddata_valid``
+     - as the top's ``dfiN_``
+     -
+     - dfi
+     - The rank's DFI slice

@@ -1,0 +1,11 @@
+// Test clock mux: scan_clk replaces the functional clock in test mode
+module ndp_clock_mux (
+  input  logic func_clk,
+  input  logic scan_clk,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  assign clk_out = test_mode ? scan_clk : func_clk;
+
+endmodule
