@@ -243,8 +243,9 @@ below. Bits not listed are driven high. CID bits are zero.
      - 2
      - 11101 (CA0 first: H L H H H)
      - First: CA5 = 1 (BL16), CA[7:6] = BA, CA[10:8] = BG,
-       CA[13:11] = 000. Second: CA[8:0] = C[10:2] with C[3:2] = 00,
-       CA9 = 1, CA10 = 1 (no auto-precharge), CA[13:11] = 111
+       CA[13:11] = 000. Second: CA[8:0] = C[10:2] with C10 = 0 (the
+       device has no C10) and C[3:2] = 00, CA9 = 1, CA10 = 1 (no
+       auto-precharge), CA[13:11] = 111
    * - PREpb
      - 1
      - 11011 (H H L H H)
@@ -263,8 +264,10 @@ and chip-select register of a slice is reset and updated on the same edge.
 
 Command timing is held in whole dfi_clk cycles from the registers below,
 counted between the dfi_clk cycles that carry the commands' first halves.
-Refresh is all-bank, issued only while every bank is closed and the rank is
-owned.
+The engine starts ACT, PREpb, PREab and REFab on phase 0 and RD on phase 2,
+so a bank command that follows a RD is 2 tCK closer to it than its cycle
+count, and one that precedes a RD is 2 tCK further. Refresh is all-bank,
+issued only while every bank is closed and the rank is owned.
 
 AXI4-Lite register port
 -----------------------
@@ -338,7 +341,8 @@ SLVERR.
      - 0
      - W1C
      - 1
-     - ABORT: the stream was aborted. While set, ``host_idx_ready`` and
+     - ABORT: the stream was aborted. Held set while the abort lasts. While
+       set, and until the abort sequence ends, ``host_idx_ready`` and
        ``host_res_valid`` stay low.
    * -
      -
@@ -459,8 +463,98 @@ SLVERR.
      - Postponed-refresh limit, 1 to 8; any other value returns SLVERR
 
 Each rank keeps its own copy of the table bases and the timing set. A
-timing write reaches a rank's scheduler only while that rank is not owned;
-one written while it is owned takes effect at its release.
+timing write reaches a rank's scheduler only while that rank is not owned,
+and one written while it is owned takes effect at its release.
+
+Colliding requests
+------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource, or says that the order is free. What a reset of each domain alone
+does, and the abort sequence that follows every reset, are given in the
+Resets section of the Craton-NDP specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Index word against a full index queue
+     - ``host_idx_ready`` is low while the queue holds 128 words. The word
+       waits with ``host_idx_valid`` high and moves in the first cycle in
+       which ready is high. No word is dropped or overwritten.
+   * - Result read against an empty readout FIFO
+     - ``host_res_valid`` stays low and ``host_res_ready`` moves nothing. The
+       host may hold ready high or low in any order with valid.
+   * - Index write or result read during an abort
+     - Ready and valid stay low from the start of the abort until STATUS.ABORT
+       is cleared and the abort sequence has ended, whichever is later. A
+       transfer in the first cycle after a reset ends is therefore refused.
+   * - Flush write against readout read on one result SRAM
+     - They never meet. Each SRAM takes flush writes on cycles of one parity
+       and readout reads on the other, and the two SRAMs of a pair run in
+       opposite phase. A flush that would overwrite a bag not yet read out
+       waits with ``fl_ready`` low until the readout has read that bag.
+   * - Grant and release of one rank crossing each other
+     - A release that arrives after the grant but before the engine has taken
+       the rank (``own_req`` still crossing, or tRP still running) is held
+       until the rank is taken. The engine then closes it with PREab and
+       returns exactly one acknowledge.
+   * - Grant and release of one rank in the same host_clk cycle
+     - The grant is taken and the release is ignored, because the rank was not
+       granted when the release was sampled. The host releases it again later.
+   * - Grant for a rank that is granted and not yet acknowledged (owned,
+       being taken or being released)
+     - Ignored. No acknowledge follows and the refresh state sent with it is
+       not used.
+   * - Release for a rank that has not been granted since its last
+       acknowledge, or a second release of one grant
+     - Ignored. No acknowledge follows.
+   * - Release during a refresh
+     - The acknowledge waits until tRFC has passed and the closing PREab has
+       been issued. No acknowledge is given while tRFC runs.
+   * - Acknowledges of several ranks in one host_clk cycle
+     - Sent one per cycle in rank order, each within 12 host_clk cycles of its
+       rank's closing PREab.
+   * - Grant or release pulse near the end of a host reset
+     - A pulse sampled while the host domain is in reset is ignored. A pulse
+       from the sixth host_clk rising edge after ``host_rst_n`` rises is
+       taken as usual, because the domain leaves reset at the fourth or fifth
+       edge.
+   * - Grant of a rank whose dfi domain is in reset or has just left it
+     - If the bridge still sees the rank in reset, the grant is acknowledged
+       at once with ``host_ack_lost`` high. Otherwise the rank takes it after
+       its hold-off, as in the Dfi reset section of the Rank ownership
+       document.
+   * - Grants or releases of different ranks in one cycle
+     - Each rank's request is taken independently.
+   * - AXI4-Lite write and read of one register in one cfg_clk cycle
+     - The read returns the value before the write. For STATUS this means the
+       read shows the W1C bits before they are cleared.
+   * - An abort or a lost-state acknowledge in the cycle of a clearing write
+       to STATUS
+     - The set wins. ABORT stays set for as long as the abort lasts
+       (``lk_abort`` high), and LOST[r] stays set.
+   * - TABLE_BASE write while STATUS.IDLE is low
+     - SLVERR, and no table base changes.
+   * - TABLE_BASE write while STATUS.IDLE is high, against index writes
+     - The order is free for index words accepted between the IDLE check and
+       the write response, which may use either base. Software keeps the host
+       index port quiet from before the write until its response. Lookups
+       accepted after the response use the new base on every rank.
+   * - Timing write (TRCD to REF_LIMIT) while a rank is owned
+     - OKAY, and reads return the new value at once. The rank's scheduler
+       keeps its old timing set until the release and loads the whole current
+       set once the rank is no longer owned. Several writes while owned leave
+       only their last values.
+   * - Timing write while a rank is not owned
+     - The rank's scheduler loads the whole set within a few dfi_clk cycles of
+       the write reaching the rank.
+   * - REF_LIMIT write while a rank is owned
+     - A lost-state acknowledge reports the register's current value. The
+       rank's own refresh limit changes at its release, as for every timing
+       field.
 
 Scan and test
 -------------

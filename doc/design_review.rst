@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and worked concrete cases through it by reading and arithmetic. DR-1 to
+DR-12 come from the review of the first plan and DR-13 to DR-18 from a second
+review of the revised plan. Every fix below is in the specification. The
+flow runs named for DR-10 to DR-12 have not been made yet and are planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With one broadcast pointer, a refresh on one rank (about 350 ns without
+       data) stalls the other three after the 28 or so lookups they have
+       queued. Four ranks refreshing at unrelated times lose about 18%.
+     - high
+     - Each rank has its own read pointer in the index queue and its own link
+       fetcher, so the ranks drift apart by up to the queue's depth.
+     - workload
+   * - DR-2
+     - One-lookup bags drain bag k+2 into an SRAM while bag k is still read
+       from it, so a single-port result SRAM gets a write and a read in one
+       cycle. Result backpressure and refresh skew do the same with long bags.
+     - high
+     - Word w of a bag goes to SRAM w[0] of the pair, and each SRAM takes
+       writes and reads on alternate cycles, the pair in opposite phase.
+     - backpressure, and the assertion in ``ndp_result_bank`` that no SRAM
+       sees a read and a write in one cycle
+   * - DR-3
+     - An 8-slice read-data FIFO is shorter than its reservation loop (about
+       45 ns at the largest latency), which caps a rank at 221 lookups per
+       1,000 cycles before refresh.
+     - medium
+     - Depth from the loop at the largest read latency, 12 slices (24 words)
+       at 8 lanes. RD_LATENCY accepts only 4 to 10.
+     - rowhit_maxlat
+   * - DR-4
+     - The throughput bound had no workload. Random rows read in order reach
+       about 229 per 1,000 cycles from bank conflicts and 212 with refresh,
+       and all-bank refresh costs about 8% even on row hits.
+     - high
+     - The goal is 88% of the lane rate on a stated bank-spread workload with
+       16-Gb DDR5-4400 timing and refresh on, over at least four tREFI. The
+       random-row rate is reported as a DRAM-bound estimate.
+     - workload (held to the goal), random_rows (reported)
+   * - DR-5
+     - A 13-lookup batch in bags of 8 and 5 leaves three slots of its second
+       index word that pollute the next bag, add false bags or leave a bag
+       open. The row field was also one bit wider than the burst address.
+     - medium
+     - The lookup carries a valid bit and a 27-bit row, and ingress drops
+       invalid slots.
+     - registers (13-lookup batch, then an idle host reads exactly two bags)
+   * - DR-6
+     - A dfi reset of an owned rank granted at the postponed limit clears its
+       timer and count, so a due refresh is missed and a later release hangs
+       or hands back a count of 0.
+     - high
+     - The bridge acknowledges that rank at once with the lost-state flag,
+       timer 0 and the count at REF_LIMIT. The host closes the banks and
+       refreshes before anything else.
+     - reset_dfi2
+   * - DR-7
+     - A core reset or one dfi reset leaves the ranks at different bags, so
+       the readout joins sums of different bags, and untagged late read data
+       lands in the emptied FIFOs.
+     - high
+     - Such a reset aborts the stream on all four ranks, clears the
+       lookaheads, drops late data until outstanding reads reach zero and
+       restarts bag numbering. STATUS.ABORT reports it.
+     - reset_core, reset_dfi2
+   * - DR-8
+     - Partition configuration copies cleared by a reset are never sent
+       again, so a table-3 lookup uses base 0, and a reset update toggle
+       loads default timing into a rank that is still owned.
+     - high
+     - The top replays every table base and the timing set after each abort,
+       before it gives credits. The dfi side ignores toggles while its core
+       side is in reset.
+     - reset_core, reset_dfi1
+   * - DR-9
+     - The refresh timer stops while it crosses. At 5 to 8 ns lost per grant
+       and acknowledge, a host that grants and releases every 1 us runs one
+       refresh past the limit after about 1.3 ms.
+     - medium
+     - The receiving side shortens the loaded timer by the worst-case
+       crossing time, so refresh only comes early.
+     - ownership
+   * - DR-10
+     - The read-data FIFO alone puts over 5,000 flops on dfi_clk, more than
+       five chains of 1,000 can hold.
+     - medium
+     - Chains are counted per domain from each unit's flops, 8 on dfi_clk and
+       5 on core_clk per partition, 57 in all.
+     - CI scan check on the placed partition and the scan shift simulation
+       (planned)
+   * - DR-11
+     - Top core_clk sinks at 250 to 300 ps and partition sinks at 270 to
+       330 ps give 80 ps of nominal skew, and with the partition's own spread
+       and about 25 ps of OCV the total reaches about 120 ps against 100.
+     - medium
+     - Partition pins within 10 ps of each other, 30 ps of spread inside a
+       partition, top core_clk and cfg_clk sinks within 20 ps of the
+       partitions' mean (about 300 ps).
+     - flat skew and hold reports for core_clk and for cfg_clk into core_clk
+       at SS and FF with derates (planned)
+   * - DR-12
+     - About 1,700 macro inputs at the top need 50 ps of hold at every corner.
+       Two or three BUFx2 each use 77 to 115% of the top's 10% hold-buffer
+       budget.
+     - medium
+     - Macro clock pins are scheduled 30 to 40 ps early, and HB delay cells
+       are allowed for hold repair.
+     - the top's hold-buffer report after routed hold repair at TT and FF
+       (planned)
+   * - DR-13
+     - A host reset empties the index queue but leaves the ranks running, so
+       when ``host_rst_n`` pulses alone the ranks sit at different words and
+       later results mix different bags.
+     - high
+     - Every reset aborts the stream, the host's included.
+     - reset_host
+   * - DR-14
+     - A dfi reset clears the outstanding-read count that was to discard late
+       data, so stale slices enter the emptied read-data FIFO and every later
+       slice is added one lookup late.
+     - high
+     - After a dfi reset the rank discards all read data for a fixed
+       24-cycle window and reports itself in reset until the window ends.
+     - reset_dfi2 (reads outstanding at the reset)
+   * - DR-15
+     - After an abort the host ports reopen by themselves, and the host
+       cannot tell where its stream was cut.
+     - medium
+     - The abort empties the index queue, result store and readout FIFO and
+       holds index ready and result valid low until software clears
+       STATUS.ABORT. The host restarts at a bag boundary.
+     - reset_core, reset_cfg, reset_host, reset_dfi2, reset_dfi1
+   * - DR-16
+     - The acknowledge returns a rank about 5 ns after its last precharge,
+       well inside tRP (14.5 ns or more), and no rule says who waits. A
+       release during refresh could acknowledge inside tRFC.
+     - high
+     - No acknowledge while tRFC runs. The engine closes with PREab, and the
+       new owner waits tRP after the acknowledge. The engine waits tRP after
+       a grant.
+     - ownership (release during refresh, DDR5 timing checks across each
+       change of owner)
+   * - DR-17
+     - A table-base write takes effect at different lookups on different
+       ranks, because the ranks drift apart.
+     - medium
+     - A table-base write while STATUS.IDLE is low returns SLVERR and changes
+       nothing.
+     - registers
+   * - DR-18
+     - Reset assertion is asynchronous but feeds synchronous reset inputs, so
+       a live DRAM can see a corrupted command. If CA4 clears one edge before
+       chip select, a read becomes a write.
+     - high
+     - The reset synchronizer follows its two asynchronously cleared stages
+       with two plain stages, so every functional flop enters reset on one
+       clock edge, and that path is timed.
+     - reset_dfi2 and reset_dfi1 (DFI model decodes every command around the
+       reset), and the setup and hold checks of sign-off on the reset paths
