@@ -1,0 +1,307 @@
+Constraints
+===========
+
+Craton-NDP is timed in two modes at both levels. In ``func`` every clock runs
+at its own rate and the crossings between the asynchronous groups are bounded.
+In ``shift`` the test muxes at the top put scan_clk on every tree, so the
+whole design is one 10 ns clock. The constraints are in ``constraints/``, one
+file per level and mode, in ps and fF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Level
+     - Mode
+   * - ``craton_ndp.func.sdc``
+     - top
+     - functional
+   * - ``craton_ndp.shift.sdc``
+     - top
+     - scan shift
+   * - ``ndp_rank.func.sdc``
+     - partition
+     - functional
+   * - ``ndp_rank.shift.sdc``
+     - partition
+     - scan shift
+
+Every file is read after the design is linked and sources the sign-off
+tool's ``sdc.tcl`` for ``at_mean_arrival``. The flow reads each file once
+before the clock tree and again after it with ``set ::clock_tree_built 1``.
+On the second read the clocks are propagated and every port delay gets a
+reference pin, the register nearest the mean arrival of its clock. Port
+budgets therefore count from the mean clock arrival at the port registers,
+as the specification's limits do. The Liberty views of the partition are
+written with ``set ::writing_views 1``, which leaves out the port driver,
+because ``write_timing_model`` would add it to every arc.
+
+Clocks
+------
+
+Setup uncertainty is 3% of each period and hold uncertainty 10 ps. Derates
+are 5% early and late on cells and nets, and 10% on the SRAM and regfile
+macros, which ship only a typical view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ps)
+     - Setup uncertainty (ps)
+     - Defined on
+   * - ``core_clk``
+     - 1250
+     - 37.5
+     - its port, both levels
+   * - ``cfg_clk``
+     - 2500
+     - 75
+     - its port, generated from core_clk by 2 (top only)
+   * - ``host_clk``
+     - 909
+     - 27.3
+     - its port (top)
+   * - ``dfi_clk0`` to ``dfi_clk3``
+     - 1818
+     - 54.6
+     - their ports (top), ``dfi_clk`` in the partition
+   * - ``scan_clk``
+     - 10000
+     - 300
+     - its port (top), and both clock ports of the partition in shift
+
+cfg_clk comes from the clock unit on its own port, so the top declares it as
+a generated clock of core_clk. OpenSTA warns that it finds no path from
+core_clk to that port, which is expected. The edges still follow core_clk
+and both clocks are timed together.
+
+The partition has no cfg_clk pin. Its ``cfg_`` inputs are launched at the
+top on cfg_clk, whose rising edges are every other core_clk edge, and the
+rank samples ``cfg_toggle`` on every core_clk edge. Timing ``cfg_`` against
+core_clk therefore gives exactly the setup and hold checks that cfg_clk in
+its phase would give. A virtual cfg_clk would give the same edges but no
+reference pin, so its budget would count from an ideal edge about 250 ps
+before the registers and its hold check would ask for that much delay on
+every input. The limits mark the partition's cfg_clk as optional for this
+reason.
+
+Case analysis
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - func
+     - shift
+   * - ``test_mode``
+     - 0
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``scan_clk`` (top)
+     - 0, idle outside shift
+     - clock
+   * - functional clock ports (top)
+     - clocks
+     - 0, deselected by the test muxes
+   * - ``core_rst_n``, ``dfi_rst_n`` (partition)
+     - timed inputs
+     - 1, since test_mode forces the top's synchronizers inactive
+
+Top budgets
+-----------
+
+The top's budgets are the specification's. Inputs have a minimum external
+delay of 0 and outputs a minimum of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay (ps)
+   * - ``host_``
+     - host_clk
+     - 360
+   * - ``dfi0_`` to ``dfi3_``
+     - dfi_clk0 to dfi_clk3
+     - 820
+   * - ``axil_``
+     - cfg_clk
+     - 1250
+   * - ``scan_`` in shift
+     - scan_clk
+     - 2500
+   * - other data ports in shift
+     - scan_clk
+     - 2500
+   * - ``scan_in``, ``scan_out`` in func
+     - their chain's clock
+     - 250
+
+In functional mode the tester holds ``scan_in`` still and ignores
+``scan_out``. We still time each chain's ports against its own clock with a
+nominal 250 ps outside, so they stay constrained without an exception. Chain
+13r+c is rank r's chain c (0 to 7 on dfi_clkr, 8 to 12 on core_clk), chain 52
+is on host_clk, 53 to 55 on core_clk and 56 on cfg_clk.
+
+Partition budgets
+-----------------
+
+A partition port is driven or captured by the top, so its budget is the
+top's budget plus what the top spends between its port and the partition
+pin. The plan puts the top's core_clk and cfg_clk sinks within 20 ps of the
+partitions' mean core_clk arrival, and we hold the top's dfi_clkN sinks to
+the same window. Each derivation below includes those 20 ps. The delays are
+SS estimates from the cells we use (a DFFHQNx1 clock-to-output of about
+80 ps with its load, and about 100 ps per 100 um of buffered M4 and M5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Clock
+     - Budget (ps)
+     - Top's share (ps)
+     - Margin (ps)
+     - Left inside (ps)
+   * - ``dfi_`` data, ``dfi_rst_n``
+     - dfi_clk
+     - 880
+     - 820 + 30 + 20 = 870
+     - 10
+     - 884
+   * - ``lk_``, ``fl_``
+     - core_clk
+     - 400
+     - 80 + 250 + 20 = 350
+     - 50
+     - 812
+   * - ``cfg_``, ``core_rst_n``
+     - core_clk
+     - 700
+     - 80 + 420 + 20 = 520
+     - 180
+     - 512
+   * - ``own_`` inputs and outputs
+     - none, bounded
+     - 400
+     - 500
+     - 9
+     -
+   * - ``scan_`` in func
+     - chain's clock
+     - 400
+     - 250 + 150 = 400
+     - 0
+     - 812 on core_clk
+   * - ``scan_`` and all data ports in shift
+     - scan_clk
+     - 3000
+     - 2500 + 500 = 3000
+     - 0
+     - 6700
+
+For example, a DFI read word leaves the PHY 820 ps after the mean dfi_clk
+arrival, passes the top's BUFx4 port buffer (about 25 ps at SS) and 5 um of
+wire, and reaches the partition pin about 850 ps after the top's mean. With
+the top's sinks up to 20 ps early against the partition's, that is 870 ps
+after the partition's mean, inside the 880 ps we give the partition. The
+partition then has 1818 - 880 - 54.6 = 884 ps from its pin to the capturing
+register.
+
+A lookup bit is launched by a link fetcher between rank columns 1 and 2 and
+runs up to about 250 um to rank 0 or rank 3. The ``cfg_`` write port starts
+at the cfg_clk registers in the west strip and runs up to about 420 um to
+rank 3, as does the core reset from its synchronizer. Its hold check is the
+risk the plan names: the four partitions' capture registers must not see the
+top's cfg_clk edge late by more than the launch flop's clock-to-output, so
+the top's tree must keep its cfg_clk sinks inside the 20 ps window, and any
+hold repair goes into the top's part of the path.
+
+All minimum delays are 0. Against the partition's mean, the earliest new
+value comes 20 ps early plus at least a 25 ps clock-to-output, so 0 is safe.
+
+Crossings and exceptions
+------------------------
+
+Every crossing is a Gray pointer, a two-flop synchronizer on a level or
+toggle, or a held bus. Each one is bounded with ``set_max_delay
+-ignore_clock_latency`` and its hold check is removed with ``set_false_path
+-hold``, because an asynchronous capture has no hold relation. No path is
+made fully false and no clock groups are used, so every bound stays visible
+to sign-off. Each bound is the receiving clock's period, cut to the sending
+clock's period where that is shorter. Consecutive Gray codes and toggles are
+then unable to overtake each other, and a value reaches the first stage
+within one sampling interval.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Bound (ps)
+     - Level
+   * - host_clk
+     - core_clk, cfg_clk
+     - 909
+     - top
+   * - core_clk, cfg_clk
+     - host_clk
+     - 909
+     - top
+   * - dfi_clk0 to dfi_clk3
+     - core_clk
+     - 1250
+     - top
+   * - dfi_clk0 to dfi_clk3
+     - host_clk
+     - 909
+     - top
+   * - host_clk registers
+     - rank ``own_`` input pins
+     - 500
+     - top
+   * - rank ``own_`` output pins
+     - host_clk registers
+     - 500
+     - top
+   * - ``own_`` input ports
+     - dfi_clk registers
+     - 400
+     - partition
+   * - dfi_clk registers
+     - ``own_`` output ports
+     - 400
+     - partition
+   * - core_clk
+     - dfi_clk
+     - 1250
+     - partition
+   * - dfi_clk
+     - core_clk
+     - 1250
+     - partition
+
+The ``own_`` path from the bridge to a rank's synchronizer is split as 500 ps
+at the top and 400 ps in the partition, which together stay inside the
+909 ps bound of a crossing into dfi_clk from the faster host_clk. The return
+path is split the same way. The top names the ranks' ``own_`` pins in its
+bounds, because the partition's Liberty has no check on those asynchronous
+pins.
+
+cfg_clk to core_clk and back is synchronous and is timed with no exception.
+
+Resets
+------
+
+The raw reset ports are asynchronous inputs. Each is bounded by one period of
+the clock of its synchronizer (1250, 2500, 909 and 1818 ps for the core, cfg,
+host and dfi resets), so the release reaches both asynchronously cleared
+stages within one cycle, and its hold check is removed. In shift the same
+ports are bounded by one scan_clk period. The partition's ``core_rst_n`` and
+``dfi_rst_n`` come from the top's synchronizers, change on their own clock's
+edge, and are timed as ordinary inputs.

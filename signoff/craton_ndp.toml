@@ -1,0 +1,106 @@
+include = "signoff/craton_ndp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/craton_ndp/synth.v"
+odb = "build/craton_ndp/final.odb"
+gds = "build/craton_ndp/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/craton_ndp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/craton_ndp.shift.sdc"]
+
+# Ports beyond the specification's budgets
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["host_*", "axil_*", "dfi0_*", "dfi1_*", "dfi2_*", "dfi3_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.500]
+output_ns = [0.0, 2.500]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "ndp_rank"
+lef = "build/ndp_rank/ndp_rank.lef"
+gds = "build/ndp_rank/final.gds"
+lib = { slow = "build/ndp_rank/ndp_rank_SS.lib", typical = "build/ndp_rank/ndp_rank_TT.lib", fast = "build/ndp_rank/ndp_rank_FF.lib" }
+
+# Index queue and readout FIFO pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["*gray*"]
+reason = "Gray pointers of the index queue and the readout FIFO, each bit through ndp_sync"
+
+# Levels and toggles between host_clk, the core side and the dfi resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["*toggle*", "*u_own_bridge*owned*", "*abort*"]
+reason = "single levels and toggles, each through ndp_sync"
+
+# Regfile words are read behind the synchronized write pointer
+[[crossing]]
+scheme = "qualified"
+from = ["*u_macro*"]
+gated_by = ["*gray*"]
+reason = "two-clock regfiles, read only where the synchronized pointer shows a written entry"
+
+# Ownership across the rank boundary
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rank*/own_owned"]
+reason = "dfi_clk level from each rank, through ndp_sync in the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rank*/own_ack_timer", "u_rank*/own_ack_postponed"]
+gated_by = ["u_rank*/own_owned"]
+reason = "held from before own_owned falls and loaded on its synchronized edge"
+
+[[crossing]]
+scheme = "static"
+from = ["*ref_limit*"]
+reason = "REF_LIMIT is written only while no rank is owned and read by the bridge only on a lost-state acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "host_rst_n", "dfi_rst_n0", "dfi_rst_n1", "dfi_rst_n2", "dfi_rst_n3"]
+modes = ["func"]
+reason = "raw resets, each released through ndp_reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "host_rst_n", "dfi_rst_n0", "dfi_rst_n1", "dfi_rst_n2", "dfi_rst_n3"]
+modes = ["shift"]
+reason = "test_mode holds every synchronized reset inactive while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["*u_latch"]
+reason = "scan lockup latches between each rank chain and its scan_out port"

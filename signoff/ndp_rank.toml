@@ -1,0 +1,111 @@
+include = "signoff/ndp_rank.limits.toml"
+design = "designs/ndp_rank.json"
+
+[files]
+synth = "build/ndp_rank/synth.v"
+odb = "build/ndp_rank/final.odb"
+gds = "build/ndp_rank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ndp_rank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ndp_rank.shift.sdc"]
+
+# Partition budgets, derived from the top's in doc/constraints.rst
+[[timing.port]]
+name = ["dfi_c*", "dfi_rddata*", "dfi_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.880]
+output_ns = [0.0, 0.880]
+
+[[timing.port]]
+name = ["lk_*", "fl_*", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["cfg_*", "core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = ["scan_*", "lk_*", "fl_*", "cfg_*", "own_*", "dfi_c*", "dfi_rddata*"]
+modes = ["shift"]
+input_ns = [0.0, 3.000]
+output_ns = [0.0, 3.000]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# The top's bench holds every SRAM and regfile
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# Crossings between core_clk and dfi_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["*gray*"]
+reason = "Gray pointers of the lookup FIFO and the read-data FIFO, each bit through ndp_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*toggle*"]
+reason = "timing update toggle from the core copy, through ndp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*fifo*mem*", "*storage*"]
+gated_by = ["*gray*"]
+reason = "FIFO words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*timing*"]
+gated_by = ["*toggle*"]
+reason = "dfi-side timing set is a held bus loaded on the synchronized update toggle"
+
+# Ownership port, asynchronous from host_clk at the top
+[[crossing]]
+scheme = "synchroniser"
+from = ["own_req", "own_host_rst_n"]
+reason = "host_clk levels, each through ndp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["own_grant_timer", "own_grant_postponed"]
+gated_by = ["own_req"]
+reason = "held from before own_req rises and loaded on its synchronized edge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "dfi_rst_n"]
+modes = ["func"]
+reason = "synchronized at the top; each domain sees the other's reset through ndp_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "dfi_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds both resets inactive at the top while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
