@@ -1,0 +1,1362 @@
+// Self-checking top-level testbench of craton_ndp
+`timescale 1ns/1ps
+
+module craton_ndp_tb;
+
+  import craton_ndp_bench_pkg::*;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [7:0] STATUS = 8'h00;
+  localparam logic [7:0] TABLE_BASE0 = 8'h10;
+  localparam logic [7:0] TIMING0 = 8'h30;
+  localparam int TIMING_FIELDS = 14;
+  localparam real HOST_PERIOD = 0.909;
+
+  // DDR5-4400 at 16 Gb, in dfi_clk cycles of 4 tCK
+  localparam timing_t DDR5_4400 = '{trcd: 9, trp: 9, tras: 18, trc: 27, trrd_s: 2, trrd_l: 3, tfaw: 8,
+                                    tccd_s: 2, tccd_l: 3, trtp: 5, trfc: 163, trefi: 2145,
+                                    rd_latency: 9, ref_limit: 4};
+  localparam timing_t RESET_VALUES = '{trcd: 9, trp: 9, tras: 18, trc: 27, trrd_s: 2, trrd_l: 3, tfaw: 10,
+                                       tccd_s: 2, tccd_l: 3, trtp: 5, trfc: 163, trefi: 2145,
+                                       rd_latency: 9, ref_limit: 4};
+  localparam timing_t CONSERVATIVE = '{trcd: 11, trp: 10, tras: 20, trc: 31, trrd_s: 3, trrd_l: 4, tfaw: 12,
+                                       tccd_s: 3, tccd_l: 4, trtp: 6, trfc: 170, trefi: 2000,
+                                       rd_latency: 7, ref_limit: 3};
+
+  typedef enum int {SPREAD, RANDOM_ROWS, ROW_HITS, CONFLICTS} pattern_t;
+
+  // Clocks and resets
+  real core_period = 1.25;
+  logic core_clk = 0;
+  logic cfg_clk = 0;
+  logic host_clk = 0;
+  logic [3:0] dfi_clk = '0;
+  logic scan_clk = 0;
+  logic core_rst_n = 0;
+  logic cfg_rst_n = 0;
+  logic host_rst_n = 0;
+  logic [3:0] dfi_rst_n = '0;
+  bit monitor_on = 0;
+
+  // Host port
+  logic         host_idx_valid;
+  logic         host_idx_ready;
+  logic [255:0] host_idx_data;
+  logic         host_res_valid;
+  logic         host_res_ready;
+  logic [255:0] host_res_data;
+  logic         host_res_last;
+  logic         host_grant_valid = 0;
+  logic [1:0]   host_grant_rank = '0;
+  logic [11:0]  host_grant_timer = '0;
+  logic [3:0]   host_grant_postponed = '0;
+  logic         host_release_valid = 0;
+  logic [1:0]   host_release_rank = '0;
+  logic         host_ack_valid;
+  logic [1:0]   host_ack_rank;
+  logic [11:0]  host_ack_timer;
+  logic [3:0]   host_ack_postponed;
+  logic         host_ack_lost;
+
+  // DFI slices
+  logic [3:0]   dfi_cs_n [4];
+  logic [55:0]  dfi_ca [4];
+  logic         dfi_rddata_en [4];
+  logic [255:0] dfi_rddata [4];
+  logic         dfi_rddata_valid [4];
+
+  // AXI4-Lite
+  logic        axil_awvalid, axil_awready;
+  logic [7:0]  axil_awaddr;
+  logic        axil_wvalid, axil_wready;
+  logic [31:0] axil_wdata;
+  logic [3:0]  axil_wstrb;
+  logic        axil_bvalid, axil_bready;
+  logic [1:0]  axil_bresp;
+  logic        axil_arvalid, axil_arready;
+  logic [7:0]  axil_araddr;
+  logic        axil_rvalid, axil_rready;
+  logic [31:0] axil_rdata;
+  logic [1:0]  axil_rresp;
+
+  // Test and scan
+  logic        test_mode = 0;
+  logic        scan_en = 0;
+  logic [56:0] scan_in = '0;
+  logic [56:0] scan_out;
+
+  // Register mirror and per-rank model state
+  timing_t     programmed = RESET_VALUES;
+  logic [26:0] table_base [8];
+  int          phy_latency [4];
+  bit          engine_owned [4];
+  bit          grant_ok [4];
+  int          refresh_timer [4];
+  int          refresh_count [4];
+  int          rd_count [4];
+  int          ref_count [4];
+  int          open_banks [4];
+  int          reads_in_flight [4];
+  real         worst_ack_ns [4];
+
+  string test_name = "workload";
+  int    lanes = 8;
+  int    own_us = 20;
+
+  // Clock generation
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = 1;
+      cfg_clk = !cfg_clk;
+      #(core_period / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #0.455 host_clk = 1;
+      #0.454 host_clk = 0;
+    end
+  end
+
+  // Each dfi clock has its own phase and a period within 1% of 1.818 ns
+  for (genvar r = 0; r < 4; r++) begin : dfi_clock
+    localparam realtime OFFSET = 0.211 + 0.437 * r;
+    localparam realtime HALF = 0.909 + 0.002 * ((r % 2 == 1) ? r : -r);
+    initial begin
+      #(OFFSET);
+      forever begin
+        #(HALF) dfi_clk[r] = 1;
+        #(HALF) dfi_clk[r] = 0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      #5.0 scan_clk = 1;
+      #5.0 scan_clk = 0;
+    end
+  end
+
+  craton_ndp dut (
+    .core_clk             (core_clk),
+    .cfg_clk              (cfg_clk),
+    .host_clk             (host_clk),
+    .dfi_clk0             (dfi_clk[0]),
+    .dfi_clk1             (dfi_clk[1]),
+    .dfi_clk2             (dfi_clk[2]),
+    .dfi_clk3             (dfi_clk[3]),
+    .scan_clk             (scan_clk),
+    .core_rst_n           (core_rst_n),
+    .cfg_rst_n            (cfg_rst_n),
+    .host_rst_n           (host_rst_n),
+    .dfi_rst_n0           (dfi_rst_n[0]),
+    .dfi_rst_n1           (dfi_rst_n[1]),
+    .dfi_rst_n2           (dfi_rst_n[2]),
+    .dfi_rst_n3           (dfi_rst_n[3]),
+    .host_idx_valid       (host_idx_valid),
+    .host_idx_ready       (host_idx_ready),
+    .host_idx_data        (host_idx_data),
+    .host_res_valid       (host_res_valid),
+    .host_res_ready       (host_res_ready),
+    .host_res_data        (host_res_data),
+    .host_res_last        (host_res_last),
+    .host_grant_valid     (host_grant_valid),
+    .host_grant_rank      (host_grant_rank),
+    .host_grant_timer     (host_grant_timer),
+    .host_grant_postponed (host_grant_postponed),
+    .host_release_valid   (host_release_valid),
+    .host_release_rank    (host_release_rank),
+    .host_ack_valid       (host_ack_valid),
+    .host_ack_rank        (host_ack_rank),
+    .host_ack_timer       (host_ack_timer),
+    .host_ack_postponed   (host_ack_postponed),
+    .host_ack_lost        (host_ack_lost),
+    .dfi0_cs_n            (dfi_cs_n[0]),
+    .dfi0_ca              (dfi_ca[0]),
+    .dfi0_rddata_en       (dfi_rddata_en[0]),
+    .dfi0_rddata          (dfi_rddata[0]),
+    .dfi0_rddata_valid    (dfi_rddata_valid[0]),
+    .dfi1_cs_n            (dfi_cs_n[1]),
+    .dfi1_ca              (dfi_ca[1]),
+    .dfi1_rddata_en       (dfi_rddata_en[1]),
+    .dfi1_rddata          (dfi_rddata[1]),
+    .dfi1_rddata_valid    (dfi_rddata_valid[1]),
+    .dfi2_cs_n            (dfi_cs_n[2]),
+    .dfi2_ca              (dfi_ca[2]),
+    .dfi2_rddata_en       (dfi_rddata_en[2]),
+    .dfi2_rddata          (dfi_rddata[2]),
+    .dfi2_rddata_valid    (dfi_rddata_valid[2]),
+    .dfi3_cs_n            (dfi_cs_n[3]),
+    .dfi3_ca              (dfi_ca[3]),
+    .dfi3_rddata_en       (dfi_rddata_en[3]),
+    .dfi3_rddata          (dfi_rddata[3]),
+    .dfi3_rddata_valid    (dfi_rddata_valid[3]),
+    .axil_awvalid         (axil_awvalid),
+    .axil_awready         (axil_awready),
+    .axil_awaddr          (axil_awaddr),
+    .axil_wvalid          (axil_wvalid),
+    .axil_wready          (axil_wready),
+    .axil_wdata           (axil_wdata),
+    .axil_wstrb           (axil_wstrb),
+    .axil_bvalid          (axil_bvalid),
+    .axil_bready          (axil_bready),
+    .axil_bresp           (axil_bresp),
+    .axil_arvalid         (axil_arvalid),
+    .axil_arready         (axil_arready),
+    .axil_araddr          (axil_araddr),
+    .axil_rvalid          (axil_rvalid),
+    .axil_rready          (axil_rready),
+    .axil_rdata           (axil_rdata),
+    .axil_rresp           (axil_rresp),
+    .test_mode            (test_mode),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out)
+  );
+
+  ndp_tb_stream u_stream (
+    .host_clk   (host_clk),
+    .host_rst_n (host_rst_n),
+    .monitor_on (monitor_on),
+    .idx_valid  (host_idx_valid),
+    .idx_ready  (host_idx_ready),
+    .idx_data   (host_idx_data),
+    .res_valid  (host_res_valid),
+    .res_ready  (host_res_ready),
+    .res_data   (host_res_data),
+    .res_last   (host_res_last),
+    .table_base (table_base)
+  );
+
+  ndp_tb_axil u_axil (
+    .cfg_clk    (cfg_clk),
+    .cfg_rst_n  (cfg_rst_n),
+    .monitor_on (monitor_on),
+    .awvalid    (axil_awvalid),
+    .awready    (axil_awready),
+    .awaddr     (axil_awaddr),
+    .wvalid     (axil_wvalid),
+    .wready     (axil_wready),
+    .wdata      (axil_wdata),
+    .wstrb      (axil_wstrb),
+    .bvalid     (axil_bvalid),
+    .bready     (axil_bready),
+    .bresp      (axil_bresp),
+    .arvalid    (axil_arvalid),
+    .arready    (axil_arready),
+    .araddr     (axil_araddr),
+    .rvalid     (axil_rvalid),
+    .rready     (axil_rready),
+    .rdata      (axil_rdata),
+    .rresp      (axil_rresp)
+  );
+
+  for (genvar r = 0; r < 4; r++) begin : rank_model
+    ndp_tb_dram #(.RANK(r)) u_dram (
+      .dfi_clk         (dfi_clk[r]),
+      .dfi_rst_n       (dfi_rst_n[r]),
+      .cs_n            (dfi_cs_n[r]),
+      .ca              (dfi_ca[r]),
+      .rddata_en       (dfi_rddata_en[r]),
+      .rddata          (dfi_rddata[r]),
+      .rddata_valid    (dfi_rddata_valid[r]),
+      .host_clk        (host_clk),
+      .grant_valid     (host_grant_valid),
+      .grant_rank      (host_grant_rank),
+      .grant_timer     (host_grant_timer),
+      .grant_postponed (host_grant_postponed),
+      .release_valid   (host_release_valid),
+      .release_rank    (host_release_rank),
+      .ack_valid       (host_ack_valid),
+      .ack_rank        (host_ack_rank),
+      .ack_timer       (host_ack_timer),
+      .ack_postponed   (host_ack_postponed),
+      .ack_lost        (host_ack_lost),
+      .programmed      (programmed),
+      .phy_latency     (phy_latency[r]),
+      .monitor_on      (monitor_on),
+      .host_period_ns  (HOST_PERIOD),
+      .engine_owned    (engine_owned[r]),
+      .grant_ok        (grant_ok[r]),
+      .refresh_timer   (refresh_timer[r]),
+      .refresh_count   (refresh_count[r]),
+      .rd_count        (rd_count[r]),
+      .ref_count       (ref_count[r]),
+      .open_banks      (open_banks[r]),
+      .reads_in_flight (reads_in_flight[r]),
+      .worst_ack_ns    (worst_ack_ns[r])
+    );
+  end
+
+  // Grant and release requests, one a cycle on the host port
+  typedef struct {
+    bit release_request;
+    int rank;
+    int timer;
+    int count;
+  } own_request_t;
+
+  own_request_t own_requests [$];
+
+  always @(posedge host_clk) begin
+    own_request_t request;
+    host_grant_valid <= 0;
+    host_release_valid <= 0;
+    if (own_requests.size() != 0) begin
+      request = own_requests.pop_front();
+      if (request.release_request) begin
+        host_release_valid <= 1;
+        host_release_rank <= 2'(request.rank);
+      end else begin
+        host_grant_valid <= 1;
+        host_grant_rank <= 2'(request.rank);
+        host_grant_timer <= 12'(request.timer < 0 ? refresh_timer[request.rank] : request.timer);
+        host_grant_postponed <= 4'(request.count < 0 ? refresh_count[request.rank] : request.count);
+      end
+    end
+  end
+
+  // Register access
+  function automatic int get_field(timing_t t, int index);
+    case (index)
+      0: return t.trcd;
+      1: return t.trp;
+      2: return t.tras;
+      3: return t.trc;
+      4: return t.trrd_s;
+      5: return t.trrd_l;
+      6: return t.tfaw;
+      7: return t.tccd_s;
+      8: return t.tccd_l;
+      9: return t.trtp;
+      10: return t.trfc;
+      11: return t.trefi;
+      12: return t.rd_latency;
+      default: return t.ref_limit;
+    endcase
+  endfunction
+
+  function automatic void set_field(ref timing_t t, input int index, input int value);
+    case (index)
+      0: t.trcd = value;
+      1: t.trp = value;
+      2: t.tras = value;
+      3: t.trc = value;
+      4: t.trrd_s = value;
+      5: t.trrd_l = value;
+      6: t.tfaw = value;
+      7: t.tccd_s = value;
+      8: t.tccd_l = value;
+      9: t.trtp = value;
+      10: t.trfc = value;
+      11: t.trefi = value;
+      12: t.rd_latency = value;
+      default: t.ref_limit = value;
+    endcase
+  endfunction
+
+  function automatic int field_bits(int index);
+    case (index)
+      0, 1, 2, 3, 6: return 6;
+      10: return 9;
+      11: return 12;
+      default: return 4;
+    endcase
+  endfunction
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] data, logic [1:0] expected = OKAY,
+                           logic [3:0] strobes = 4'hF);
+    logic [1:0] response;
+    int index;
+    @(posedge cfg_clk);
+    u_axil.write(address, data, strobes, response);
+    if (response !== expected) begin
+      fail($sformatf("write of 0x%08h to 0x%02h: response %b, expected %b", data, address, response, expected));
+    end
+    if (response == OKAY && expected == OKAY) begin
+      if (address >= TABLE_BASE0 && address < TIMING0) begin
+        table_base[(address - TABLE_BASE0) / 4] = data[26:0];
+      end else if (address >= TIMING0 && address < TIMING0 + 4 * TIMING_FIELDS) begin
+        index = (address - TIMING0) / 4;
+        set_field(programmed, index, int'(data) & ((1 << field_bits(index)) - 1));
+      end
+    end
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    @(posedge cfg_clk);
+    u_axil.read(address, data, response);
+    if (response !== expected) begin
+      fail($sformatf("read of 0x%02h: response %b, expected %b", address, response, expected));
+    end
+  endtask
+
+  task automatic reg_expect(logic [7:0] address, logic [31:0] value);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== value) begin
+      fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h", address, data, value));
+    end
+  endtask
+
+  task automatic program_timing(timing_t t);
+    for (int i = 0; i < TIMING_FIELDS; i++) begin
+      if (i < 11 && get_field(t, i) < get_field(DDR5_4400, i)) begin
+        fail($sformatf("bench timing field %0d below the DDR5-4400 minimum", i));
+      end
+      reg_write(TIMING0 + 8'(4 * i), 32'(get_field(t, i)));
+    end
+  endtask
+
+  task automatic program_bases(bit randomize);
+    for (int t = 0; t < 8; t++) begin
+      reg_write(TABLE_BASE0 + 8'(4 * t), randomize ? 32'($urandom) & 32'h07FF_FFFF : 32'd0);
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(STATUS, status);
+  endtask
+
+  // Wait for the restart sequence to finish after a reset
+  task automatic wait_settled(output logic [31:0] status);
+    realtime start;
+    start = $realtime;
+    forever begin
+      read_status(status);
+      if (!status[2] && status[1]) begin
+        break;
+      end
+      if ($realtime - start > 3000.0) begin
+        fail($sformatf("STATUS 0x%08h: restart not finished after 3 us", status));
+        break;
+      end
+    end
+  endtask
+
+  // Ownership
+  task automatic grant(int rank, int timer = -1, int count = -1);
+    realtime start;
+    own_request_t request;
+    start = $realtime;
+    while (!grant_ok[rank]) begin
+      @(posedge host_clk);
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("rank %0d: host not ready to grant after 5 us", rank));
+        return;
+      end
+    end
+    request.release_request = 0;
+    request.rank = rank;
+    request.timer = timer;
+    request.count = count;
+    own_requests.push_back(request);
+    start = $realtime;
+    while (!engine_owned[rank]) begin
+      @(posedge host_clk);
+      if ($realtime - start > 100.0) begin
+        fail($sformatf("rank %0d: grant not seen by the model", rank));
+        return;
+      end
+    end
+  endtask
+
+  task automatic release_rank(int rank);
+    realtime start;
+    own_request_t request;
+    request.release_request = 1;
+    request.rank = rank;
+    request.timer = 0;
+    request.count = 0;
+    own_requests.push_back(request);
+    start = $realtime;
+    while (engine_owned[rank]) begin
+      @(posedge host_clk);
+      if ($realtime - start > 3000.0) begin
+        fail($sformatf("rank %0d: no acknowledge after 3 us", rank));
+        return;
+      end
+    end
+  endtask
+
+  task automatic grant_staggered();
+    for (int r = 0; r < 4; r++) begin
+      grant(r, programmed.trefi * (r + 1) / 4, 0);
+    end
+  endtask
+
+  // Releases on consecutive host_clk cycles, so the closing PREabs fall close together
+  task automatic release_together();
+    own_request_t request;
+    realtime start;
+    request.timer = 0;
+    request.count = 0;
+    request.release_request = 1;
+    for (int r = 0; r < 4; r++) begin
+      request.rank = r;
+      own_requests.push_back(request);
+    end
+    start = $realtime;
+    while (engine_owned[0] || engine_owned[1] || engine_owned[2] || engine_owned[3]) begin
+      @(posedge host_clk);
+      if ($realtime - start > 3000.0) begin
+        fail("ranks released together: not every acknowledge came back");
+        break;
+      end
+    end
+  endtask
+
+  task automatic release_all();
+    for (int r = 0; r < 4; r++) begin
+      if (engine_owned[r]) begin
+        release_rank(r);
+      end
+    end
+  endtask
+
+  // Lookup generation
+  pattern_t    pattern = SPREAD;
+  bit          generating = 0;
+  int          bag_min = 8;
+  int          bag_max = 40;
+  int          invalid_pct = 0;
+  int          force_table = -1;
+  int          bags_to_make = -1;
+  int          spread_index = 0;
+  logic [15:0] hit_rows [32];
+  logic [26:0] previous_burst = '0;
+
+  function automatic logic [26:0] next_burst();
+    logic [26:0] burst;
+    logic [4:0]  bank;
+    burst = 27'($urandom);
+    bank = 5'(spread_index);
+    case (pattern)
+      SPREAD: begin
+        burst[4:0] = bank;
+        spread_index++;
+      end
+      ROW_HITS: begin
+        burst[4:0] = bank;
+        burst[26:11] = hit_rows[bank];
+        spread_index++;
+      end
+      CONFLICTS: begin
+        if ($urandom_range(1) == 0) begin
+          burst[4:0] = previous_burst[4:0];
+        end
+        if ($urandom_range(3) == 0) begin
+          burst[26:11] = previous_burst[26:11];
+        end
+      end
+      default: ;
+    endcase
+    previous_burst = burst;
+    return burst;
+  endfunction
+
+  function automatic void make_bag(int size);
+    int table_index;
+    logic [26:0] burst;
+    for (int i = 0; i < size; i++) begin
+      while (invalid_pct > 0 && int'($urandom_range(99)) < invalid_pct) begin
+        u_stream.push_lookup(make_lookup(1'($urandom), int'($urandom_range(7)), 1'b0, 27'($urandom)));
+      end
+      table_index = force_table >= 0 ? force_table : int'($urandom_range(7));
+      force_table = -1;
+      burst = next_burst();
+      u_stream.push_lookup(make_lookup(i == size - 1, table_index, 1'b1, burst - table_base[table_index]));
+    end
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge host_clk);
+      if (generating && bags_to_make != 0 && u_stream.words.size() < 6) begin
+        make_bag(int'($urandom_range(bag_max - bag_min)) + bag_min);
+        if (bags_to_make > 0) begin
+          bags_to_make--;
+        end
+      end
+    end
+  end
+
+  task automatic start_traffic(int bags = -1);
+    bags_to_make = bags;
+    generating = 1;
+    u_stream.hold = 0;
+  endtask
+
+  task automatic wait_bags_made();
+    while (bags_to_make != 0) begin
+      @(posedge host_clk);
+    end
+  endtask
+
+  task automatic wait_drained(realtime limit = 30000.0);
+    realtime start;
+    start = $realtime;
+    generating = 0;
+    u_stream.flush();
+    while (!u_stream.drained()) begin
+      @(posedge host_clk);
+      if ($realtime - start > limit) begin
+        fail($sformatf("%0d bags still expected after %0.0f ns", u_stream.expected.size(), limit));
+        break;
+      end
+    end
+  endtask
+
+  // Stream cut by a reset, then restarted from a bag boundary
+  task automatic cut_stream();
+    generating = 0;
+    u_stream.cut();
+  endtask
+
+  task automatic recover(logic [3:0] lost);
+    logic [31:0] status;
+    read_status(status);
+    if (!status[0]) begin
+      fail($sformatf("STATUS 0x%08h after a reset: ABORT not set", status));
+    end
+    u_stream.ports_closed = 1;
+    wait_settled(status);
+    if (status[11:8] !== lost) begin
+      fail($sformatf("STATUS.LOST is %04b, expected %04b", status[11:8], lost));
+    end
+    clear_abort(lost);
+  endtask
+
+  // ABORT stays set while the abort lasts, so the clear is repeated until it reads back as 0
+  task automatic clear_abort(logic [3:0] lost);
+    logic [31:0] status;
+    realtime start;
+    start = $realtime;
+    u_stream.restart();
+    u_stream.ports_closed = 0;
+    forever begin
+      reg_write(STATUS, {20'd0, lost, 8'h01});
+      read_status(status);
+      if (!status[0]) begin
+        break;
+      end
+      if ($realtime - start > 3000.0) begin
+        fail($sformatf("STATUS 0x%08h: ABORT still set 3 us after the restart", status));
+        break;
+      end
+    end
+    if (status[11:8] != 0) begin
+      fail($sformatf("STATUS 0x%08h: LOST not cleared", status));
+    end
+  endtask
+
+  // Reset, configuration and first grants
+  task automatic bring_up(timing_t timing, bit random_bases);
+    logic [31:0] status;
+    for (int t = 0; t < 8; t++) begin
+      table_base[t] = '0;
+    end
+    programmed = RESET_VALUES;
+    #30.0;
+    @(posedge core_clk);
+    #(DRIVE_SKEW) core_rst_n = 1;
+    #(DRIVE_SKEW) cfg_rst_n = 1;
+    @(posedge host_clk);
+    #(DRIVE_SKEW) host_rst_n = 1;
+    #(DRIVE_SKEW) dfi_rst_n = 4'hF;
+    monitor_on = 1;
+    reg_read(STATUS, status);
+    if (!status[0]) begin
+      fail($sformatf("STATUS 0x%08h after reset: ABORT not set", status));
+    end
+    wait_settled(status);
+    program_timing(timing);
+    program_bases(random_bases);
+    clear_abort(4'b0000);
+    #100.0;
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] status;
+    wait_drained();
+    #300.0;
+    release_all();
+    #100.0;
+    read_status(status);
+    if (!status[1] || status[7:4] != 0 || status[0]) begin
+      fail($sformatf("STATUS 0x%08h at the end: expected IDLE, no rank owned, no abort", status));
+    end
+    note($sformatf("%0d bags checked, %0d lookups, index stalls %0d, result stalls %0d",
+                   u_stream.bags_checked, u_stream.lookups_accepted, u_stream.index_stall_cycles,
+                   u_stream.result_stall_cycles));
+    note($sformatf("refreshes %0d %0d %0d %0d, worst acknowledge %0.2f %0.2f %0.2f %0.2f ns",
+                   ref_count[0], ref_count[1], ref_count[2], ref_count[3],
+                   worst_ack_ns[0], worst_ack_ns[1], worst_ack_ns[2], worst_ack_ns[3]));
+  endtask
+
+  task automatic verdict();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in %s", errors, run_name);
+    end
+    $finish;
+  endtask
+
+  // Lookups read per rank per 1,000 core_clk cycles over a window
+  task automatic measure(realtime window, output real rate);
+    int start_count [4];
+    realtime start;
+    real total;
+    start = $realtime;
+    for (int r = 0; r < 4; r++) begin
+      start_count[r] = rd_count[r];
+    end
+    #(window);
+    total = 0.0;
+    for (int r = 0; r < 4; r++) begin
+      total += real'(rd_count[r] - start_count[r]);
+      note($sformatf("rank %0d: %0d reads in the window", r, rd_count[r] - start_count[r]));
+    end
+    rate = total / 4.0 / (($realtime - start) / core_period) * 1000.0;
+    $display("FIGURE steady_start_ns %0.0f", start);
+    $display("FIGURE steady_end_ns %0.0f", $realtime);
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    real rate, goal;
+    bring_up(DDR5_4400, 1);
+    grant_staggered();
+    pattern = SPREAD;
+    u_stream.max_outstanding = 512;
+    start_traffic();
+    #1000.0;
+    measure(4.0 * real'(programmed.trefi) * 1.818 + 400.0, rate);
+    goal = 0.88 * 1000.0 * real'(lanes) / 32.0;
+    $display("FIGURE lookups_per_kcycle %0.1f", rate);
+    $display("FIGURE reduce_lanes %0d", lanes);
+    if (rate < goal) begin
+      fail($sformatf("%0.1f lookups per 1,000 cycles, goal %0.1f", rate, goal));
+    end
+    finish_run();
+  endtask
+
+  task automatic run_random_rows();
+    real rate;
+    bring_up(DDR5_4400, 1);
+    grant_staggered();
+    pattern = RANDOM_ROWS;
+    data_mix = 1;
+    u_stream.max_outstanding = 512;
+    start_traffic();
+    #800.0;
+    measure(6000.0, rate);
+    $display("FIGURE random_lookups_per_kcycle %0.1f", rate);
+    finish_run();
+  endtask
+
+  task automatic run_rowhit_maxlat();
+    real rate, goal;
+    timing_t timing;
+    timing = DDR5_4400;
+    timing.rd_latency = 10;
+    timing.trefi = 4095;
+    for (int r = 0; r < 4; r++) begin
+      if (!$test$plusargs("phy_latency")) begin
+        phy_latency[r] = 6;
+      end
+    end
+    for (int b = 0; b < 32; b++) begin
+      hit_rows[b] = 16'($urandom);
+    end
+    bring_up(timing, 1);
+    for (int r = 0; r < 4; r++) begin
+      grant(r, 4095, 0);
+    end
+    pattern = ROW_HITS;
+    u_stream.max_outstanding = 256;
+    start_traffic();
+    #600.0;
+    measure(3000.0, rate);
+    goal = 0.98 * 1000.0 * real'(lanes) / 32.0;
+    $display("FIGURE rowhit_lookups_per_kcycle %0.1f", rate);
+    if (rate < goal) begin
+      fail($sformatf("%0.1f lookups per 1,000 cycles on row hits, goal %0.1f", rate, goal));
+    end
+    finish_run();
+  endtask
+
+  task automatic mid_traffic(timing_t timing, bit random_bases);
+    bring_up(timing, random_bases);
+    grant_staggered();
+    data_mix = 1;
+    bag_min = 1;
+    bag_max = 12;
+    u_stream.valid_gap_pct = 20;
+    u_stream.ready_pct = 80;
+    start_traffic();
+    #1500.0;
+  endtask
+
+  // The first bag after a reset, ready on the index port in the first cycle
+  task automatic first_bag_after(int table_index);
+    force_table = table_index;
+    make_bag(3);
+    u_stream.hold = 0;
+    generating = 1;
+  endtask
+
+  task automatic run_reset_core();
+    mid_traffic(CONSERVATIVE, 1);
+    @(posedge core_clk);
+    cut_stream();
+    #(DRIVE_SKEW) core_rst_n = 0;
+    #40.0;
+    first_bag_after(3);
+    @(posedge core_clk);
+    #(DRIVE_SKEW) core_rst_n = 1;
+    recover(4'b0000);
+    #1500.0;
+    finish_run();
+  endtask
+
+  task automatic run_reset_cfg();
+    logic [31:0] data;
+    logic [1:0] response;
+    mid_traffic(CONSERVATIVE, 1);
+    @(posedge cfg_clk);
+    cut_stream();
+    #(DRIVE_SKEW) cfg_rst_n = 0;
+    #40.0;
+    programmed = RESET_VALUES;
+    for (int t = 0; t < 8; t++) begin
+      table_base[t] = '0;
+    end
+    first_bag_after(3);
+    @(posedge cfg_clk);
+    #(DRIVE_SKEW) cfg_rst_n = 1;
+    u_axil.read(TIMING0, data, response);
+    if (response !== OKAY || data !== 32'(RESET_VALUES.trcd)) begin
+      fail($sformatf("first read after cfg reset: TRCD 0x%08h response %b", data, response));
+    end
+    recover(4'b0000);
+    #1500.0;
+    finish_run();
+  endtask
+
+  task automatic run_reset_host();
+    logic [31:0] status;
+    mid_traffic(DDR5_4400, 1);
+    @(posedge host_clk);
+    cut_stream();
+    #(DRIVE_SKEW) host_rst_n = 0;
+    #40.0;
+    first_bag_after(int'($urandom_range(7)));
+    @(posedge host_clk);
+    #(DRIVE_SKEW) host_rst_n = 1;
+    recover(4'b0000);
+    read_status(status);
+    if (status[7:4] != 4'hF) begin
+      fail($sformatf("STATUS.OWNED %04b after host reset, every rank should stay owned", status[7:4]));
+    end
+    #500.0;
+    release_rank(1);
+    grant(1);
+    #1000.0;
+    finish_run();
+  endtask
+
+  // Dfi reset of an owned rank with reads outstanding
+  task automatic dfi_reset(int rank, realtime length);
+    realtime start;
+    start = $realtime;
+    while (!(open_banks[rank] > 0 && reads_in_flight[rank] > 0)) begin
+      @(posedge dfi_clk[rank]);
+      if ($realtime - start > 2000.0) begin
+        fail($sformatf("rank %0d: no reads outstanding to reset into", rank));
+        break;
+      end
+    end
+    cut_stream();
+    #(DRIVE_SKEW) dfi_rst_n[rank] = 0;
+    note($sformatf("dfi_rst_n%0d asserted with %0d banks open and %0d reads in flight, %0d refreshes postponed",
+                   rank, open_banks[rank], reads_in_flight[rank], refresh_count[rank]));
+    #(length);
+    @(posedge dfi_clk[rank]);
+    #(DRIVE_SKEW) dfi_rst_n[rank] = 1;
+    if (!grant_ok[rank]) begin
+      fail($sformatf("rank %0d: host has not refreshed in time to grant after the reset", rank));
+    end
+    grant(rank);
+
+    // Grant again if that grant was answered with a lost state, so the rest of the run is still checked
+    #200.0;
+    if (!engine_owned[rank]) begin
+      grant(rank);
+    end
+  endtask
+
+  task automatic run_reset_dfi2();
+    bring_up(DDR5_4400, 1);
+    grant(0, 600, 0);
+    grant(1, 1100, 0);
+    grant(2, 1500, programmed.ref_limit);
+    grant(3, 2100, 0);
+    data_mix = 1;
+    bag_min = 2;
+    bag_max = 12;
+    start_traffic();
+    #1000.0;
+    fork
+      dfi_reset(2, 1000.0);
+      begin
+        #1.0;
+        first_bag_after(int'($urandom_range(7)));
+      end
+    join
+    recover(4'b0100);
+    #1500.0;
+    finish_run();
+  endtask
+
+  task automatic run_reset_dfi1();
+    mid_traffic(CONSERVATIVE, 1);
+    fork
+      dfi_reset(1, 1000.0);
+      begin
+        #1.0;
+        first_bag_after(3);
+      end
+    join
+    recover(4'b0010);
+    #1500.0;
+    finish_run();
+  endtask
+
+  // Granted at the limit, the rank refreshes at once, and the release meets that refresh
+  task automatic release_in_refresh(int rank);
+    int seen;
+    realtime start;
+    release_rank(rank);
+    seen = ref_count[rank];
+    grant(rank, -1, programmed.ref_limit);
+    start = $realtime;
+    while (ref_count[rank] == seen) begin
+      @(posedge host_clk);
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("rank %0d: no refresh seen in 5 us", rank));
+        return;
+      end
+    end
+    release_rank(rank);
+    if (worst_ack_ns[rank] == 0.0 || $realtime - start > 2000.0) begin
+      fail($sformatf("rank %0d: release during refresh not seen", rank));
+    end
+    grant(rank);
+  endtask
+
+  task automatic cycle_ownership(int rank, realtime end_time);
+    realtime start;
+    while ($realtime < end_time) begin
+      start = $realtime;
+      grant(rank);
+      #120.0;
+      release_rank(rank);
+      while ($realtime < start + 200.0) begin
+        @(posedge host_clk);
+      end
+    end
+    grant(rank);
+  endtask
+
+  task automatic run_ownership();
+    realtime end_time;
+    void'($value$plusargs("own_us=%d", own_us));
+    bring_up(DDR5_4400, 1);
+    grant_staggered();
+    release_rank(0);
+    release_rank(1);
+    start_traffic();
+    end_time = $realtime + 1000.0 * real'(own_us);
+    fork
+      cycle_ownership(0, end_time);
+      begin
+        #100.0;
+        cycle_ownership(1, end_time);
+      end
+      begin
+        release_in_refresh(2);
+        release_in_refresh(2);
+      end
+      begin
+        #2000.0;
+        release_rank(3);
+        #200.0;
+        grant(3, programmed.trp + 30, programmed.ref_limit);
+        #1000.0;
+        release_rank(3);
+        #200.0;
+        grant(3, 5, programmed.ref_limit - 1);
+      end
+    join
+    finish_run();
+  endtask
+
+  task automatic run_backpressure();
+    int checked;
+    realtime start;
+    for (int r = 0; r < 4; r++) begin
+      phy_latency[r] = (r == 2) ? 6 : 1;
+    end
+    bring_up(DDR5_4400, 1);
+    grant_staggered();
+    data_mix = 1;
+
+    // Back-to-back one-lookup bags
+    bag_min = 1;
+    bag_max = 1;
+    u_stream.ready_pct = 70;
+    start_traffic(300);
+    wait_bags_made();
+    wait_drained();
+
+    // Result reads held off for 100 bags
+    u_stream.ready_hold = 1;
+    checked = u_stream.bags_checked;
+    start_traffic(100);
+    wait_bags_made();
+    #2000.0;
+    if (u_stream.bags_checked != checked) begin
+      fail("bags delivered while host_res_ready was low");
+    end
+    u_stream.ready_hold = 0;
+    wait_drained();
+
+    // Index backpressure with every rank released
+    release_all();
+    bag_min = 24;
+    bag_max = 32;
+    u_stream.ready_pct = 100;
+    checked = u_stream.index_stall_cycles;
+    start_traffic(44);
+    start = $realtime;
+    while (u_stream.index_stall_cycles < checked + 300) begin
+      @(posedge host_clk);
+      if ($realtime - start > 3000.0) begin
+        fail("index queue never pushed back");
+        break;
+      end
+    end
+    for (int r = 0; r < 4; r++) begin
+      grant(r);
+    end
+    finish_run();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data, status;
+    logic [1:0] write_response, read_response;
+    int checked;
+    logic [7:0] unlisted [10] = '{8'h04, 8'h08, 8'h0C, 8'h31, 8'h33, 8'h68, 8'h6C, 8'h80, 8'hC0, 8'hFC};
+
+    #30.0;
+    @(posedge core_clk);
+    #(DRIVE_SKEW) core_rst_n = 1;
+    #(DRIVE_SKEW) cfg_rst_n = 1;
+    @(posedge host_clk);
+    #(DRIVE_SKEW) host_rst_n = 1;
+    #(DRIVE_SKEW) dfi_rst_n = 4'hF;
+    monitor_on = 1;
+    for (int t = 0; t < 8; t++) begin
+      table_base[t] = '0;
+    end
+    wait_settled(status);
+    if (status[11:0] !== 12'h003) begin
+      fail($sformatf("STATUS 0x%08h after reset, expected ABORT and IDLE only", status));
+    end
+
+    // Reset values, then each register written and read back
+    for (int i = 0; i < TIMING_FIELDS; i++) begin
+      reg_expect(TIMING0 + 8'(4 * i), 32'(get_field(RESET_VALUES, i)));
+    end
+    for (int t = 0; t < 8; t++) begin
+      reg_expect(TABLE_BASE0 + 8'(4 * t), 32'd0);
+      reg_write(TABLE_BASE0 + 8'(4 * t), 32'h0555_5555 ^ 32'(t));
+      reg_expect(TABLE_BASE0 + 8'(4 * t), 32'h0555_5555 ^ 32'(t));
+      reg_write(TABLE_BASE0 + 8'(4 * t), 32'h02AA_AAAA ^ 32'(t << 20));
+      reg_expect(TABLE_BASE0 + 8'(4 * t), 32'h02AA_AAAA ^ 32'(t << 20));
+    end
+    for (int i = 0; i < TIMING_FIELDS; i++) begin
+      int value;
+      value = (i == 12) ? 10 : (i == 13) ? 8 : (1 << field_bits(i)) - 1;
+      reg_write(TIMING0 + 8'(4 * i), 32'(value));
+      reg_expect(TIMING0 + 8'(4 * i), 32'(value));
+      value = (i == 12) ? 4 : (i == 13) ? 1 : get_field(RESET_VALUES, i) + 1;
+      reg_write(TIMING0 + 8'(4 * i), 32'(value));
+      reg_expect(TIMING0 + 8'(4 * i), 32'(value));
+    end
+    program_timing(DDR5_4400);
+
+    // SLVERR cases change nothing
+    reg_write(TIMING0, 32'd20, SLVERR, 4'h7);
+    reg_write(TIMING0, 32'd20, SLVERR, 4'h1);
+    reg_write(TIMING0, 32'd20, SLVERR, 4'h0);
+    reg_expect(TIMING0, 32'(DDR5_4400.trcd));
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], 32'hFFFF_FFFF, SLVERR);
+      reg_read(unlisted[i], data, SLVERR);
+      if (data !== 32'd0) begin
+        fail($sformatf("unlisted address 0x%02h reads 0x%08h", unlisted[i], data));
+      end
+    end
+    reg_write(8'h60, 32'd3, SLVERR);
+    reg_write(8'h60, 32'd11, SLVERR);
+    reg_write(8'h60, 32'd0, SLVERR);
+    reg_write(8'h60, 32'd15, SLVERR);
+    reg_expect(8'h60, 32'(DDR5_4400.rd_latency));
+    reg_write(8'h64, 32'd0, SLVERR);
+    reg_write(8'h64, 32'd9, SLVERR);
+    reg_write(8'h64, 32'd15, SLVERR);
+    reg_expect(8'h64, 32'(DDR5_4400.ref_limit));
+
+    // STATUS is write-one-to-clear
+    reg_write(STATUS, 32'h0000_00F6);
+    read_status(status);
+    if (!status[0]) begin
+      fail("STATUS.ABORT cleared by a write of 0");
+    end
+    @(posedge cfg_clk);
+    u_axil.write_and_read(STATUS, 32'h1, write_response, data, read_response);
+    if (write_response !== OKAY || read_response !== OKAY || !data[0]) begin
+      fail($sformatf("write and read of STATUS together: responses %b %b, read 0x%08h", write_response,
+                     read_response, data));
+    end
+    read_status(status);
+    if (status[0]) begin
+      fail("STATUS.ABORT not cleared by a write of 1");
+    end
+
+    // Write and read of one register on the same edge
+    @(posedge cfg_clk);
+    u_axil.write_and_read(TIMING0, 32'd12, write_response, data, read_response);
+    if (write_response !== OKAY || read_response !== OKAY || data !== 32'(DDR5_4400.trcd)) begin
+      fail($sformatf("write and read of TRCD together: responses %b %b, read 0x%08h", write_response,
+                     read_response, data));
+    end
+    programmed.trcd = 12;
+    reg_expect(TIMING0, 32'd12);
+    #100.0;
+
+    // 13 lookups in bags of 8 and 5, then an idle host
+    program_bases(1);
+    grant_staggered();
+    #100.0;
+    read_status(status);
+    if (status[7:4] != 4'hF) begin
+      fail($sformatf("STATUS.OWNED %04b with every rank granted", status[7:4]));
+    end
+    data_mix = 1;
+    for (int i = 0; i < 13; i++) begin
+      u_stream.push_lookup(make_lookup(i == 7 || i == 12, int'($urandom_range(7)), 1'b1, 27'($urandom)));
+    end
+    u_stream.flush();
+    u_stream.hold = 0;
+    wait_drained(3000.0);
+    #1000.0;
+    if (u_stream.bags_checked != 2) begin
+      fail($sformatf("%0d bags from the 13-lookup batch, expected 2", u_stream.bags_checked));
+    end
+    read_status(status);
+    if (!status[1]) begin
+      fail($sformatf("STATUS 0x%08h: not IDLE after the batch", status));
+    end
+
+    // A timing write while owned waits for the release
+    reg_write(TIMING0, 32'd9);
+    bag_min = 4;
+    bag_max = 16;
+    pattern = CONFLICTS;
+    start_traffic(30);
+    wait_bags_made();
+    wait_drained();
+    release_all();
+    #100.0;
+    grant_staggered();
+
+    // TABLE_BASE refused while the engine holds lookups
+    release_all();
+    checked = u_stream.bags_checked;
+    start_traffic(6);
+    wait_bags_made();
+    u_stream.flush();
+    #200.0;
+    read_status(status);
+    if (status[1]) begin
+      fail("STATUS.IDLE set with lookups queued");
+    end
+    data = 32'(table_base[2]);
+    reg_write(TABLE_BASE0 + 8'd8, data ^ 32'h0000_1000, SLVERR);
+    reg_expect(TABLE_BASE0 + 8'd8, data);
+    grant_staggered();
+    finish_run();
+  endtask
+
+  task automatic run_cases();
+    timing_t timing;
+    timing = DDR5_4400;
+    timing.rd_latency = 4;
+    timing.trefi = 700;
+    timing.ref_limit = 1;
+    phy_latency[0] = 1;
+    phy_latency[1] = 3;
+    phy_latency[2] = 5;
+    phy_latency[3] = 2;
+    bring_up(timing, 0);
+
+    // Bases near the top of the address space wrap
+    for (int t = 0; t < 8; t++) begin
+      reg_write(TABLE_BASE0 + 8'(4 * t), 32'h07FF_FF00 + 32'(t * 9));
+    end
+    grant_staggered();
+    data_mix = 1;
+    pattern = CONFLICTS;
+    invalid_pct = 15;
+    bag_min = 1;
+    bag_max = 20;
+    u_stream.ready_pct = 60;
+    u_stream.valid_gap_pct = 40;
+    start_traffic(60);
+    wait_bags_made();
+
+    // One long bag
+    bag_min = 300;
+    bag_max = 300;
+    start_traffic(1);
+    wait_bags_made();
+    pattern = RANDOM_ROWS;
+    invalid_pct = 0;
+    bag_min = 1;
+    bag_max = 4;
+    start_traffic(40);
+    wait_bags_made();
+    wait_drained();
+
+    // Same row back to back on ranks with every bank closed
+    release_together();
+    grant_staggered();
+    #100.0;
+    begin
+      logic [26:0] row;
+      int table_index;
+      row = 27'($urandom);
+      table_index = int'($urandom_range(7));
+      for (int i = 0; i < 4; i++) begin
+        u_stream.push_lookup(make_lookup(i == 3, table_index, 1'b1, row));
+      end
+      u_stream.flush();
+      u_stream.hold = 0;
+      wait_drained();
+    end
+
+    // A release in the cycle after the grant waits for the take
+    release_rank(1);
+    grant(1);
+    release_rank(1);
+    grant(1);
+
+    // An idle rank refreshes once for each refresh that falls due
+    begin
+      int refreshes;
+      release_rank(0);
+      refreshes = ref_count[0];
+      grant(0, 50, 0);
+      #(1100.0 * 1.818);
+      release_rank(0);
+      if (ref_count[0] - refreshes != 2) begin
+        fail($sformatf("idle rank 0: %0d refreshes for 2 due", ref_count[0] - refreshes));
+      end
+    end
+    finish_run();
+  endtask
+
+  // Watchdog
+  initial begin
+    realtime limit;
+    limit = 60000.0;
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "workload" || test_name == "ownership") begin
+      limit = 150000.0;
+    end
+    #(limit);
+    fail($sformatf("watchdog: run still going after %0.0f ns", limit));
+    verdict();
+  end
+
+  // FP32 adder against the specification's vectors
+  task automatic check_fp32_vectors();
+    logic [32:0] vectors [12000];
+    int count;
+
+    // Bit 32 marks a word that the file did not fill, because Verilator has no X to test for
+    for (int i = 0; i < 12000; i++) begin
+      vectors[i] = {1'b1, 32'd0};
+    end
+    $readmemh("tests/cases/fp32_add.hex", vectors);
+    count = 0;
+    for (int i = 0; i < 4000; i++) begin
+      if (vectors[3*i][32] || vectors[3*i+1][32] || vectors[3*i+2][32]) begin
+        break;
+      end
+      count++;
+      if (fp32_add(vectors[3*i][31:0], vectors[3*i+1][31:0]) !== vectors[3*i+2][31:0]) begin
+        fail($sformatf("bench FP32 add: 0x%08h + 0x%08h gives 0x%08h, vector says 0x%08h", vectors[3*i][31:0],
+                       vectors[3*i+1][31:0], fp32_add(vectors[3*i][31:0], vectors[3*i+1][31:0]),
+                       vectors[3*i+2][31:0]));
+      end
+    end
+    if (count < 100) begin
+      fail($sformatf("tests/cases/fp32_add.hex: %0d vectors read", count));
+    end
+  endtask
+
+  initial begin
+    for (int r = 0; r < 4; r++) begin
+      phy_latency[r] = 2;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("lanes=%d", lanes));
+    void'($value$plusargs("seed=%d", data_seed));
+    if ($value$plusargs("phy_latency=%d", phy_latency[0])) begin
+      for (int r = 1; r < 4; r++) begin
+        phy_latency[r] = phy_latency[0];
+      end
+    end
+    run_name = test_name;
+    check_fp32_vectors();
+    case (test_name)
+      "workload": run_workload();
+      "random_rows": run_random_rows();
+      "rowhit_maxlat": run_rowhit_maxlat();
+      "reset_core": run_reset_core();
+      "reset_cfg": run_reset_cfg();
+      "reset_host": run_reset_host();
+      "reset_dfi2": run_reset_dfi2();
+      "reset_dfi1": run_reset_dfi1();
+      "ownership": run_ownership();
+      "backpressure": run_backpressure();
+      "registers": run_registers();
+      "cases": run_cases();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    verdict();
+  end
+
+endmodule
