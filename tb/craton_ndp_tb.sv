@@ -101,7 +101,7 @@ module craton_ndp_tb;
   real         worst_ack_ns [4];
 
   string test_name = "workload";
-  int    lanes = 8;
+  int    lanes = 4;
   int    own_us = 20;
 
   // Clock generation

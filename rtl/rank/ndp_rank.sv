@@ -4,7 +4,7 @@
 // between them reopens only after both sides have seen the flush end, so the
 // FIFO pointers of both sides restart from zero together.
 module ndp_rank #(
-  parameter int REDUCE_LANES = 8
+  parameter int REDUCE_LANES = 4
 ) (
   input  logic         core_clk,
   input  logic         dfi_clk,

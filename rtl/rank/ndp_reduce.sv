@@ -5,7 +5,7 @@
 // stops while no data arrives, and after a bag's last slice it keeps turning
 // with -0 addends until every final sum has reached the flush buffer.
 module ndp_reduce #(
-  parameter int REDUCE_LANES = 8
+  parameter int REDUCE_LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
