@@ -1,0 +1,25 @@
+# Partition views for the top: an abstract LEF, or a timing model at one corner
+source flow/openroad.tcl
+set view $::env(VIEW)
+
+if {$view eq "lef"} {
+  read_views
+  read_db $out_dir/place.odb
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef.tmp
+  file rename -force $out_dir/$design.lef.tmp $out_dir/$design.lef
+  exit
+}
+
+# One corner a session, so each model keeps its own clock-to-output
+load_stage place $view
+
+# The clock ports' driving cell would be counted into every arc of the
+# model and hide hold at the top, so the SDC is read without it
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+read_constraints $::env(SDC)
+set_wire_estimates
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$view -cell_name $design $out_dir/${design}_$view.lib.tmp
+file rename -force $out_dir/${design}_$view.lib.tmp $out_dir/${design}_$view.lib

@@ -1,0 +1,32 @@
+# Top level settings
+
+set design craton_ndp
+set child_blocks {ndp_rank}
+
+# Synthesis
+set synth_blackboxes {ndp_rank}
+set synth_keep_modules {}
+set synth_period_ps 1250
+
+# Floorplan
+set core_utilization 0.52
+set aspect_ratio 0.5
+set core_margin 2.16
+set area_growth 1.12
+set top_routing_layer M7
+set pin_layers {horizontal M4 vertical M5}
+set macro_halo 2.0
+set partition_channel 10.0
+set south_strip 5.0
+set sram_channel 20.0
+set regfile_channel 10.0
+
+# Scan chains by domain
+# The partitions' chains arrive through the RTL's lockup latches and are
+# not stitched here.
+set clock_ports {core_clk cfg_clk host_clk dfi_clk0 dfi_clk1 dfi_clk2 dfi_clk3}
+set scan_chains {host_clk {56 57} core_clk {58 59 60 61} cfg_clk {62}}
+set scan_chain_limit 1000
+
+# Placement
+set place_density 0.60

@@ -1,0 +1,29 @@
+# Rank partition outline and pins
+
+# Outline
+# The die keeps 1:1.6 and the core, inside a fixed margin, holds the grown
+# cell area at the planned utilization.
+set core_area [expr {($std_area * $area_growth + $macro_area) / $core_utilization}]
+set margin_sum [expr {2.0 * $core_margin * (1.0 + $aspect_ratio)}]
+set die_width [expr {($margin_sum + sqrt($margin_sum * $margin_sum - 4.0 * $aspect_ratio * (4.0 * $core_margin * $core_margin - $core_area))) / (2.0 * $aspect_ratio)}]
+set die_width [expr {0.432 * ceil($die_width / 0.432)}]
+set die_height [expr {0.54 * ceil($aspect_ratio * $die_width / 0.54)}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Pins
+# DFI pins face the PHY slice south of the partition. Every other pin comes
+# from the top's logic in the north.
+set dfi_pins [get_ports {dfi_*}]
+set north_pins {}
+foreach port [get_ports *] {
+  if {![string match dfi_* [get_name $port]]} {
+    lappend north_pins $port
+  }
+}
+set_io_pin_constraint -pin_names $dfi_pins -region bottom:*
+set_io_pin_constraint -pin_names $north_pins -region top:*
+place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical]
+

@@ -1,0 +1,27 @@
+# Rank partition settings
+
+set design ndp_rank
+
+set child_blocks {}
+
+# Synthesis
+set synth_blackboxes {}
+set synth_keep_modules {ndp_lane}
+set synth_period_ps 1250
+
+# Floorplan
+set core_utilization 0.58
+set aspect_ratio 1.6
+set core_margin 1.08
+set area_growth 1.12
+set top_routing_layer M6
+set pin_layers {horizontal M4 vertical M5}
+set macro_halo 2.0
+
+# Scan chains by domain: chain numbers on scan_in and scan_out
+set clock_ports {core_clk dfi_clk}
+set scan_chains {dfi_clk {0 1 2 3 4 5 6 7 8} core_clk {9 10 11 12 13}}
+set scan_chain_limit 1000
+
+# Placement
+set place_density 0.68

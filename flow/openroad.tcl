@@ -1,0 +1,86 @@
+# OpenROAD session set-up shared by every stage
+
+source flow/common.tcl
+source flow/$block/setup.tcl
+set_thread_count $threads
+
+# Hardened blocks placed at this level, as abstract views from their own build
+set block_lefs {}
+foreach child $child_blocks {
+  lappend block_lefs build/$child/$child.lef
+}
+
+proc read_views {} {
+  global tech_lef cell_lefs macro_lefs block_lefs
+  read_lef -tech $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
+    read_lef -library $lef
+  }
+}
+
+proc read_corner {corner} {
+  global macro_libs child_blocks platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  foreach lib [concat [std_cell_libs $corner] $macro_libs] {
+    read_liberty $lib
+  }
+  foreach child $child_blocks {
+    read_liberty build/$child/${child}_$corner.lib
+  }
+}
+
+proc load_stage {stage {corner SS}} {
+  global out_dir
+  read_views
+  read_corner $corner
+  read_db $out_dir/$stage.odb
+}
+
+# Write through a temporary file, so a failed run never leaves a database
+# that make would take as up to date
+proc save_stage {stage} {
+  global out_dir
+  write_db $out_dir/$stage.odb.tmp
+  file rename -force $out_dir/$stage.odb.tmp $out_dir/$stage.odb
+}
+
+# Parasitic estimates
+# Clock nets go on M5, which has a third of the resistance that the
+# platform's average clock figure assumes.
+proc set_wire_estimates {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# SDC read with every object query counted, so a constraint that names
+# nothing stops the flow instead of dropping out with a warning
+set unmatched_queries {}
+proc read_constraints {sdc} {
+  global unmatched_queries
+  set unmatched_queries {}
+  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$query ::sta_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [sta_QUERY {*}$args]
+      if {![llength $found]} {
+        lappend ::unmatched_queries "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {uplevel #0 [list source $sdc]} message]
+  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$query {}
+    rename ::sta_$query ::$query
+  }
+  if {$failed} {
+    error "reading $sdc failed: $message"
+  }
+  return $unmatched_queries
+}
+
+proc fail {message} {
+  puts "FLOW-ERROR: $message"
+  exit 1
+}
