@@ -90,18 +90,18 @@ set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n host_rst_n dfi_rst_n
 # Scan ports
 # In functional mode the tester holds scan_in and ignores scan_out. We time
 # each chain's ports against its own clock with a nominal 250 ps outside, so
-# they stay constrained without an exception. Chain 13r+c is rank r's chain c (0 to 7
-# on dfi_clkr, 8 to 12 on core_clk), then 52 on host_clk, 53 to 55 on
-# core_clk and 56 on cfg_clk.
+# they stay constrained without an exception. Chain 14r+c is rank r's chain c (0 to 8
+# on dfi_clkr, 9 to 13 on core_clk), then 56 and 57 on host_clk, 58 to 61 on
+# core_clk and 62 on cfg_clk.
 set core_clock [at_mean_arrival core_clk]
 set chain_clocks {}
 foreach rank {0 1 2 3} {
   set dfi_clock [at_mean_arrival dfi_clk$rank]
-  for {set chain 0} {$chain < 13} {incr chain} {
-    lappend chain_clocks [expr {$chain < 8 ? $dfi_clock : $core_clock}]
+  for {set chain 0} {$chain < 14} {incr chain} {
+    lappend chain_clocks [expr {$chain < 9 ? $dfi_clock : $core_clock}]
   }
 }
-lappend chain_clocks $host_clock $core_clock $core_clock $core_clock $axil_clock
+lappend chain_clocks $host_clock $host_clock $core_clock $core_clock $core_clock $core_clock $axil_clock
 set chain 0
 foreach chain_clock $chain_clocks {
   set_input_delay {*}$chain_clock -max 250 [get_ports "scan_in\[$chain\]"]

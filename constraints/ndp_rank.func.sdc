@@ -71,9 +71,9 @@ set_false_path -hold -to [get_ports {own_owned own_ack_timer own_ack_postponed}]
 # Scan ports
 # In functional mode the tester holds scan_in and ignores scan_out. We time
 # each chain's ports against its own clock, so they stay constrained without
-# an exception. Chains 0 to 7 run on dfi_clk and 8 to 12 on core_clk.
-for {set chain 0} {$chain < 13} {incr chain} {
-  set chain_clock [expr {$chain < 8 ? $dfi_clock : $core_clock}]
+# an exception. Chains 0 to 8 run on dfi_clk and 9 to 13 on core_clk.
+for {set chain 0} {$chain < 14} {incr chain} {
+  set chain_clock [expr {$chain < 9 ? $dfi_clock : $core_clock}]
   set_input_delay {*}$chain_clock -max 400 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$chain_clock -max 400 [get_ports "scan_out\[$chain\]"]

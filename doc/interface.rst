@@ -225,7 +225,11 @@ Commands
 Commands use the DDR5 encoding. A two-cycle command has ``cs_n`` low on its
 first cycle and high on its second, which is the next phase (phase 0 of the
 next dfi_clk cycle after phase 3). The engine issues only the commands
-below. Bits not listed are driven high. CID bits are zero.
+below. Within a command, bits not listed are driven high and CID bits are
+zero. A phase that carries no command half drives its idle pattern, which
+inverts every bit that the commands fix there: 0x3800 on phase 0, 0x3000 on
+phase 1, 0x3802 on phase 2 and 0x0103 on phase 3. The DRAM ignores CA while
+``cs_n`` is high outside a command's second cycle.
 
 .. list-table::
    :header-rows: 1
@@ -577,11 +581,13 @@ Scan and test
      - Shift enable
    * - ``scan_in``
      - in
-     - chains
-     - Chain inputs, west edge
+     - 63
+     - Chain inputs, west edge. Chain 14r+c is chain c of rank r (0 to 8 on
+       dfi_clkr, 9 to 13 on core_clk), chains 56 and 57 are on host_clk, 58
+       to 61 on core_clk and 62 on cfg_clk.
    * - ``scan_out``
      - out
-     - chains
+     - 63
      - Chain outputs, west edge
 
 Rank partition boundary
@@ -616,9 +622,9 @@ for chip integration and for the top's constraints.
      - Test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 13
+     - 14
      -
-     - Chains 0 to 7 on dfi_clk, 8 to 12 on core_clk
+     - Chains 0 to 8 on dfi_clk, 9 to 13 on core_clk
    * - ``lk_valid``
      - in
      - 1

@@ -36,8 +36,8 @@ switch -- $block {
     set target_aspect 1.6
     set aspect_name "height to width"
     set target_layer M6
-    set pin_rules {{dfi_* south} {* north}}
-    set chain_domains {0 dfi_clk 1 dfi_clk 2 dfi_clk 3 dfi_clk 4 dfi_clk 5 dfi_clk 6 dfi_clk 7 dfi_clk 8 core_clk 9 core_clk 10 core_clk 11 core_clk 12 core_clk}
+    set pin_rules {{dfi_clk north} {dfi_rst_n north} {dfi_* south} {* north}}
+    set chain_domains {0 dfi_clk 1 dfi_clk 2 dfi_clk 3 dfi_clk 4 dfi_clk 5 dfi_clk 6 dfi_clk 7 dfi_clk 8 dfi_clk 9 core_clk 10 core_clk 11 core_clk 12 core_clk 13 core_clk}
   }
   craton_ndp {
     set target_utilization 52.0
@@ -45,7 +45,7 @@ switch -- $block {
     set aspect_name "height to width"
     set target_layer M7
     set pin_rules {{dfi[0-3]_* south} {host_* north} {* west}}
-    set chain_domains {52 host_clk 53 core_clk 54 core_clk 55 core_clk 56 cfg_clk}
+    set chain_domains {56 host_clk 57 host_clk 58 core_clk 59 core_clk 60 core_clk 61 core_clk 62 cfg_clk}
   }
   default {
     stop "unknown block $block"
@@ -230,13 +230,16 @@ foreach bterm [$db_block getBTerms] {
 }
 
 # Signal wiring above the top layer, where any is routed
+# The decoder reports the layer of every path, junction and via in a wire.
+set decoder [odb::dbWireDecoder]
 foreach net [$db_block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  set wire [$net getWire]
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getRoutingLevel] > $layer_limit && [$wire getLength $layer] > 0} {
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $layer_limit} {
       miss "net [$net getName] is routed on [$layer getName]"
       break
     }
@@ -288,6 +291,49 @@ proc register_domain {inst} {
   return {}
 }
 
+# Source of a net through buffers: a port name, or INSTANCE/PIN of the first
+# cell that is not a buffer
+proc net_source {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc pin_source {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  return [net_source [$iterm getNet]]
+}
+
+proc port_source {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return ""
+  }
+  return [net_source [$bterm getNet]]
+}
+
 # Scan chains
 set chains_file build/$block/scan_chains.txt
 if {[info exists ::env(CHAINS)]} {
@@ -323,6 +369,9 @@ foreach line $lines {
   }
   set domains {}
   set missing 0
+  set misstitched 0
+  set unshifted 0
+  set previous ""
   foreach flop $flops {
     set inst [$db_block findInst $flop]
     if {$inst eq "NULL"} {
@@ -337,6 +386,25 @@ foreach line $lines {
       miss "flop $flop in chain $chain is a [[$inst getMaster] getName], not a scan flop"
     }
     lappend domains {*}[register_domain $inst]
+
+    # Stitching as listed, from scan_in through each SI to scan_out
+    set expected_source [expr {$previous eq "" ? "scan_in\[$chain\]" : "$previous/QN"}]
+    if {[pin_source $inst SI] ne $expected_source} {
+      incr misstitched
+    }
+    if {[pin_source $inst SE] ne "scan_en"} {
+      incr unshifted
+    }
+    set previous $flop
+  }
+  if {$previous ne "" && [port_source "scan_out\[$chain\]"] ne "$previous/QN"} {
+    miss "scan_out\[$chain\] is not driven by the last flop of chain $chain"
+  }
+  if {$misstitched} {
+    miss "chain $chain has $misstitched flops whose SI is not fed as listed"
+  }
+  if {$unshifted} {
+    miss "chain $chain has $unshifted flops whose SE is not on scan_en"
   }
   if {$missing} {
     miss "chain $chain names $missing flops that the database lacks"

@@ -83,8 +83,8 @@ module craton_ndp_tb;
   // Test and scan
   logic        test_mode = 0;
   logic        scan_en = 0;
-  logic [56:0] scan_in = '0;
-  logic [56:0] scan_out;
+  logic [62:0] scan_in = '0;
+  logic [62:0] scan_out;
 
   // Register mirror and per-rank model state
   timing_t     programmed = RESET_VALUES;

@@ -13,9 +13,9 @@ module ndp_rank #(
   input  logic         test_mode,
   /* verilator lint_off UNUSEDSIGNAL */ // scan is stitched after synthesis
   input  logic         scan_en,
-  input  logic [12:0]  scan_in,
+  input  logic [13:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [12:0]  scan_out,
+  output logic [13:0]  scan_out,
 
   input  logic         lk_valid,
   input  logic [31:0]  lk_data,

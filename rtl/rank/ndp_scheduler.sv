@@ -351,12 +351,20 @@ module ndp_scheduler (
   logic [2:0]  target_group;
   logic [1:0]  target_ba;
 
+  localparam logic [13:0] IDLE_PHASE0 = 14'h3800;
+  localparam logic [13:0] IDLE_PHASE1 = 14'h3000;
+  localparam logic [13:0] IDLE_PHASE2 = 14'h3802;
+  localparam logic [13:0] IDLE_PHASE3 = 14'h0103;
+
   assign target_group = target_bank[4:2];
   assign target_ba    = target_bank[1:0];
 
+  // Idle phases drive the inverse of the commands' fixed bits, so every CA
+  // flop toggles and no port is a constant that the rank's timing model
+  // would leave without an arc
   always_comb begin
-    phase0 = '1;
-    phase1 = '1;
+    phase0 = IDLE_PHASE0;
+    phase1 = IDLE_PHASE1;
     if (act) begin
       phase0 = {3'b000, target_group, target_ba, target_row[3:0], 2'b00};
       phase1 = {2'b00, target_row[15:4]};
@@ -370,8 +378,8 @@ module ndp_scheduler (
   end
 
   always_comb begin
-    phase2 = '1;
-    phase3 = '1;
+    phase2 = IDLE_PHASE2;
+    phase3 = IDLE_PHASE3;
     if (rd) begin
       phase2 = {3'b000, bank[0][4:2], bank[0][1:0], 1'b1, 5'b11101};
       phase3 = {3'b111, 1'b1, 1'b1, 1'b0, head_col, 2'b00};
@@ -381,7 +389,7 @@ module ndp_scheduler (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dfi_cs_n <= 4'b1111;
-      dfi_ca   <= '1;
+      dfi_ca   <= {IDLE_PHASE3, IDLE_PHASE2, IDLE_PHASE1, IDLE_PHASE0};
     end else begin
       dfi_cs_n <= {1'b1, !rd, 1'b1, !(act || pre || preab || refab)};
       dfi_ca   <= {phase3, phase2, phase1, phase0};

@@ -74,9 +74,9 @@ module craton_ndp (
   input  logic         scan_en,
   // Top chain inputs 52 to 56 have no load until scan insertion
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [56:0]  scan_in,
+  input  logic [62:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [56:0]  scan_out
+  output logic [62:0]  scan_out
 );
 
   logic         core_clock;
@@ -153,8 +153,8 @@ module craton_ndp (
   logic [3:0]   own_owned;
   logic [47:0]  own_ack_timer;
   logic [15:0]  own_ack_postponed;
-  logic [51:0]  rank_scan_out;
-  logic [51:0]  scan_latched;
+  logic [55:0]  rank_scan_out;
+  logic [55:0]  scan_latched;
 
   // Test clock muxes
   ndp_clock_mux u_core_clk_mux (
@@ -515,8 +515,8 @@ module craton_ndp (
     .dfi_rst_n           (dfi_reset_n[0]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[12:0]),
-    .scan_out            (rank_scan_out[12:0]),
+    .scan_in             (scan_in[13:0]),
+    .scan_out            (rank_scan_out[13:0]),
     .lk_valid            (lk_valid[0]),
     .lk_data             (lk_data[31:0]),
     .lk_credit           (lk_credit[0]),
@@ -549,8 +549,8 @@ module craton_ndp (
     .dfi_rst_n           (dfi_reset_n[1]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[25:13]),
-    .scan_out            (rank_scan_out[25:13]),
+    .scan_in             (scan_in[27:14]),
+    .scan_out            (rank_scan_out[27:14]),
     .lk_valid            (lk_valid[1]),
     .lk_data             (lk_data[63:32]),
     .lk_credit           (lk_credit[1]),
@@ -583,8 +583,8 @@ module craton_ndp (
     .dfi_rst_n           (dfi_reset_n[2]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[38:26]),
-    .scan_out            (rank_scan_out[38:26]),
+    .scan_in             (scan_in[41:28]),
+    .scan_out            (rank_scan_out[41:28]),
     .lk_valid            (lk_valid[2]),
     .lk_data             (lk_data[95:64]),
     .lk_credit           (lk_credit[2]),
@@ -617,8 +617,8 @@ module craton_ndp (
     .dfi_rst_n           (dfi_reset_n[3]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[51:39]),
-    .scan_out            (rank_scan_out[51:39]),
+    .scan_in             (scan_in[55:42]),
+    .scan_out            (rank_scan_out[55:42]),
     .lk_valid            (lk_valid[3]),
     .lk_data             (lk_data[127:96]),
     .lk_credit           (lk_credit[3]),
@@ -645,11 +645,11 @@ module craton_ndp (
   );
 
   // Lockup latches on the rank chains, each clocked by its chain's domain
-  for (genvar chain = 0; chain < 52; chain++) begin : g_lockup
+  for (genvar chain = 0; chain < 56; chain++) begin : g_lockup
     logic latch_clk;
 
-    if ((chain % 13) < 8) begin : g_dfi
-      assign latch_clk = dfi_clock[chain / 13];
+    if ((chain % 14) < 9) begin : g_dfi
+      assign latch_clk = dfi_clock[chain / 14];
     end else begin : g_core
       assign latch_clk = core_clock;
     end
@@ -662,6 +662,6 @@ module craton_ndp (
   end
 
   // Top chains are stitched after synthesis
-  assign scan_out = {5'b00000, scan_latched};
+  assign scan_out = {7'b0000000, scan_latched};
 
 endmodule
