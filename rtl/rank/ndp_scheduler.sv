@@ -256,6 +256,7 @@ module ndp_scheduler (
   logic refreshing;
   logic release_sent;
   logic stream;
+  logic refresh_now;
 
   assign rfc_ok      = rfc_wait == 9'd0;
   assign all_pre_ok  = rfc_ok && (&pre_ok);
@@ -263,7 +264,11 @@ module ndp_scheduler (
   assign any_open    = |bank_open;
   assign act_rank_ok = rfc_ok && preab_wait == 6'd0 && rrd_s_wait == 4'd0 &&
                        faw_wait[3] == 6'd0;
-  assign stream      = owned && !release_req && !refreshing && !hold;
+  // An urgent refresh stops the stream in the cycle it is seen, before the
+  // registered refreshing flag follows, so no ACT slips in after a grant at
+  // the postponed limit
+  assign refresh_now = refreshing || refresh_urgent;
+  assign stream      = owned && !release_req && !refresh_now && !hold;
 
   // ACT and PRE candidates, oldest first
   logic [15:0] act_candidate;
@@ -310,7 +315,7 @@ module ndp_scheduler (
         preab        = 1'b1;
         release_done = 1'b1;
       end
-    end else if (owned && refreshing) begin
+    end else if (owned && refresh_now) begin
       if (any_open) begin
         preab = all_pre_ok;
       end else begin
