@@ -4,18 +4,33 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and worked concrete cases through it by reading and arithmetic. DR-1 to
 DR-12 come from the review of the first plan and DR-13 to DR-18 from a second
-review of the revised plan. Every fix below is in the specification. The
-flow runs named for DR-10 to DR-12 have not been made yet and are planned.
+review of the revised plan. Every fix below is in the specification.
+
+The result column is from the sign-off bench run of commit 6963a1f, in which
+21 of 22 items passed. Only the ownership run failed, so DR-9 and DR-16 are
+not yet shown to be fixed. In that run rank 3, granted at REF_LIMIT with tRP +
+30 cycles on its timer, opens a row before it refreshes, and tRAS then holds
+off its PREab and REFab until the count has passed the limit (``ownership:
+rank 3: 5 refreshes postponed, limit 4``). This is a design fault. Commit
+3f391dd fixes it in the scheduler, which now stops ACT and RD in the cycle
+that ``refresh_urgent`` is seen, and the results here will be taken again from
+a sign-off bench run of that commit. The checks named for DR-10 to DR-12 need
+a placed or routed design and have not been run yet.
+
+After both reviews, the first synthesis led us to change ``REDUCE_LANES``
+from 8 to 4 and the scan chains from 13 to 14 per rank (Sizing and Scan chains
+sections of the specification). That change has not been reviewed yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 8 30 18
+   :widths: 6 32 7 26 15 14
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - DR-1
      - With one broadcast pointer, a refresh on one rank (about 350 ns without
        data) stalls the other three after the 28 or so lookups they have
@@ -24,6 +39,8 @@ flow runs named for DR-10 to DR-12 have not been made yet and are planned.
      - Each rank has its own read pointer in the index queue and its own link
        fetcher, so the ranks drift apart by up to the queue's depth.
      - workload
+     - pass, with about one refresh per rank in the measured window
+       (Throughput section of the specification)
    * - DR-2
      - One-lookup bags drain bag k+2 into an SRAM while bag k is still read
        from it, so a single-port result SRAM gets a write and a read in one
@@ -33,14 +50,17 @@ flow runs named for DR-10 to DR-12 have not been made yet and are planned.
        writes and reads on alternate cycles, the pair in opposite phase.
      - backpressure, and the assertion in ``ndp_result_bank`` that no SRAM
        sees a read and a write in one cycle
+     - pass, and the assertion did not fire in any run
    * - DR-3
      - An 8-slice read-data FIFO is shorter than its reservation loop (about
        45 ns at the largest latency), which caps a rank at 221 lookups per
        1,000 cycles before refresh.
      - medium
      - Depth from the loop at the largest read latency, 12 slices (24 words)
-       at 8 lanes. RD_LATENCY accepts only 4 to 10.
+       at 8 lanes and 7 slices (14 words) at the built 4 lanes. RD_LATENCY
+       accepts only 4 to 10.
      - rowhit_maxlat
+     - pass, 125.0 per 1,000 cycles
    * - DR-4
      - The throughput bound had no workload. Random rows read in order reach
        about 229 per 1,000 cycles from bank conflicts and 212 with refresh,
@@ -50,6 +70,7 @@ flow runs named for DR-10 to DR-12 have not been made yet and are planned.
        16-Gb DDR5-4400 timing and refresh on, over at least four tREFI. The
        random-row rate is reported as a DRAM-bound estimate.
      - workload (held to the goal), random_rows (reported)
+     - pass, workload 121.8 and random_rows 119.3 per 1,000 cycles
    * - DR-5
      - A 13-lookup batch in bags of 8 and 5 leaves three slots of its second
        index word that pollute the next bag, add false bags or leave a bag
@@ -58,6 +79,7 @@ flow runs named for DR-10 to DR-12 have not been made yet and are planned.
      - The lookup carries a valid bit and a 27-bit row, and ingress drops
        invalid slots.
      - registers (13-lookup batch, then an idle host reads exactly two bags)
+     - pass
    * - DR-6
      - A dfi reset of an owned rank granted at the postponed limit clears its
        timer and count, so a due refresh is missed and a later release hangs
@@ -67,6 +89,7 @@ flow runs named for DR-10 to DR-12 have not been made yet and are planned.
        timer 0 and the count at REF_LIMIT. The host closes the banks and
        refreshes before anything else.
      - reset_dfi2
+     - pass
    * - DR-7
      - A core reset or one dfi reset leaves the ranks at different bags, so
        the readout joins sums of different bags, and untagged late read data
@@ -76,6 +99,7 @@ flow runs named for DR-10 to DR-12 have not been made yet and are planned.
        lookaheads, drops late data until outstanding reads reach zero and
        restarts bag numbering. STATUS.ABORT reports it.
      - reset_core, reset_dfi2
+     - pass
    * - DR-8
      - Partition configuration copies cleared by a reset are never sent
        again, so a table-3 lookup uses base 0, and a reset update toggle
@@ -85,6 +109,7 @@ flow runs named for DR-10 to DR-12 have not been made yet and are planned.
        before it gives credits. The dfi side ignores toggles while its core
        side is in reset.
      - reset_core, reset_dfi1
+     - pass
    * - DR-9
      - The refresh timer stops while it crosses. At 5 to 8 ns lost per grant
        and acknowledge, a host that grants and releases every 1 us runs one
@@ -93,14 +118,17 @@ flow runs named for DR-10 to DR-12 have not been made yet and are planned.
      - The receiving side shortens the loaded timer by the worst-case
        crossing time, so refresh only comes early.
      - ownership
+     - run fails, on this row's grant at the limit
    * - DR-10
      - The read-data FIFO alone puts over 5,000 flops on dfi_clk, more than
        five chains of 1,000 can hold.
      - medium
-     - Chains are counted per domain from each unit's flops, 8 on dfi_clk and
-       5 on core_clk per partition, 57 in all.
+     - Chains are counted per domain from each unit's flops. The first
+       synthesis found 8,010 dfi_clk flops, 1,002 a chain over eight, so a
+       rank has 9 dfi_clk and 5 core_clk chains, 63 in all at the top.
      - CI scan check on the placed partition and the scan shift simulation
-       (planned)
+     - not run. The first flow run's scan swap stopped at the chain limit,
+       which led to the ninth chain.
    * - DR-11
      - Top core_clk sinks at 250 to 300 ps and partition sinks at 270 to
        330 ps give 80 ps of nominal skew, and with the partition's own spread
@@ -110,7 +138,8 @@ flow runs named for DR-10 to DR-12 have not been made yet and are planned.
        partition, top core_clk and cfg_clk sinks within 20 ps of the
        partitions' mean (about 300 ps).
      - flat skew and hold reports for core_clk and for cfg_clk into core_clk
-       at SS and FF with derates (planned)
+       at SS and FF with derates
+     - not run
    * - DR-12
      - About 1,700 macro inputs at the top need 50 ps of hold at every corner.
        Two or three BUFx2 each use 77 to 115% of the top's 10% hold-buffer
@@ -119,7 +148,7 @@ flow runs named for DR-10 to DR-12 have not been made yet and are planned.
      - Macro clock pins are scheduled 30 to 40 ps early, and HB delay cells
        are allowed for hold repair.
      - the top's hold-buffer report after routed hold repair at TT and FF
-       (planned)
+     - not run
    * - DR-13
      - A host reset empties the index queue but leaves the ranks running, so
        when ``host_rst_n`` pulses alone the ranks sit at different words and
@@ -127,6 +156,7 @@ flow runs named for DR-10 to DR-12 have not been made yet and are planned.
      - high
      - Every reset aborts the stream, the host's included.
      - reset_host
+     - pass
    * - DR-14
      - A dfi reset clears the outstanding-read count that was to discard late
        data, so stale slices enter the emptied read-data FIFO and every later
@@ -135,6 +165,7 @@ flow runs named for DR-10 to DR-12 have not been made yet and are planned.
      - After a dfi reset the rank discards all read data for a fixed
        24-cycle window and reports itself in reset until the window ends.
      - reset_dfi2 (reads outstanding at the reset)
+     - pass
    * - DR-15
      - After an abort the host ports reopen by themselves, and the host
        cannot tell where its stream was cut.
@@ -143,6 +174,7 @@ flow runs named for DR-10 to DR-12 have not been made yet and are planned.
        holds index ready and result valid low until software clears
        STATUS.ABORT. The host restarts at a bag boundary.
      - reset_core, reset_cfg, reset_host, reset_dfi2, reset_dfi1
+     - pass
    * - DR-16
      - The acknowledge returns a rank about 5 ns after its last precharge,
        well inside tRP (14.5 ns or more), and no rule says who waits. A
@@ -153,6 +185,7 @@ flow runs named for DR-10 to DR-12 have not been made yet and are planned.
        a grant.
      - ownership (release during refresh, DDR5 timing checks across each
        change of owner)
+     - run fails on the DR-9 case, with no error on this row's checks
    * - DR-17
      - A table-base write takes effect at different lookups on different
        ranks, because the ranks drift apart.
@@ -160,6 +193,7 @@ flow runs named for DR-10 to DR-12 have not been made yet and are planned.
      - A table-base write while STATUS.IDLE is low returns SLVERR and changes
        nothing.
      - registers
+     - pass
    * - DR-18
      - Reset assertion is asynchronous but feeds synchronous reset inputs, so
        a live DRAM can see a corrupted command. If CA4 clears one edge before
@@ -170,3 +204,4 @@ flow runs named for DR-10 to DR-12 have not been made yet and are planned.
        clock edge, and that path is timed.
      - reset_dfi2 and reset_dfi1 (DFI model decodes every command around the
        reset), and the setup and hold checks of sign-off on the reset paths
+     - bench runs pass, sign-off timing not run

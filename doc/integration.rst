@@ -39,8 +39,9 @@ the specification lists what each domain's reset does).
 
 ``test_mode`` is held low and ``scan_en`` low in functional operation. In
 shift, ``test_mode`` high selects scan_clk into every tree, holds the resets
-inactive and opens the clock gates, and ``scan_en`` high shifts the 57
-chains.
+inactive and opens the clock gates, and ``scan_en`` high shifts the 63
+chains (14 in each rank partition and 7 at the top, numbered in the Scan and
+test section of the Interface document).
 
 Host memory controller
 ----------------------

@@ -89,6 +89,12 @@ other tag. On core_clk the lanes convert the 32 elements and add them into the
 accumulators. Because ``last`` is set, the 32 sums move into the flush buffer
 and drain as words 0 to 7 on ``fl_`` while the next bag starts accumulating.
 
+A DFI phase that carries no command drives the idle pattern of that phase
+(Commands section of the Interface document), which inverts every CA bit
+that the commands fix there. Every CA flop then toggles, because a CA output
+that never changed would be a constant port that the partition's timing
+model leaves without an arc.
+
 The top writes word w of bag b into the rank's SRAM w[0] at address
 {b[5:0], w[2:1]}. Each SRAM takes flush writes on cycles of one parity and
 readout reads on the other, and the two SRAMs of a pair run in opposite
@@ -128,9 +134,11 @@ multiples of 2\ :sup:`-149`. An exact sum below 2\ :sup:`-126` then has fewer
 than 24 significant bits and needs no rounding, and it does not matter whether
 the flush is decided before or after rounding.
 
-At 8 lanes each accumulator gets its next addend 4 core_clk cycles after the
-last one (32 / ``REDUCE_LANES`` cycles in general). Convert, add and
-writeback must close inside that loop without a bypass.
+Each accumulator gets its next addend 32 / ``REDUCE_LANES`` core_clk cycles
+after the last one, which is 8 cycles at the built 4 lanes and 4 cycles at the
+planned 8. Convert, add and writeback must close inside that loop without a
+bypass, so the adder pipeline is 32 / ``REDUCE_LANES`` stages deep and each
+stage holds one accumulator.
 
 The reference model (``model/ndp_model.py``) implements these rules on
 integers. ``model/gen_vectors.py`` writes the FP32 vectors in
@@ -285,36 +293,38 @@ core_clk cycles, but never more often than one read every two dfi_clk cycles
 ====== =========== ============== ================ =======================
 Lanes  Loop        Slice interval Slices in flight Depth (slices, words)
 ====== =========== ============== ================ =======================
-4      48.8 ns     10.0 ns        5                7, 14
-8      46.3 ns     5.0 ns         10               12, 24
-16     45.0 ns     3.64 ns        13               15, 30
+4      50.0 ns     10.0 ns        5                7, 14 (built)
+8      47.5 ns     5.0 ns         10               12, 24
+16     46.3 ns     3.64 ns        13               15, 30
 ====== =========== ============== ================ =======================
 
 The two slices above the count in flight cover the lanes' own pacing and the
-catch-up after a refresh. RD_LATENCY accepts only 4 to 10, the range that
-this depth covers. None of these depths is a power of two, so the pointers
-step through a run of the reflected Gray code whose two ends differ in one
-bit.
+catch-up after a refresh. The built FIFO holds 14 words of 257 bits, 3,598
+flops. RD_LATENCY accepts only 4 to 10, the range that every depth covers.
+None of these depths is a power of two, so the pointers step through a run of
+the reflected Gray code whose two ends differ in one bit.
 
 Lookup FIFO and credit link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lookup FIFO loop (write, synchronizer into dfi_clk, pop, read pointer
-back) takes about 12 ns, or 2.5 lookups at one lookup every 5 ns. Eight
-entries cover it with room to absorb the scheduler's stalls. The credit link
-has four credits and a loop of about four core_clk cycles, against one lookup
-every four cycles at 8 lanes.
+back) takes about 12 ns. At the built 4 lanes a rank takes one lookup every
+10 ns, and even at 16 lanes (one every 3.64 ns) the loop holds only about
+3.3 lookups, so eight entries cover it with room to absorb the scheduler's
+stalls. The credit link has four credits and a loop of about four core_clk
+cycles, against one lookup every 8 cycles at 4 lanes.
 
 Index queue
 ~~~~~~~~~~~
 
 The ranks drift apart because each one refreshes and meets bank conflicts at
 its own times. A refresh stops one rank's data for about 358 ns (below), while
-the others go on at one lookup every 5 ns, about 72 lookups. A rank granted at
-a postponed limit of 8 can refresh up to eight times in a row, about 2.4 us or
-480 lookups. The queue's 1,024 lookups (128 words) cover that drift plus the
-host's own write gaps. An entry is freed when all four ranks have read it, so
-a full queue means the slowest rank is 1,024 lookups behind the host.
+the others go on at one lookup every 10 ns, about 36 lookups at 4 lanes. A
+rank granted at a postponed limit of 8 can refresh up to eight times in a
+row, about 2.4 us or 240 lookups (480 at 8 lanes). The queue's 1,024
+lookups (128 words) cover that drift plus the host's own write gaps. An
+entry is freed when all four ranks have read it, so a full queue means the
+slowest rank is 1,024 lookups behind the host.
 
 Result store and readout FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,37 +338,48 @@ host_clk cycles (14.5 ns). The readout FIFO's loop across the two clocks is
 about 6 ns, or 7 beats. Its 64 entries (4 bags) cover that many times over,
 and ``fakeregfile_64x64`` is the smallest regfile of the macro set.
 
-A bag shorter than the flush drain (8 core_clk cycles) stalls the lanes, so
-one-lookup bags run at one bag every 8 cycles and not every 4.
+A bag shorter than the flush drain (8 core_clk cycles) stalls the lanes. At
+4 lanes one slice already takes 8 cycles, so one-lookup bags keep up with the
+drain. At 8 lanes they would run at one bag every 8 cycles and not every 4.
 
 Scan chains
 ~~~~~~~~~~~
 
-Chains hold at most 1,000 flops and one clock domain each. The counts below
-are estimates from each unit's flops and are revisited after the first
-synthesis.
+Chains hold at most 1,000 flops and one clock domain each. The flop counts
+below come from the scan swap. The first synthesis was at 8 lanes, with the
+partition's counts from the first flow run and the top's from a trial
+floorplan of the first top netlist (First synthesis record in runs/). The
+4-lane counts are from the partition's scan swap in the next flow run, on
+commit a48c98d.
 
-========== ========== ============ ======== ===============================
-Level      Domain     Flops        Chains   Chain numbers at the top
-========== ========== ============ ======== ===============================
-Partition  dfi_clk    about 7,500  8        13r + 0 to 13r + 7
-Partition  core_clk   about 4,500  5        13r + 8 to 13r + 12
-Top        host_clk   about 800    1        52
-Top        core_clk   about 2,000  3        53 to 55
-Top        cfg_clk    about 500    1        56
-========== ========== ============ ======== ===============================
+========== ========== =========== =========== ======== ====================
+Level      Domain     Flops,      Flops,      Chains   Chain numbers at the
+                      8 lanes     4 lanes              top
+========== ========== =========== =========== ======== ====================
+Partition  dfi_clk    8,010       5,428       9        14r + 0 to 14r + 8
+Partition  core_clk   3,459       3,156       5        14r + 9 to 14r + 13
+Top        host_clk   1,284       not counted 2        56, 57
+Top        core_clk   2,857       not counted 4        58 to 61
+Top        cfg_clk    547         not counted 1        62
+========== ========== =========== =========== ======== ====================
 
-Most dfi_clk flops are the read-data FIFO (24 words of 257 bits is 6,168
-flops). The top has ``scan_in[56:0]`` and ``scan_out[56:0]``, 57 chains in
-all, and top chain 13r + c is chain c of rank r.
+The plan had eight dfi_clk chains, and the 8,010 flops needed 1,002 a chain,
+so the scan swap stopped at the chain limit and a ninth chain was added. Most
+dfi_clk flops are the read-data FIFO, 6,168 at 8 lanes (24 words of 257
+bits) and 3,598 at the built 4 lanes. The nine chains now hold at most 604
+flops each. We keep nine because the scan ports are fixed in the Interface
+document. The top has ``scan_in[62:0]`` and ``scan_out[62:0]``, 63 chains in
+all, and top chain 14r + c is chain c of rank r, which takes 56 lockup
+latches.
 
 Throughput
 ----------
 
-The lane rate at 8 lanes is one slice every 4 core_clk cycles, 250 lookups
-per rank per 1,000 cycles. The goal is 88% of the lane rate (220 per 1,000
-cycles) on the sustained bank-spread workload with refresh running. With the
-register reset values the DRAM limits are as follows.
+At the built 4 lanes the lane rate is one slice every 8 core_clk cycles
+(10 ns), 125 lookups per rank per 1,000 cycles and 500 for the engine. The
+goal is 88% of the lane rate (110 per rank per 1,000 cycles) on the sustained
+bank-spread workload with refresh running. With the register reset values
+the DRAM limits are as follows.
 
 * Column reads: one every tCCD_S = 2 dfi_clk cycles, 344 per 1,000 core_clk
   cycles.
@@ -368,29 +389,95 @@ register reset values the DRAM limits are as follows.
   tRTP + tRP + tRFC + tRCD + RD_LATENCY + PHY latency = 5 + 9 + 163 + 9 + 9 +
   2 = 197 dfi_clk cycles (358 ns).
 
-During a refresh the lanes run on for as long as the read-data FIFO holds
-data, at most 12 slices (60 ns), so they lose about (358 - 60) / 3,900 = 7.6%
-of their time. Between refreshes the DRAM can deliver 275 against the lanes'
-250, which is enough to refill the FIFO. The bound at 8 lanes is then about
-92% of the lane rate, which leaves about 4% for bank conflicts and scheduler
-gaps under the goal.
+Both DRAM rates are more than twice the lane rate, so at 4 lanes refresh is
+the only DRAM limit that costs throughput. During a refresh the lanes run on
+for as long as the read-data FIFO holds data, 7 slices (70 ns), so they lose
+about (358 - 70) / 3,900 = 7.4% of their time. The bound is then about 92.6%
+of the lane rate, or 116 per 1,000 cycles, which leaves about 4.6% for bank
+conflicts and scheduler gaps under the goal.
 
-At 4 lanes the same reasoning gives about 93% of a lane rate of 125. At 16
-lanes the lane rate of 500 is above both DRAM limits, and the bank-spread
-workload is held to the tFAW bound less refresh, about 250 or 50% of the lane
-rate, so the goal cannot be met there.
+At the planned 8 lanes the FIFO covers 60 ns of a refresh, the lanes lose
+7.6%, and the DRAM's 275 is still enough to refill the FIFO against the
+lanes' 250, so the bound is about 92% of 250. At 16 lanes the lane rate of
+500 is above both DRAM limits, and the bank-spread workload is held to the
+tFAW bound less refresh, about 250 or 50% of the lane rate, so the goal
+cannot be met there.
 
-A uniform random-row workload is DRAM-bound by bank conflicts, because reads
-stay in index order and a conflict costs up to tRC. It is reported as an
-estimate and not held to the goal.
+A uniform random-row workload is DRAM-bound by bank conflicts at 8 lanes,
+because reads stay in index order and a conflict costs up to tRC. DR-4 puts
+that bound at about 212 per 1,000 cycles with refresh, well above the 4-lane
+rate of 125. It is reported as an estimate and not held to the goal.
+
+The sign-off bench run of commit 6963a1f measured these rates, as reads per
+rank per 1,000 core_clk cycles averaged over the four ranks.
+
+=============== ============ ===================== =========================
+Run             Measured     Share of lane rate    Held to
+=============== ============ ===================== =========================
+workload        121.8        97.4%                 the goal, 110
+random_rows     119.3        95.4%                 nothing (reported)
+rowhit_maxlat   125.0        100%                  98% of the lane rate
+=============== ============ ===================== =========================
+
+The workload figure is above the bound derived here because its window holds
+fewer refreshes than one per tREFI. The bench grants every rank with a
+postponed count of 0, and the scheduler postpones refresh up to REF_LIMIT
+while its lookahead is busy, so in the 16.0-us window each rank refreshes
+about once and rank 0 twice. We infer this from the read counts in the run's
+log: rank 0 read 1,535 slices and ranks 1 to 3 read 1,567 or 1,568, against
+1,600 at the lane rate, and a refresh costs about 29 slices. With one
+refresh per tREFI the rate would settle near the derived 116, which still
+meets the goal.
 
 Sizing
 ------
 
 ``REDUCE_LANES`` is set from the first synthesis count of ``ndp_rank``, to
 the allowed value (4, 8 or 16) whose partition count is nearest 26,000 cells.
-When the count is made, the count, the value chosen and the throughput
-consequence of that value are stated here.
+The first synthesis ran at the planned 8 lanes and mapped the partition to
+57,849 cells, of which 11,469 are flops and 4,785 buffers, with 17.8% SLVT
+and 7,666 um2 of cell area. The flop count is close to the plan's 12,000, but
+the logic is about 2.4 times the 19,000 cells planned, mostly in the
+read-data FIFO's output select, the scheduler and the lanes (First synthesis
+record in runs/). Fewer lanes shrink both the lanes and the read-data FIFO,
+and 16 lanes would grow both, so 4 is the allowed value nearest the estimate.
+``REDUCE_LANES`` is 4 from commit 6963a1f on.
+
+The synthesis of the next flow run, on commit 3f391dd, counts the 4-lane
+partition at 43,008 cells, of which 8,584 are flops and 3,855 buffers, with
+20.2% SLVT and 5,711 um2 of cell area. That is still 1.65 times the estimate
+(derived), but below the specification's limit of 52,000 cells.
+
+=========================== ===================== ==========================
+Level                       Estimate              Synthesized
+=========================== ===================== ==========================
+``ndp_rank`` at 8 lanes     26,000 cells          57,849 cells, first flow
+                                                  run
+``ndp_rank`` at 4 lanes     26,000 cells          43,008 cells, next flow
+                                                  run
+``craton_ndp``              15,000 cells          16,460 cells, first flow
+                                                  run
+=========================== ===================== ==========================
+
+The top's 16,460 cells include its 20 macros (16 memories and the four
+ranks), 4,710 flops, 52 lockup latches and 15 clock gates. It was
+synthesized with 13 chains per rank, so it will gain four lockup latches
+when it is synthesized again with 14.
+
+The table below compares the planned and the built lane count. Its rates
+follow from the lane count alone, and the measured rates are under
+Throughput.
+
+============================== ====================== ======================
+Item                           8 lanes (planned)      4 lanes (built)
+============================== ====================== ======================
+Slice interval                 4 core_clk cycles      8 core_clk cycles
+Lane rate, one rank            250 per 1,000 cycles   125 per 1,000 cycles
+Lane rate, engine              1,000 per 1,000 cycles 500 per 1,000 cycles
+Goal, 88% of the lane rate     220 per 1,000 cycles   110 per 1,000 cycles
+Accumulator loop               4 cycles               8 cycles
+Read-data FIFO                 12 slices, 24 words    7 slices, 14 words
+============================== ====================== ======================
 
 Floorplan
 ---------
@@ -415,33 +502,47 @@ the ``axil_``, clock, reset and scan pins on the west edge.
 Outline from area
 ~~~~~~~~~~~~~~~~~
 
-The first outline comes from estimated area and is recomputed from the
-synthesized area. Utilization is standard cells (taps in, fill and decap out)
-plus macros, the partitions included at their full area, over the core area.
+The outline comes from area. Utilization is standard cells (taps in, fill and
+decap out) plus macros, the partitions included at their full area, over the
+core area. The floorplan stage takes the synthesized cell area with the flops
+counted as scan flops, adds 12% for the clock tree and repair, and sizes the
+core for 58% in a partition and 52% at the top inside a margin of 1.08 um
+(partition) or 2.16 um (top). The partition's first outline below was computed
+by the first flow run at 8 lanes, and the top's by a trial floorplan of the
+first top netlist with those partitions. The estimate column is the plan's.
 
-=========================================== ==================================
-Item                                        Estimate
-=========================================== ==================================
-Partition cells after tree and repair       12,000 scan flops at 0.36 um2 and
-                                            19,000 other cells, 6,800 um2
-Partition core at 58%                       11,700 um2, 86 x 137 um at 1:1.6
-Top macros                                  8 x 1,404 + 4 x 281 + 4 x 234 =
-                                            13,300 um2
-Top cells                                   about 3,000 um2
-Top contents                                4 x 11,700 + 13,300 + 3,000 =
-                                            63,100 um2
-Top core at 52%                             121,300 um2, about 493 x 246 um
-                                            at 2:1
-=========================================== ==================================
+============================ ======================== =========================
+Item                         Estimate                 First synthesis, 8 lanes
+============================ ======================== =========================
+Partition cells with scan    12,000 scan flops at     8,501.8 um2, 9,522 um2
+flops, after tree and repair 0.36 um2 and 19,000      after tree and repair
+                             other cells, 6,800 um2
+Partition core at 58%        11,700 um2, 86 x 137 um  16,485 um2,
+                                                      101.09 x 163.08 um
+Partition die                not set                  103.25 x 165.24 um
+Top macros                   8 x 1,404 + 4 x 281 +    13,296 um2 of memories
+                             4 x 234 = 13,300 um2     and 4 x 17,061 um2 of
+                                                      partitions, 81,538.5 um2
+Top cells with scan flops,   about 3,000 um2          2,680.5 um2, 3,002 um2
+after tree and repair                                 after tree and repair
+Top core at 52%              121,300 um2, about       163,818 um2,
+                             493 x 246 um             574.56 x 285.12 um
+Top die                      about 496 x 248 um       578.88 x 289.44 um
+Planned utilization          53% at the top           57.8% partition, 51.6%
+                                                      top
+============================ ======================== =========================
 
-The height is also set by the stack of south strip (5 um), partition
-(137 um), channel (10 um) and the 84-um ``fakeram_256x128`` band with the host
-pins above it, so we plan a die of about 496 x 248 um. With a core inset of
-2 um on each side, that gives 63,100 / (492 x 244) = 53% by the definition
-above. Along the south edge, four 86-um partitions with
-three channels take 374 um, which leaves about 120 um for the west strip. At
-RTL freeze the outline computed from the measured area at 58% and 52% becomes
-a goal on the die area in the limits.
+The memory share of the top macros is derived from the floorplan report's
+macro area less four partition dies. The top's height must also hold the
+stack of south strip (5 um), partition (165.24 um), channel (10 um) and the
+84-um ``fakeram_256x128`` band with the host pins above it, 264 um against a
+core height of 285 um. Along the south edge, four 103.25-um partitions with
+three channels take 443 um of the 574.56-um core width, which leaves about
+130 um for the west strip (both derived).
+
+The 4-lane partition is smaller, so both outlines are computed again by the
+next flow run. At RTL freeze the outline computed from the measured area at
+58% and 52% becomes a goal on the die area in the limits.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -451,8 +552,9 @@ as 1.0% (6.3 mV) inside a partition and 2.0% (12.6 mV) at the top. A
 partition's drop is measured from its own power pins, which sit on the top's
 grid, so the two drops add at every partition cell. The top takes the larger
 share because it carries the current of all four partitions and of the 16
-macros (30 mW estimated from 2.5, 1.5 and 1.0 mW per macro) across a 496-um
-die, while a partition grid spans only 86 x 137 um with its own logic. The
+macros (30 mW estimated from 2.5, 1.5 and 1.0 mW per macro) across a die
+about 580 um wide at the first outline, while a partition grid spans only
+about 101 x 163 um with its own logic. The
 partition is hardened once, so its share must hold for the worst-fed of the
 four copies.
 
