@@ -227,7 +227,7 @@ first cycle and high on its second, which is the next phase (phase 0 of the
 next dfi_clk cycle after phase 3). The engine issues only the commands
 below. Within a command, bits not listed are driven high and CID bits are
 zero. A phase that carries no command half drives its idle pattern, which
-inverts every bit that the commands fix there: 0x3800 on phase 0, 0x3000 on
+inverts every bit that the commands fix there: 0x3803 on phase 0, 0x3000 on
 phase 1, 0x3802 on phase 2 and 0x0103 on phase 3. The DRAM ignores CA while
 ``cs_n`` is high outside a command's second cycle.
 
@@ -268,9 +268,11 @@ and chip-select register of a slice is reset and updated on the same edge.
 
 Command timing is held in whole dfi_clk cycles from the registers below,
 counted between the dfi_clk cycles that carry the commands' first halves.
-The engine starts ACT, PREpb, PREab and REFab on phase 0 and RD on phase 2,
-so a bank command that follows a RD is 2 tCK closer to it than its cycle
-count, and one that precedes a RD is 2 tCK further. Refresh is all-bank,
+The engine starts ACT on phase 0, PREpb on phase 1, RD on phase 2, and
+PREab and REFab on phase 3, so every chip select carries commands. Two
+commands can therefore be up to 3 tCK closer than their cycle count (REFab
+to ACT), and a programmed value must cover the DDR5 minimum plus that
+offset. The reset values of TRP and TRFC include it. Refresh is all-bank,
 issued only while every bank is closed and the rank is owned.
 
 AXI4-Lite register port
@@ -390,7 +392,7 @@ SLVERR.
      - TRP
      - 5:0
      - RW
-     - 9
+     - 10
      - PRE to ACT, same bank, and PREab to REFab
    * - 0x38
      - TRAS
@@ -444,7 +446,7 @@ SLVERR.
      - TRFC
      - 8:0
      - RW
-     - 163
+     - 164
      - REFab to the next command
    * - 0x5C
      - TREFI

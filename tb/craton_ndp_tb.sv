@@ -14,11 +14,11 @@ module craton_ndp_tb;
   localparam real HOST_PERIOD = 0.909;
 
   // DDR5-4400 at 16 Gb, in dfi_clk cycles of 4 tCK
-  localparam timing_t DDR5_4400 = '{trcd: 9, trp: 9, tras: 18, trc: 27, trrd_s: 2, trrd_l: 3, tfaw: 8,
-                                    tccd_s: 2, tccd_l: 3, trtp: 5, trfc: 163, trefi: 2145,
+  localparam timing_t DDR5_4400 = '{trcd: 9, trp: 10, tras: 18, trc: 27, trrd_s: 2, trrd_l: 3, tfaw: 8,
+                                    tccd_s: 2, tccd_l: 3, trtp: 5, trfc: 164, trefi: 2145,
                                     rd_latency: 9, ref_limit: 4};
-  localparam timing_t RESET_VALUES = '{trcd: 9, trp: 9, tras: 18, trc: 27, trrd_s: 2, trrd_l: 3, tfaw: 10,
-                                       tccd_s: 2, tccd_l: 3, trtp: 5, trfc: 163, trefi: 2145,
+  localparam timing_t RESET_VALUES = '{trcd: 9, trp: 10, tras: 18, trc: 27, trrd_s: 2, trrd_l: 3, tfaw: 10,
+                                       tccd_s: 2, tccd_l: 3, trtp: 5, trfc: 164, trefi: 2145,
                                        rd_latency: 9, ref_limit: 4};
   localparam timing_t CONSERVATIVE = '{trcd: 11, trp: 10, tras: 20, trc: 31, trrd_s: 3, trrd_l: 4, tfaw: 12,
                                        tccd_s: 3, tccd_l: 4, trtp: 6, trfc: 170, trefi: 2000,

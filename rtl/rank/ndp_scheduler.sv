@@ -356,7 +356,7 @@ module ndp_scheduler (
   logic [2:0]  target_group;
   logic [1:0]  target_ba;
 
-  localparam logic [13:0] IDLE_PHASE0 = 14'h3800;
+  localparam logic [13:0] IDLE_PHASE0 = 14'h3803;
   localparam logic [13:0] IDLE_PHASE1 = 14'h3000;
   localparam logic [13:0] IDLE_PHASE2 = 14'h3802;
   localparam logic [13:0] IDLE_PHASE3 = 14'h0103;
@@ -364,9 +364,12 @@ module ndp_scheduler (
   assign target_group = target_bank[4:2];
   assign target_ba    = target_bank[1:0];
 
-  // Idle phases drive the inverse of the commands' fixed bits, so every CA
-  // flop toggles and no port is a constant that the rank's timing model
-  // would leave without an arc
+  // Each phase starts its own kind of command: ACT on phase 0, PREpb on
+  // phase 1, RD on phase 2, PREab and REFab on phase 3. PREab and REFab never
+  // meet a RD, since the stream is stopped while they are due. Idle phases
+  // drive the inverse of the commands' fixed bits, so every CA and cs_n flop
+  // toggles and no port is a constant that the rank's timing model would
+  // leave without an arc.
   always_comb begin
     phase0 = IDLE_PHASE0;
     phase1 = IDLE_PHASE1;
@@ -374,11 +377,7 @@ module ndp_scheduler (
       phase0 = {3'b000, target_group, target_ba, target_row[3:0], 2'b00};
       phase1 = {2'b00, target_row[15:4]};
     end else if (pre) begin
-      phase0 = {3'b000, target_group, target_ba, 1'b1, 5'b11011};
-    end else if (preab) begin
-      phase0 = {3'b000, 1'b0, 5'b11111, 5'b01011};
-    end else if (refab) begin
-      phase0 = {3'b000, 1'b0, 5'b11111, 5'b10011};
+      phase1 = {3'b000, target_group, target_ba, 1'b1, 5'b11011};
     end
   end
 
@@ -388,6 +387,10 @@ module ndp_scheduler (
     if (rd) begin
       phase2 = {3'b000, bank[0][4:2], bank[0][1:0], 1'b1, 5'b11101};
       phase3 = {3'b111, 1'b1, 1'b1, 1'b0, head_col, 2'b00};
+    end else if (preab) begin
+      phase3 = {3'b000, 1'b0, 5'b11111, 5'b01011};
+    end else if (refab) begin
+      phase3 = {3'b000, 1'b0, 5'b11111, 5'b10011};
     end
   end
 
@@ -396,7 +399,7 @@ module ndp_scheduler (
       dfi_cs_n <= 4'b1111;
       dfi_ca   <= {IDLE_PHASE3, IDLE_PHASE2, IDLE_PHASE1, IDLE_PHASE0};
     end else begin
-      dfi_cs_n <= {1'b1, !rd, 1'b1, !(act || pre || preab || refab)};
+      dfi_cs_n <= {!(preab || refab), !rd, !pre, !act};
       dfi_ca   <= {phase3, phase2, phase1, phase0};
     end
   end

@@ -58,7 +58,7 @@ module ndp_timing_copy (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       trcd       <= 6'd9;
-      trp        <= 6'd9;
+      trp        <= 6'd10;
       tras       <= 6'd18;
       trc        <= 6'd27;
       trrd_s     <= 4'd2;
@@ -67,7 +67,7 @@ module ndp_timing_copy (
       tccd_s     <= 4'd2;
       tccd_l     <= 4'd3;
       trtp       <= 4'd5;
-      trfc       <= 9'd163;
+      trfc       <= 9'd164;
       trefi      <= 12'd2145;
       rd_latency <= 4'd9;
       ref_limit  <= 4'd4;

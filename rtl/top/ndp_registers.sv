@@ -62,7 +62,7 @@ module ndp_registers (
   function automatic logic [11:0] timing_reset(input logic [3:0] field);
     case (field)
       4'd0: timing_reset = 12'd9;
-      4'd1: timing_reset = 12'd9;
+      4'd1: timing_reset = 12'd10;
       4'd2: timing_reset = 12'd18;
       4'd3: timing_reset = 12'd27;
       4'd4: timing_reset = 12'd2;
@@ -71,7 +71,7 @@ module ndp_registers (
       4'd7: timing_reset = 12'd2;
       4'd8: timing_reset = 12'd3;
       4'd9: timing_reset = 12'd5;
-      4'd10: timing_reset = 12'd163;
+      4'd10: timing_reset = 12'd164;
       4'd11: timing_reset = 12'd2145;
       4'd12: timing_reset = 12'd9;
       default: timing_reset = 12'd4;
