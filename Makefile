@@ -8,6 +8,7 @@ THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 YOSYS ?= yosys
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 export FLOW_HOME THREADS
 
 # Tool versions and the thread count go into every stamp, since both change
@@ -21,12 +22,12 @@ craton_ndp_RTL ?= $(ndp_rank_RTL) $(sort $(wildcard rtl/top/*.sv))
 ndp_rank_SDC ?= constraints/ndp_rank.func.sdc
 craton_ndp_SDC ?= constraints/craton_ndp.func.sdc
 ndp_rank_CHILDREN :=
-craton_ndp_CHILDREN := build/ndp_rank/ndp_rank.lef build/ndp_rank/ndp_rank_SS.lib
+craton_ndp_CHILDREN := build/ndp_rank/ndp_rank.lef build/ndp_rank/ndp_rank_SS.lib build/ndp_rank/ndp_rank_FF.lib
 
 RANK_VIEWS := build/ndp_rank/ndp_rank.lef $(foreach corner,SS TT FF,build/ndp_rank/ndp_rank_$(corner).lib)
 
 .PHONY: FORCE synth floorplan place abstract ci-place clean \
-	rank-synth rank-floorplan rank-place rank-abstract \
+	rank-synth rank-floorplan rank-place rank-abstract rank-cts rank-route \
 	top-synth top-floorplan top-place
 
 synth: rank-synth top-synth
@@ -36,11 +37,13 @@ abstract: rank-abstract
 
 rank-synth: build/ndp_rank/synth.v
 rank-floorplan: build/ndp_rank/scan.odb
-rank-place: build/ndp_rank/place.odb
+rank-place: build/ndp_rank/place.odb build/ndp_rank/reports/ndp_rank_placed.png
 rank-abstract: $(RANK_VIEWS)
+rank-cts: build/ndp_rank/cts.odb
+rank-route: build/ndp_rank/global_route.odb
 top-synth: build/craton_ndp/synth.v
 top-floorplan: build/craton_ndp/scan.odb
-top-place: build/craton_ndp/place.odb
+top-place: build/craton_ndp/place.odb build/craton_ndp/reports/craton_ndp_placed.png
 
 # CI runs the partition through global placement and its gate
 ci-place: build/ndp_rank/global_place.odb
@@ -77,7 +80,26 @@ $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),floorplan
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),pdn,flow/pdn.tcl,build/$(block)/floorplan.odb,flow/$(block)/pdn.tcl $($(block)_CHILDREN))))
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),scan,flow/scan_swap.tcl,build/$(block)/pdn.odb,$($(block)_CHILDREN))))
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),global_place,flow/global_place.tcl,build/$(block)/scan.odb,flow/scan_stitch.tcl flow/checks.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
-$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),place,flow/place.tcl,build/$(block)/global_place.odb,$($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
+$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),place,flow/place.tcl,build/$(block)/global_place.odb,flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
+
+# Clock tree and global route, so far of the partition only
+$(eval $(call stage_rules,ndp_rank,cts,flow/cts.tcl,build/ndp_rank/place.odb,flow/summary.tcl flow/ndp_rank/clock.tcl $(call SDC_INPUTS,ndp_rank)))
+$(eval $(call stage_rules,ndp_rank,global_route,flow/global_route.tcl,build/ndp_rank/cts.odb,flow/summary.tcl $(call SDC_INPUTS,ndp_rank)))
+
+# Pictures of the placed levels, drawn from the DEF that the place stage
+# writes next to its database
+LEFS := $(FLOW_HOME)/platforms/asap7/lef
+STD_CELL_LEFS := $(foreach flavor,L R SL,$(LEFS)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+MEMORIES := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+ndp_rank_PICTURE_ARGS := $(addprefix --lef ,$(STD_CELL_LEFS))
+craton_ndp_PICTURE_ARGS := $(addprefix --lef ,$(STD_CELL_LEFS) $(MEMORIES:%=$(LEFS)/%.lef) build/ndp_rank/ndp_rank.lef) \
+	$(addprefix --macro ,$(MEMORIES) ndp_rank)
+
+define picture_rules
+build/$(1)/reports/$(1)_placed.png: build/$(1)/place.odb flow/layout_image.py
+	$$(PYTHON_EXE) flow/layout_image.py --def build/$(1)/place.def $$($(1)_PICTURE_ARGS) $$@ > build/$(1)/logs/picture.log
+endef
+$(foreach block,ndp_rank craton_ndp,$(eval $(call picture_rules,$(block))))
 
 # Partition views for the top, one OpenROAD session each
 build/ndp_rank/abstract.stamp: build/ndp_rank/place.odb FORCE
@@ -93,3 +115,6 @@ build/ndp_rank/ndp_rank_%.lib: build/ndp_rank/abstract.stamp
 
 # Continuous integration targets
 include ci.mk
+
+# Protocol models, outside CI
+include model.mk

@@ -278,18 +278,19 @@ Protocol model
 --------------
 
 The protocol is checked in two Murphi models, which ``make model`` runs with
-rumur. They share their text and differ in one constant. The first keeps the
-host out of reset after power-up and checks liveness as well as safety. The
-second lets the host reset at any time and checks safety only, because
-rumur's liveness pass does not finish at its size. Each has one rank, counts time in host_clk cycles with a dfi_clk edge
-every second cycle, and lets every synchronizer's first stage take one extra
-cycle after its source changes. The host is a nondeterministic client that
-obeys the host rules, grants, releases and resets at any time. Host and dfi
-resets are asserted and released at any cycle, for at least two cycles of
-their clock as the reset synchronizers guarantee. To keep the state space
-small, the host refreshes only when its count would pass the limit, the
-scheduler refreshes only at the limit, and a release is closed by its PREab as
-soon as tRFC allows.
+rumur. They share their text and differ only in HOST_RESETS, the number of
+host resets allowed after power-up. The first has none and checks liveness as
+well as safety. The second allows one host reset at any cycle and checks
+safety only, because rumur's liveness pass does not finish at its size. Each
+has one rank, counts time in host_clk cycles with a dfi_clk edge every second
+cycle, and lets every synchronizer's first stage take one extra cycle after
+its source changes. The host is a nondeterministic client that obeys the host
+rules and grants and releases at any time. Host and dfi resets are asserted
+and released at any cycle, for at least two cycles of their clock as the
+reset synchronizers guarantee, and dfi resets are not limited in number. To
+keep the state space small, the host refreshes only when its count would pass
+the limit, the scheduler refreshes only at the limit, and a release is closed
+by its PREab as soon as tRFC allows.
 
 .. list-table:: Model sizes
    :header-rows: 1
@@ -321,6 +322,10 @@ soon as tRFC allows.
 
 The allowances and hold-offs of the model follow from its own delays, which
 have no wire delay and align the clocks, so they are smaller than the design's.
+REF_LIMIT, TRP and TRFC are at their least values. TREFI can't go below
+MIN_AT_LIMIT, or no grant at the limit would be left to check. HOLD,
+TRACK_AFTER and the settling time are rules under check, not sizes, so they
+were not shrunk.
 
 The model checks that at most one side may issue commands at a time, that the
 true number of due refreshes (counted from a free-running timer) never
@@ -329,18 +334,32 @@ is read while undefined, that no level change or acknowledge comes where the
 receiving state does not expect it, and that from every state a pending
 release can still be acknowledged and the rank returned to the host.
 
+Two reductions keep the models small without removing any behaviour. A flag
+that is read only in some states is cleared in every other state: the skip
+flag of a synchronizer whose first stage already matches its source, the
+two-cycle reset flags outside reset, and the previous ``owned`` sample while
+``owned`` is low. The hand-back bus is undefined once the bridge has ended
+the ownership, and rumur would report any later read of it as an error.
+These cut the first model from 255,871 to 85,655 states.
+
+With host resets unbounded, the second model ran past five minutes and
+reached about 7.8 million states. Bounding it to one host reset after
+power-up leaves 2.6 million states.
+
 It leaves out more than one rank, so the order of acknowledges across ranks
 and their shared output register are covered only by the latency count above
 and by the testbench. It also leaves out banks and every DRAM timing other
-than tRP and tRFC, host resets that go on after the bridge starts following
-the ranks, a second host reset during one grant crossing, and a host
-reset during the crossing of a grant at the limit or with a timer below
-MIN_AT_LIMIT. With the model's short TREFI such a grant can wait longer than
-a whole interval, which the design's TREFI of 64 or more rules out, and the
-TRP + 30 rule is derived by hand for it. For the same reason a grant that
-waited out a host reset may leave the engine's own count one above the limit
-while it runs ahead of the true count, which the model accepts. The
-true-refresh checks are not applied while a refresh state is lost.
+than tRP and tRFC, and a second host reset after power-up. The second reset
+would land, for example, in the recovery from a state lost to the first one.
+Within the one reset it leaves out resets that go on after the bridge starts
+following the ranks and a reset during the crossing of a grant at the limit
+or with a timer below MIN_AT_LIMIT. With the model's short TREFI such a grant
+can wait longer than a whole interval, which the design's TREFI of 64 or more
+rules out, and the TRP + 30 rule is derived by hand for it. For the same
+reason a grant that waited out a host reset may leave the engine's own count
+one above the limit while it runs ahead of the true count, which the model
+accepts. The true-refresh checks are not applied while a refresh state is
+lost.
 
 .. list-table:: Model runs (rumur, four threads)
    :header-rows: 1
@@ -350,17 +369,16 @@ true-refresh checks are not applied while a refresh state is lost.
      - Time
      - Result
    * - Without host resets
-     - 255,871
-     - 86 s
+     - 85,655
+     - 31 s
      - No error found
-   * - With host resets, safety only
-     - about 7.8 million
-     - about 570 s
-     - No error in the safety pass
+   * - One host reset, safety only
+     - 2,607,617
+     - 201 s
+     - No error found
 
-The second model runs past five minutes and still has to be cut down. With
-GRANT_CROSS lowered from 6 to 4, the first model fails "engine never late"
-after 5,017 states, so the check does detect a short allowance.
+With GRANT_CROSS lowered from 6 to 4, both models fail "engine never late"
+(after 8,672 and 8,722 states), so the check does detect a short allowance.
 
 Findings
 ~~~~~~~~

@@ -17,7 +17,7 @@ const
   TRACK_AFTER: 10;    -- host reset length before the bridge follows the rank
   WAIT_MAX: 12;       -- longest wait for a request held off by a host reset
   SETTLE: 12;         -- host cycles after a host reset before a grant or release
-  HOST_RESETS: false; -- host resets after power-up (ownership_host_reset.m)
+  HOST_RESETS: 0;     -- host resets after power-up (ownership_host_reset.m)
 
 type
   timer_t: 0..TREFI;
@@ -38,6 +38,7 @@ var
   host_reset: boolean;
   dfi_reset: boolean;
   reset_long: boolean;    -- the reset synchronizers hold a reset for two cycles
+  host_resets: 0..HOST_RESETS;
   dfi_reset_long: boolean;
 
   -- host client
@@ -168,6 +169,7 @@ begin
   host_reset := true;
   dfi_reset := true;
   reset_long := true;
+  host_resets := 0;
   dfi_reset_long := true;
 
   host_view := HOST_OWN;
@@ -507,6 +509,10 @@ begin
     undefine grant_timer;
     undefine grant_count;
   end;
+  if !engine then
+    undefine back_timer;
+    undefine back_count;
+  end;
 
   -- synchronizers
   if !owned_now & !owned_s1 & !owned_s2 then
@@ -601,10 +607,39 @@ begin
     if !host_reset & (host_view = HOST_GRANTED | host_view = HOST_RELEASED) then
       host_view := HOST_UNSURE;
     end;
+    if !host_reset then
+      host_resets := host_resets + 1;
+    end;
     host_reset := !host_reset;
   end;
 
   dfi_edge := !dfi_edge;
+
+  -- merge states that differ only in flags nobody reads
+  -- The skip and long flags are read only while their synchronizer or reset
+  -- has something to hold, and owned_prev only while owned_s2 is high, so we
+  -- clear them otherwise. The dfi-side skips change only before a dfi edge.
+  if owned_s1 = own_owned then
+    owned_skip := false;
+  end;
+  if dfi_ok_s1 != dfi_reset then
+    dfi_ok_skip := false;
+  end;
+  if dfi_edge & req_s1 = own_req then
+    req_skip := false;
+  end;
+  if dfi_edge & host_ok_s1 != host_reset then
+    host_ok_skip := false;
+  end;
+  if !host_reset then
+    reset_long := false;
+  end;
+  if !dfi_reset then
+    dfi_reset_long := false;
+  end;
+  if !owned_s2 then
+    owned_prev := false;
+  end;
 end;
 
 function allowed(host_action: host_action_t; command: command_t;
@@ -613,13 +648,29 @@ function allowed(host_action: host_action_t; command: command_t;
                  late_req: boolean; late_host_ok: boolean): boolean;
 begin
   return
-  (host_action != GRANT | (host_view = HOST_OWN & host_recover = 0 & !host_reset & host_settle = SETTLE
+  -- synchronizers and resets
+  (!late_owned | (owned_s1 != own_owned & !owned_skip))
+  & (!late_dfi_ok | (dfi_ok_s1 = dfi_reset & !dfi_ok_skip))
+  & (!late_req | (dfi_edge & req_s1 != own_req & !req_skip))
+  & (!late_host_ok | (dfi_edge & host_ok_s1 = host_reset & !host_ok_skip))
+  & (!toggle_dfi_reset | (dfi_edge & (!dfi_reset | dfi_reset_long)))
+  & (!toggle_host_reset | host_reset | host_resets < HOST_RESETS)
+  & (!toggle_host_reset | !host_reset | reset_long)
+  -- left out: host resets that go on after the bridge starts following
+  & (toggle_host_reset | !host_reset | reset_age != TRACK_AFTER)
+  -- left out: a second host reset in one grant crossing, and any in the
+  -- crossing of a grant at the limit or with a short timer
+  & (!toggle_host_reset | host_reset | !(reset_in_crossing | (limit_grant & !taken)))
+
+  -- host
+  & (host_action != GRANT | (host_view = HOST_OWN & host_recover = 0 & !host_reset & host_settle = SETTLE
                        & (host_count < LIMIT | host_timer >= MIN_AT_LIMIT)))
   & (host_action != RELEASE | (host_view = HOST_GRANTED & !host_reset & host_settle = SETTLE))
   -- the host refreshes only when it must, which keeps the model small
   & (host_action != REFRESH | (host_may_issue() & (host_recover > 0 | (dfi_edge & host_count = LIMIT & host_timer <= 1))))
   -- the host refreshes first after a lost state, and before its count passes the limit
   & (host_action = REFRESH | !host_may_issue() | !(host_recover > 0 | (dfi_edge & host_count = LIMIT & host_timer <= 1)))
+
   -- scheduler, with banks left out
   & (command = NOP | (dfi_edge & engine_may_issue() & trfc_left = 0))
   & (command != PREAB | !urgent())
@@ -627,19 +678,7 @@ begin
   & (command != NOP | !dfi_edge | !urgent() | trfc_left != 0)
   -- the engine refreshes only at the limit and closes a release as soon as it may
   & (command != REFAB | urgent())
-  & (command != NOP | !dfi_edge | !engine_may_issue() | dfi_state != RELEASING | trfc_left != 0)
-  & (!toggle_dfi_reset | (dfi_edge & (!dfi_reset | dfi_reset_long)))
-  & (!toggle_host_reset | host_reset | HOST_RESETS)
-  & (!toggle_host_reset | !host_reset | reset_long)
-  -- left out: host resets that go on after the bridge starts following
-  & (toggle_host_reset | !host_reset | reset_age != TRACK_AFTER)
-  -- left out: a second host reset in one grant crossing, and any in the
-  -- crossing of a grant at the limit or with a short timer
-  & (!toggle_host_reset | host_reset | !(reset_in_crossing | (limit_grant & !taken)))
-  & (!late_owned | (owned_s1 != own_owned & !owned_skip))
-  & (!late_dfi_ok | (dfi_ok_s1 = dfi_reset & !dfi_ok_skip))
-  & (!late_req | (dfi_edge & req_s1 != own_req & !req_skip))
-  & (!late_host_ok | (dfi_edge & host_ok_s1 = host_reset & !host_ok_skip));
+  & (command != NOP | !dfi_edge | !engine_may_issue() | dfi_state != RELEASING | trfc_left != 0);
 end;
 
 -- Cycles without a dfi_clk edge have fewer choices
