@@ -15,3 +15,12 @@ $(MODEL_DIR)/%.result: model/murphi/%.m
 	timeout 300 $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1 || { tail -n 30 $(MODEL_DIR)/$*.log; exit 1; }
 	grep -q "No error found" $(MODEL_DIR)/$*.log || { tail -n 30 $(MODEL_DIR)/$*.log; exit 1; }
 	tail -n 4 $(MODEL_DIR)/$*.log > $@
+
+# Project checks on the RTL and the placed partition
+.PHONY: fourstate scan-shift
+
+fourstate:
+	scripts/fourstate.sh
+
+scan-shift: build/ndp_rank/place.odb
+	scripts/scan_shift.sh ndp_rank
