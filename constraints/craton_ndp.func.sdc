@@ -129,11 +129,23 @@ set_max_delay 909 -ignore_clock_latency -from $dfi_clocks -to [get_clocks host_c
 set_false_path -hold -from $dfi_clocks -to [get_clocks host_clk]
 
 # Ownership pins of the ranks
-# own_ crosses between host_clk here and dfi_clk inside each rank. The rank
-# takes 400 ps of the 909 ps bound on its side, so 500 ps are left here.
-set own_inputs [get_pins {u_rank*/own_req u_rank*/own_grant_timer* u_rank*/own_grant_postponed* u_rank*/own_host_rst_n}]
-set own_outputs [get_pins {u_rank*/own_owned u_rank*/own_ack_timer* u_rank*/own_ack_postponed*}]
-set_max_delay 500 -ignore_clock_latency -to $own_inputs
-set_false_path -hold -to $own_inputs
-set_max_delay 500 -ignore_clock_latency -from $own_outputs
-set_false_path -hold -from $own_outputs
+# own_ leaves the bridge's host_clk registers for each rank's dfi_clk
+# synchronizers and held-bus registers. The rank's view carries its own part
+# of each path as a setup arc on the pin, so these bounds cover the whole
+# path. The levels get one host_clk period, like any other crossing from
+# host_clk. The grant bus is loaded two dfi_clk edges after own_req reaches
+# the first stage, so it gets one dfi_clk period.
+set own_levels [get_pins {u_rank*/own_req u_rank*/own_host_rst_n}]
+set own_grant [get_pins {u_rank*/own_grant_timer* u_rank*/own_grant_postponed*}]
+set_max_delay 909 -ignore_clock_latency -to $own_levels
+set_false_path -hold -to $own_levels
+set_max_delay 1818 -ignore_clock_latency -to $own_grant
+set_false_path -hold -to $own_grant
+
+# The acknowledge and its refresh state return to host_clk synchronizers and
+# the bridge's held-bus registers, inside the bound of any crossing from
+# dfi_clk into host_clk. Naming the rank pins keeps that bound on them while
+# the ranks are black boxes.
+set own_returns [get_pins {u_rank*/own_owned u_rank*/own_ack_timer* u_rank*/own_ack_postponed*}]
+set_max_delay 909 -ignore_clock_latency -through $own_returns
+set_false_path -hold -through $own_returns

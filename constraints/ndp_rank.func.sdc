@@ -60,13 +60,25 @@ set_input_delay {*}$core_clock -max 700 [get_ports {cfg_toggle cfg_addr cfg_data
 set_input_delay {*}$core_clock -min 0 [get_ports {cfg_toggle cfg_addr cfg_data}]
 
 # Ownership port
-# own_ inputs come from host_clk registers and own_ outputs go to host_clk
-# synchronizers at the top. We bound our share of the 909 ps crossing and drop
-# hold, since the receiving synchronizer or held-bus enable samples them later.
-set_max_delay 400 -ignore_clock_latency -from [get_ports {own_req own_grant_timer own_grant_postponed own_host_rst_n}]
-set_false_path -hold -from [get_ports {own_req own_grant_timer own_grant_postponed own_host_rst_n}]
-set_max_delay 400 -ignore_clock_latency -to [get_ports {own_owned own_ack_timer own_ack_postponed}]
-set_false_path -hold -to [get_ports {own_owned own_ack_timer own_ack_postponed}]
+# own_ inputs come from host_clk registers in the top's bridge, and own_
+# outputs go to its host_clk synchronizers. These are asynchronous, so each
+# bound replaces the setup check and hold is dropped. The zero input delay on
+# dfi_clk only gives the first synchronizer stages a clocked arrival, since
+# an endpoint reached from an unclocked port counts as unconstrained.
+set own_levels [get_ports {own_req own_host_rst_n}]
+set own_grant [get_ports {own_grant_timer own_grant_postponed}]
+set own_outputs [get_ports {own_owned own_ack_timer own_ack_postponed}]
+set_input_delay 0 -clock dfi_clk [concat $own_levels $own_grant]
+set_max_delay 400 -ignore_clock_latency -from $own_levels
+set_false_path -hold -from $own_levels
+set_max_delay 400 -ignore_clock_latency -to $own_outputs
+set_false_path -hold -to $own_outputs
+
+# The grant bus is held from a host_clk cycle before own_req rises and is
+# loaded two dfi_clk edges after own_req reaches the first stage. It gets
+# 1250 ps of the one dfi_clk period that we allow for the whole path.
+set_max_delay 1250 -ignore_clock_latency -from $own_grant
+set_false_path -hold -from $own_grant
 
 # Scan ports
 # In functional mode the tester holds scan_in and ignores scan_out. We time

@@ -145,8 +145,8 @@ delay of 0 and outputs a minimum of 0.
 In functional mode the tester holds ``scan_in`` still and ignores
 ``scan_out``. We still time each chain's ports against its own clock with a
 nominal 250 ps outside, so they stay constrained without an exception. Chain
-13r+c is rank r's chain c (0 to 7 on dfi_clkr, 8 to 12 on core_clk), chain 52
-is on host_clk, 53 to 55 on core_clk and 56 on cfg_clk.
+14r+c is rank r's chain c (0 to 8 on dfi_clkr, 9 to 13 on core_clk), chains 56
+and 57 are on host_clk, 58 to 61 on core_clk and 62 on cfg_clk.
 
 Partition budgets
 -----------------
@@ -186,12 +186,6 @@ SS estimates from the cells we use (a DFFHQNx1 clock-to-output of about
      - 80 + 420 + 20 = 520
      - 180
      - 512
-   * - ``own_`` inputs and outputs
-     - none, bounded
-     - 400
-     - 500
-     - 9
-     -
    * - ``scan_`` in func
      - chain's clock
      - 400
@@ -262,16 +256,24 @@ within one sampling interval.
      - 909
      - top
    * - host_clk registers
-     - rank ``own_`` input pins
-     - 500
+     - rank ``own_req``, ``own_host_rst_n`` pins
+     - 909, whole path
+     - top
+   * - host_clk registers
+     - rank ``own_grant_`` pins
+     - 1818, whole path
      - top
    * - rank ``own_`` output pins
      - host_clk registers
-     - 500
+     - 909, whole path
      - top
-   * - ``own_`` input ports
+   * - ``own_req``, ``own_host_rst_n`` ports
      - dfi_clk registers
      - 400
+     - partition
+   * - ``own_grant_`` ports
+     - dfi_clk registers
+     - 1250
      - partition
    * - dfi_clk registers
      - ``own_`` output ports
@@ -286,14 +288,41 @@ within one sampling interval.
      - 1250
      - partition
 
-The ``own_`` path from the bridge to a rank's synchronizer is split as 500 ps
-at the top and 400 ps in the partition, which together stay inside the
-909 ps bound of a crossing into dfi_clk from the faster host_clk. The return
-path is split the same way. The top names the ranks' ``own_`` pins in its
-bounds, because the partition's Liberty has no check on those asynchronous
-pins.
-
 cfg_clk to core_clk and back is synchronous and is timed with no exception.
+
+Ownership port
+--------------
+
+The ``own_`` signals cross between the top's bridge on host_clk and each
+rank's ownership logic on dfi_clk. The rank's Liberty view carries the rank's
+part of every such path, as a setup arc on an input pin or a clock-to-output
+arc on an output pin. The top's bounds end at or pass through the rank pins,
+so they cover the whole path, and the partition's bounds are its share of
+them.
+
+``own_req`` and ``own_host_rst_n`` are levels into two-flop synchronizers,
+and the acknowledge returns the same way. Each of these paths gets one
+host_clk period (909 ps), the crossing time that the "Crossing allowances"
+section of Rank ownership assumes. The rank takes 400 ps of it, which leaves the
+top 509 ps from the bridge register across up to 250 um of the die.
+
+The grant bus (``own_grant_timer``, ``own_grant_postponed``) is a held bus.
+The bridge loads it a host_clk cycle before it raises ``own_req``. If the
+first synchronizer stage takes ``own_req`` at dfi_clk edge E1, the second
+stage shows it after E2 and the rank loads the bus at E3, two periods after
+E1. E1 can come right after ``own_req`` arrives, so the bus has at least
+909 + 2 x 1818 = 4545 ps from its launch, less the setup time. We give the
+whole bus path one dfi_clk period (1818 ps), which keeps more than half of
+that window as margin. Inside the rank the bus runs through the subtraction
+of the grant allowance before ``refresh_timer``, which took 711 ps after
+placement. The rank gets 1250 ps of the period and the top keeps 568 ps for
+its wires.
+
+An input port without an input delay gives its loads no clocked arrival,
+and OpenSTA then lists a synchronizer's first stage as an unconstrained
+endpoint even under a ``set_max_delay``. The partition therefore gives every
+``own_`` input a zero input delay on dfi_clk, and the bound replaces the
+setup check that this would make.
 
 Resets
 ------

@@ -13,10 +13,9 @@ if {$view eq "lef"} {
 # One corner a session, so each model keeps its own clock-to-output
 load_stage place $view
 
-# The clock ports' driving cell would be counted into every arc of the
-# model and hide hold at the top, so the SDC is read without it
-rename set_driving_cell {}
-proc set_driving_cell {args} {}
+# The port driver would be counted into every arc of the model and hide
+# hold at the top, so the SDC is read without it
+set ::writing_views 1
 read_constraints $::env(SDC)
 set_wire_estimates
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 # Floorplan stage
 source flow/openroad.tcl
 read_views
-read_corner SS
+read_corners SS
 read_verilog $out_dir/synth.v
 link_design $design
 
@@ -35,6 +35,28 @@ source flow/$block/floorplan.tcl
 # buffers a constant net, so each tied pin gets a tie cell of its own.
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
+# A tie cell lands on its load pin, which for a memory lies inside the
+# macro, off every row and rail, and the grid check then finds its supply
+# pins open. Such ties are left to global placement.
+set macro_boxes {}
+foreach inst [$db_block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+foreach inst [$db_block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach box $macro_boxes {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $inst setPlacementStatus NONE
+      break
+    }
+  }
+}
 
 # Taps
 tapcell -distance 25 \

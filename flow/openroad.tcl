@@ -18,21 +18,33 @@ proc read_views {} {
   }
 }
 
-proc read_corner {corner} {
+# Liberty by corner
+# With more than one corner, each corner's views go into a scene of its own.
+# Setup is judged at SS and hold at FF as well.
+proc read_corners {corners} {
   global macro_libs child_blocks platform_dir
   source $platform_dir/liberty_suppressions.tcl
-  foreach lib [concat [std_cell_libs $corner] $macro_libs] {
-    read_liberty $lib
+  set corner_args {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach child $child_blocks {
-    read_liberty build/$child/${child}_$corner.lib
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set corner_args [list -corner $corner]
+    }
+    foreach lib [concat [std_cell_libs $corner] $macro_libs] {
+      read_liberty {*}$corner_args $lib
+    }
+    foreach child $child_blocks {
+      read_liberty {*}$corner_args build/$child/${child}_$corner.lib
+    }
   }
 }
 
-proc load_stage {stage {corner SS}} {
+proc load_stage {stage {corners SS}} {
   global out_dir
   read_views
-  read_corner $corner
+  read_corners $corners
   read_db $out_dir/$stage.odb
 }
 
@@ -84,3 +96,4 @@ proc fail {message} {
   puts "FLOW-ERROR: $message"
   exit 1
 }
+

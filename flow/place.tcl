@@ -1,6 +1,8 @@
-# Design repair, detailed placement and the placed timing report
+# Design and timing repair, detailed placement and the placed reports
 source flow/openroad.tcl
-load_stage global_place
+source flow/summary.tcl
+set corners {SS FF}
+load_stage global_place $corners
 
 read_constraints $::env(SDC)
 set_wire_estimates
@@ -9,11 +11,29 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 estimate_parasitics -placement
 
 # Repair runs with the test controls free, which the functional SDC holds
-# at 0, because repair leaves a constant net unbuffered. The report below
-# holds them at 0 again.
+# at 0, because repair leaves a constant net unbuffered and the shift paths
+# get no hold repair. The reports below hold them at 0 again.
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 repair_design
+global_connect
+detailed_placement
+
+# Setup repair
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+
+# Hold repair
+# The HB delay cells are kept out of mapping by the platform's xp rule and
+# freed here only. The margin covers flat timing at the top, which reads
+# a block's hold a few ps worse than the block alone.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+
+# Hold buffers can leave a few slews over the limit
+repair_design
+
 global_connect
 detailed_placement
 optimize_mirroring
@@ -21,29 +41,18 @@ if {[catch {check_placement -verbose} message]} {
   fail "placement is not legal: $message"
 }
 
-# Timing at SS
+# Timing at SS and FF
 set_case_analysis 0 $test_controls
 estimate_parasitics -placement
-report_worst_slack -max > $report_dir/place_timing.txt
-report_tns >> $report_dir/place_timing.txt
-report_worst_slack -min >> $report_dir/place_timing.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} >> $report_dir/place_timing.txt
-report_checks -path_delay min -group_path_count 3 >> $report_dir/place_timing.txt
+set report $report_dir/place_timing.txt
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} >> $report
+report_checks -path_delay min -scenes FF -group_path_count 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.txt
+write_summary place $corners
 
-# Utilization of standard cells and macros over the core
-set db_block [ord::get_db_block]
-set square_microns [expr {double([$db_block getDbUnitsPerMicron]) ** 2}]
-set cell_area 0
-foreach inst [$db_block getInsts] {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-}
-set report [open $report_dir/place_area.txt w]
-puts $report [format "cell_area_um2   %.1f" [expr {$cell_area / $square_microns}]]
-puts $report [format "core_area_um2   %.1f" [expr {[[$db_block getCoreArea] area] / $square_microns}]]
-puts $report [format "utilization     %.3f" [expr {$cell_area / [[$db_block getCoreArea] area]}]]
-puts $report [format "instances       %d" [llength [$db_block getInsts]]]
-close $report
-
+# The DEF feeds the layout picture
+write_def $out_dir/place.def
 save_stage place

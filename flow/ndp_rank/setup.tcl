@@ -25,3 +25,8 @@ set scan_chain_limit 1000
 
 # Placement
 set place_density 0.68
+
+# Timing repair, margins in ps and the ceiling in percent of the core
+set setup_margin 0
+set hold_margin 10
+set max_utilization 66
