@@ -97,13 +97,18 @@ halves.
    * - Parameter
      - DDR5-4400, 16 Gb
      - tCK
-     - dfi_clk cycles
+     - Bench minimum (dfi_clk cycles)
      - Reset value
-   * - tRCD, tRP
+   * - tRCD
      - 16 ns
      - 36
      - 9
      - 9
+   * - tRP
+     - 16 ns
+     - 36
+     - 10
+     - 10
    * - tRAS
      - 32 ns
      - 71
@@ -147,8 +152,8 @@ halves.
    * - tRFC (all-bank)
      - 295 ns
      - 649
-     - 163
-     - 163
+     - 164
+     - 164
    * - tREFI
      - 3.9 us
      - 8,580
@@ -158,21 +163,33 @@ halves.
 tCK is 0.4545 ns and a dfi_clk cycle is 4 tCK. The values come from the DDR5
 SDRAM standard (JESD79-5), speed-bin, core timing and refresh tables for
 DDR5-4400 and 16-Gb x8 devices. A value in tCK is rounded up, and so is its
-conversion to dfi_clk cycles, except tREFI, which is rounded down. The DDR5
-set is the register reset values with tFAW at 8. The bench refuses to program
-a set below these minimums. The conservative set of the reset runs is tRCD
+conversion to dfi_clk cycles, except tREFI, which is rounded down. tRP and
+tRFC get one cycle more, because a PREab or REFab on phase 3 can be followed
+by an ACT on phase 0, which is 3 tCK closer than the cycle count. The bench
+refuses to program a set below these minimums, with one exception in the
+cases run (tCCD of 1, below). The conservative set of the reset runs is tRCD
 11, tRP 10, tRAS 20, tRC 31, tRRD_S 3, tRRD_L 4, tFAW 12, tCCD_S 3, tCCD_L 4,
 tRTP 6, tRFC 170, tREFI 2,000, RD_LATENCY 7 and REF_LIMIT 3.
 
 The checks are these:
 
+* ACT starts on phase 0, PREpb on phase 1, RD on phase 2, PREab and REFab on
+  phase 3, and a phase that carries no command half drives its idle pattern
+  (checked from the ninth cycle after a dfi reset ends).
 * ACT only to a closed bank, RD only to an open one, and REFab only with all
   banks closed.
 * tRCD, tRP, tRAS, tRC, tRRD_S and tRRD_L, tFAW, tCCD_S and tCCD_L, tRTP
   before PREpb and PREab, tRP from the last precharge to REFab, and tRFC from
-  REFab to any command.
+  REFab to any command. RDs are at least two cycles apart whatever tCCD is,
+  because each holds the data bus for two cycles.
 * RD addresses in index order, against the burst addresses of the lookups
   taken on the host port.
+* An ACT or PREpb only for the oldest waiting lookup of its bank. The ACT
+  opens the row that lookup needs, and the PREpb closes a row that it does
+  not need. This is the Scheduler document's rule that only the oldest
+  window entry of a bank may open or close it. The check looks at the first
+  32 waiting lookups of the rank and is off while the stream is cut by a
+  reset.
 * Lost-state acknowledges only after a dfi reset of an owned rank, or for a
   grant sent within 100 ns of the end of such a reset, which the Rank
   ownership document allows.
@@ -211,18 +228,32 @@ Integration notes. It waits tRP after an acknowledge, closes every bank,
 refreshes whenever its count is above zero, and grants again only with tRP and
 its own tRFC passed. After a lost-state acknowledge it keeps the rank's true
 state. A dfi reset of an owned rank must bring a lost-state acknowledge
-within 40 ns with timer 0 and the count at REF_LIMIT.
+within 40 ns with timer 0 and the count at REF_LIMIT, unless a host reset
+overlaps it, because the bridge sends nothing while the host domain is in
+reset.
+
+A host reset can end an ownership with no acknowledge, so after each one the
+bench waits the 24 host_clk cycles of the host rules, lets the abort
+sequence finish and reads STATUS. A rank that STATUS.OWNED shows as owned
+must still be owned in the model. A rank that the model holds as owned and
+STATUS shows as not owned is taken back by the host as lost state, and from
+then on any command from the engine on that rank fails the run. A
+lost-state acknowledge must have set STATUS.LOST, and ranks that the case
+does not touch must show no change. A release that a host reset may have
+cancelled gets 3 us from the end of the reset instead of 2 us from the
+request.
 
 Runs
 ----
 
-Every run is one ``+test=NAME`` entry of ``tb/runs.txt``, and ``+period_ns``
-is appended by sign-off. A run ends with ``BENCH PASS`` or
-``BENCH FAIL: N errors``, and every error is printed at once as a line that
-starts with ``BENCH FAIL``. A watchdog ends a run after 60 us of simulated
-time (150 us for workload and ownership). After its traffic, each run drains
-every bag, releases every rank and expects STATUS to show IDLE with no rank
-owned and no abort.
+Sign-off runs the twelve entries of the bench's plusargs in
+``design.json`` and appends ``+period_ns``. ``tb/runs.txt`` holds the same
+list for a local run. A run
+ends with ``BENCH PASS`` or ``BENCH FAIL: N errors``, and every error is
+printed at once as a line that starts with ``BENCH FAIL``. A watchdog ends a
+run after 60 us of simulated time (150 us for workload, ownership and
+cases). After its traffic, each run drains every bag, releases every rank
+and expects STATUS to show IDLE with no rank owned and no abort.
 
 .. list-table::
    :header-rows: 1
@@ -232,20 +263,25 @@ owned and no abort.
      - What it does
      - Covers
    * - workload
-     - Four ranks granted with refresh timers a quarter of tREFI apart. Rows
-       step through the 32 banks in order, so no bank is reused within 16
-       lookups. Bags of 8 to 40 lookups, at most 512 lookups outstanding.
-       After 1 us, reads are counted over 4 tREFI plus 0.4 us (16.0 us) and
-       the run fails below 88% of the lane rate.
+     - Lookups are queued first, then the four ranks are granted with
+       REF_LIMIT - 1 refreshes postponed and timers a quarter of tREFI
+       apart. Each rank reaches the limit at its first expiry and from then
+       on must refresh once per tREFI. Rows step through the 32 banks in
+       order, so no bank is reused within 16 lookups. Bags of 8 to 40
+       lookups, at most 512 lookups outstanding. After 1 us, reads and
+       REFabs are counted over 4 tREFI plus 0.4 us (16.0 us). The run fails
+       below 88% of the lane rate, or when a rank issued fewer REFabs than
+       the whole tREFI in its window (4 for every rank).
      - DR-1, DR-4, throughput goal
    * - random_rows
-     - Uniform random burst addresses and mixed data, rate measured over
-       6 us and reported, not held to a bound.
+     - Uniform random burst addresses and mixed data, granted as in
+       workload, rate measured over 6 us and reported, not held to a bound.
      - DR-4
    * - rowhit_maxlat
      - One open row per bank, RD_LATENCY 10, PHY latency 6, tREFI 4,095 and
-       grant timers of 4,095, so no refresh falls in the run. Fails below
-       98% of the lane rate over 3 us.
+       grant timers of 4,095, so no refresh falls in the run. tCCD_L is 15,
+       which the pattern never meets because same-group reads are eight
+       lookups apart. Fails below 98% of the lane rate over 3 us.
      - DR-3
    * - reset_core
      - Conservative timing and random table bases, traffic with random gaps
@@ -273,10 +309,10 @@ owned and no abort.
      - DR-8, DR-14, DR-18
    * - ownership
      - Ranks 0 and 1 granted and released every 200 ns for ``+own_us``
-       (100 us), rank 2 granted at REF_LIMIT and released during the refresh
-       that follows (twice), rank 3 granted at REF_LIMIT with tRP + 30
-       cycles left on its timer, then one below the limit with 5 cycles
-       left.
+       (100 us in the run list, 20 us without the plusarg), rank 2 granted at REF_LIMIT and released during
+       the refresh that follows (twice), rank 3 granted at REF_LIMIT with
+       tRP + 30 cycles left on its timer, then one below the limit with 5
+       cycles left.
      - DR-9, DR-16
    * - backpressure
      - PHY latency 6 on rank 2 and 1 on the others. 300 one-lookup bags back
@@ -288,29 +324,88 @@ owned and no abort.
        strobes, unlisted addresses, RD_LATENCY and REF_LIMIT out of range
        and TABLE_BASE while not IDLE, W1C of STATUS, a write and a read on
        one edge (the read returns the old value), the 13-lookup batch, and a
-       TRCD write while owned that must wait for the release.
+       TRCD write while owned that must wait for the release. STATUS is
+       read back to back while a 12-lookup bag goes through, and IDLE must
+       stay low until its last beat is taken, also while the beats wait with
+       ``host_res_ready`` low.
      - DR-5, DR-17
    * - cases
+     - Traffic and scheduler cases first, then the ownership cases listed
+       below. Every case ends with the abort sequence finished, STATUS read
+       and the rank's owner agreed between the design and the model.
+     - corner cases, Bench cases of the Scheduler and Rank ownership
+       documents
+
+The cases run works through these steps in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - What it checks
+   * - Mixed traffic
      - RD_LATENCY 4, PHY latencies 1, 3, 5 and 2, tREFI 700 with REF_LIMIT 1,
        table bases that wrap past 2\ :sup:`27`, same-bank conflicts and row
        hits, invalid slots inside words, a 300-lookup bag and mixed data.
-       Then the bench cases of the Scheduler and Rank ownership documents:
-       four releases on consecutive cycles, the same row four times back to
-       back on closed banks, a release in the cycle after a grant, and an
-       idle rank granted with 50 cycles on its timer that must refresh
-       exactly twice in 1,100 cycles.
-     - corner cases
+   * - Scheduler cases
+     - The same row four times back to back on closed banks, an idle rank
+       granted with 50 cycles on its timer that must refresh exactly twice in
+       1,100 cycles, and a stream in which lookups k and k + 7 share a bank
+       with different rows, so every window holds same-bank pairs for the
+       oldest-of-bank check.
+   * - Releases
+     - Four releases on consecutive cycles, and a release in the cycle after
+       a grant, which must wait for the take.
+   * - Host resets of an owned rank
+     - Rank 3 owned, host resets of 2, 3, 5, 8, 11, 13, 16 and 30 cycles.
+       The rank must stay owned. Rank 3 is used because its dfi_clk drifts
+       against host_clk, so each reset meets it at another phase.
+   * - Host reset inside a grant crossing
+     - Rank 1 granted at REF_LIMIT 1 (so a rank that takes a grant refreshes
+       at once), and a two-cycle host reset 0 to 12 host_clk cycles after the
+       grant pulse. Either outcome of the Rank ownership document is
+       accepted. Then every rank in turn is granted through two 10-cycle
+       host resets, so it waits more than 16 cycles and its hand-back state
+       is compared with the truth at the release.
+   * - Host reset during a release
+     - Rank 1 released and a host reset of 20 or 2 cycles 1, 4 or 7 cycles
+       after the release pulse, then 0, 2 or 4 cycles after the closing
+       PREab. Accepted outcomes are still owned, handed back without an
+       acknowledge, or acknowledged when the hand-back was complete before
+       the reset.
+   * - Dfi reset in a grant
+     - Rank 2 granted, and a dfi reset of two dfi_clk cycles 0 to 9 cycles
+       after the grant, which spans ``own_req`` still crossing and the cycle
+       of the take. The acknowledge must be lost-state, and the rank must
+       not take the old request. Seven more with a 6-cycle host reset that
+       starts two host_clk cycles ahead of the dfi reset.
+   * - Dfi reset of a rank not owned
+     - dfi_rst_n0 for 200 ns with rank 0 not owned, then a grant in the
+       first host_clk cycle after. No acknowledge may come for the reset
+       itself, and the grant is either taken or answered lost at once.
+   * - tCCD of 1
+     - TCCD_S and TCCD_L written to 1 directly (below the DDR5 minimum, so
+       the case checks the design's own floor) and RD_LATENCY 10.
+       Bank-spread lookups on alternating bank groups with
+       ``host_res_ready`` low until the index port pushes back for 200
+       cycles, then raised. RDs must stay two cycles apart and every bag
+       must be correct.
+   * - Same bank group
+     - TCCD_L 6 and row hits in one bank group, so reads back to back are
+       held apart by tCCD_L alone.
 
 Figures
 ~~~~~~~
 
 The workload run prints ``FIGURE lookups_per_kcycle`` (reads per rank per
 1,000 core_clk cycles, averaged over the four ranks) and ``FIGURE
-reduce_lanes`` (from ``+lanes``, default 8, because the bench cannot read the
+reduce_lanes`` (from ``+lanes``, default 4, because the bench cannot read the
 design's parameter). The steady-state window is printed as ``FIGURE
-steady_start_ns`` and ``FIGURE steady_end_ns`` for the power run.
-random_rows prints ``FIGURE random_lookups_per_kcycle`` and rowhit_maxlat
-``FIGURE rowhit_lookups_per_kcycle``.
+steady_start_ns`` and ``FIGURE steady_end_ns`` for the power run, and each
+rank's reads and REFabs in the window are noted. random_rows prints ``FIGURE
+random_lookups_per_kcycle`` and rowhit_maxlat ``FIGURE
+rowhit_lookups_per_kcycle``.
 
 Running
 -------
@@ -329,50 +424,164 @@ command of rank N with its cycle and the postponed count.
 Status
 ------
 
-On the first assembled RTL all twelve runs take about 13 s of wall time
-together, the ownership run 5 s of that. Eleven runs pass and ownership
-fails.
+The figures below come from the sign-off bench run (``--only
+design,bench``) on the RTL of commit 3b29fa7, with this bench. All twelve
+runs pass, and together they take 18.0 s of wall time, of which ownership
+takes 5.4 s and cases 3.8 s.
 
-=============== ========================================================
-Run             Result
-=============== ========================================================
-workload        pass, 243.5 lookups per 1,000 cycles (97% of the lane rate)
-random_rows     pass, 154.9 lookups per 1,000 cycles (DR-4 estimated 212)
-rowhit_maxlat   pass, 249.9 lookups per 1,000 cycles
-ownership       fails, see below
-all others      pass
-=============== ========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
 
-In reset_dfi2 and reset_dfi1 the lost-state acknowledge comes 5.4 ns after
-the dfi reset. The grant sent in the first host_clk cycle after the reset
-input rises comes back lost 6 ns later, which the Rank ownership document
-allows, and the bench grants again 200 ns later.
+   * - Run
+     - Result
+     - Wall time
+   * - workload
+     - 114.3 lookups per 1,000 cycles (91.4% of the lane rate of 125), 4 or
+       5 REFabs per rank in the 16.0 us window
+     - 1.26 s
+   * - random_rows
+     - 107.4 lookups per 1,000 cycles, reported only
+     - 0.75 s
+   * - rowhit_maxlat
+     - 125.0 lookups per 1,000 cycles
+     - 0.42 s
+   * - all others
+     - pass
+     - 0.8 to 5.4 s
 
-In ownership, rank 3 is granted with 4 refreshes postponed (REF_LIMIT) and 39
-dfi_clk cycles (tRP + 30) left on its timer. The rank issues an ACT 15
-cycles after the grant, so tRAS holds off the PREab until cycle 33 and the
-REFab until cycle 42, and the count passes the limit at cycle 39. A rank at
-its limit should close its banks and refresh before anything else.
+The workload figure used to be taken from ranks granted with no refresh
+postponed. A busy rank refreshes only when its count reaches REF_LIMIT, so
+each rank refreshed about once in the window instead of four times, and the
+figure left out most of the refresh cost. The ranks are now granted one
+refresh short of the limit while lookups are already waiting, because an
+idle rank pays its postponed refreshes back at once. The run also counts
+each rank's REFabs against its window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Grant
+     - REFabs per rank in the window
+     - Lookups per 1,000 cycles
+   * - Before
+     - count 0, then traffic
+     - about 1
+     - 121.8 (97.4%)
+   * - Now
+     - traffic, then count REF_LIMIT - 1
+     - 4 or 5
+     - 114.3 (91.4%)
+
+The ownership cases of the cases run reached these outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Host reset of 2 to 30 cycles, rank owned
+     - Still owned every time
+   * - Two-cycle host reset 0 to 12 cycles into a grant
+     - Still owned every time
+   * - Two 10-cycle host resets in a grant, each rank
+     - Still owned, hand-back state checked at the release
+   * - Host reset during a release
+     - Still owned (reset 1 cycle after the release), handed back without
+       an acknowledge (7 cycles after), acknowledged in the other four
+   * - Two-cycle dfi reset 0 to 9 cycles into a grant
+     - Lost-state acknowledge 4.6 to 5.4 ns after the reset every time
+   * - The same with an overlapping host reset
+     - Handed back without an acknowledge every time
+   * - Dfi reset of a rank not owned, then a grant
+     - Answered lost at once in the sign-off run and taken normally in a
+       local run, both allowed
+
+Mutants
+~~~~~~~
+
+The sign-off mutant runs of both levels were repeated with this bench on
+their own mutated netlists. A rank mutant is placed in all four ranks, and a
+top mutant in one instance. The table lists the survivors of the earlier
+bench and what now catches them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Mutant
+     - Change
+     - Caught by, or why not
+   * - rank 27
+     - Lookahead slot 11 compares the wrong bank bit against slot 4, and
+       opens or closes a bank ahead of its oldest entry
+     - random_rows and cases, by the oldest-of-bank check
+   * - rank 110
+     - ``lk_idle`` stuck at 1
+     - registers, by STATUS.IDLE read back to back during a bag
+   * - top 15
+     - Bit 4 of the grant's wait count stuck at 0 in rank 2
+     - cases, two host resets in a grant (hand-back state 9 cycles later
+       than the truth)
+   * - top 19
+     - Rank 2 never loads tCCD_L into its dfi-side copy
+     - cases, same bank group with tCCD_L 6
+   * - rank 17
+     - Host hold-off of 3 cycles instead of 6
+     - Survives. Every host reset length and phase that we tried leaves the
+       rank owned, because the hold-off has margin in a simulation without
+       wire delay.
+   * - rank 106
+     - ``own_owned`` inverted in the first cycle of a dfi reset
+     - Survives. The bridge ignores ``own_owned`` of a rank it has not
+       granted, and for a granted rank it sees the dfi reset in the same
+       cycle.
+   * - rank 13
+     - One read-data FIFO word clocked on the falling edge
+     - Survives. The DFI model holds read data for the whole cycle.
+   * - rank 20, 99
+     - Reset of ``faw_wait`` and ``pre_wait`` lost
+     - Survive. Both counters run down during any reset longer than the
+       timing they hold.
+   * - top 92
+     - One bank group's tCCD_L counter loaded by every RD in rank 2
+     - Survives. It costs 0.6 lookups per 1,000 cycles in rowhit_maxlat with
+       tCCD_L 15, because the rank is lane-bound at 4 lanes.
+   * - top 9, 93, 96
+     - An extra readout SRAM read in the read slot, the readout FIFO seen
+       empty by the abort controller, and rank 0's link opened a few cycles
+       early after a flush
+     - Survive. The first reads data that nothing uses, and the other two
+       are hidden by the configuration replay, which lasts longer.
+   * - top 11, 108
+     - Rank 3's busy flag without the drain term, and its flush head shifted
+       without a capture
+     - Survive, not explained from the ports
+   * - top 27
+     - A lockup latch with its clock stuck at 0
+     - Survives. Only a scan shift can show it, which the bench never does.
+
+With these, the rank catches 27 of 30 over all modules and 18 of 20 in
+control logic, and the top 27 of 30 and 16 of 20 (bars 26 and 14).
 
 Open points
 -----------
 
-* These bench cases of the Rank ownership document are not run yet: a host
-  reset of two cycles inside a grant crossing, a host reset during a release,
-  a dfi reset of two cycles while ``own_req`` is high, and a dfi reset in
-  the cycle a grant is taken. Each needs the bench to accept either of two
-  outcomes and then learn which one happened from STATUS.OWNED.
-* The Scheduler document's case with tCCD_S and tCCD_L at 1 is not run,
-  because the bench refuses timing below the DDR5 minimums and cannot hold
-  ``fl_ready`` low on one rank. Result backpressure in the backpressure run
-  fills the read-data FIFO instead.
+* Only one outcome of each ownership case was reached. A two-cycle host
+  reset inside a grant crossing always left the rank owned, and a dfi reset
+  with an overlapping host reset always handed it back without an
+  acknowledge. The other allowed outcomes are accepted but not exercised.
+* The workload check bounds REFabs from below only. Rank 0 issued 5 in a
+  window of 4 tREFI, and refresh pulled in beyond a count of zero is not
+  bounded, because the specification gives no lower limit.
+* The Scheduler document's tCCD case runs with ``host_res_ready`` low,
+  which fills the read-data FIFO through the result path. The bench cannot
+  hold ``fl_ready`` low on one rank.
 * The specification asks for the lost-state acknowledge "at once". The bench
-  allows 40 ns from the dfi reset, and the design takes 5.4 ns.
-* Refresh pulled in beyond the count of zero is not bounded. The shortened
-  timers make the count drift below zero over many hand-overs, and the
-  specification gives no lower limit.
+  allows 40 ns from the dfi reset, and the design takes 4.6 to 5.4 ns.
 * The column bit C10 (CA8 of the second half of RD) is not checked, because
   the device has no C10 and the Interface document gives no value.
 * Timing is checked in whole dfi_clk cycles, as the Interface document
-  states. A command on phase 3 followed by one on phase 0 a whole number of
-  cycles later is up to 3 tCK closer than the cycle count says.
+  states, with each command kind held to its phase.

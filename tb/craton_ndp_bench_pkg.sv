@@ -204,4 +204,9 @@ package craton_ndp_bench_pkg;
   logic [26:0] read_order[RANKS][$];
   bit          stream_cut = 0;
 
+  // Ownership events seen by the DRAM models, and a rank that the host takes back without an acknowledge
+  realtime     preab_time[RANKS] = '{default: -1.0};
+  int          lost_acks[RANKS] = '{default: 0};
+  bit          taken_back[RANKS] = '{default: 0};
+
 endpackage

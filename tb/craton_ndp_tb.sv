@@ -24,7 +24,7 @@ module craton_ndp_tb;
                                        tccd_s: 3, tccd_l: 4, trtp: 6, trfc: 170, trefi: 2000,
                                        rd_latency: 7, ref_limit: 3};
 
-  typedef enum int {SPREAD, RANDOM_ROWS, ROW_HITS, CONFLICTS} pattern_t;
+  typedef enum int {SPREAD, RANDOM_ROWS, ROW_HITS, CONFLICTS, STRIDE7, SAME_GROUP} pattern_t;
 
   // Clocks and resets
   real core_period = 1.25;
@@ -90,6 +90,7 @@ module craton_ndp_tb;
   timing_t     programmed = RESET_VALUES;
   logic [26:0] table_base [8];
   int          phy_latency [4];
+  int          dfi_cycles [4];
   bit          engine_owned [4];
   bit          grant_ok [4];
   int          refresh_timer [4];
@@ -267,6 +268,7 @@ module craton_ndp_tb;
       .rddata          (dfi_rddata[r]),
       .rddata_valid    (dfi_rddata_valid[r]),
       .host_clk        (host_clk),
+      .host_rst_n      (host_rst_n),
       .grant_valid     (host_grant_valid),
       .grant_rank      (host_grant_rank),
       .grant_timer     (host_grant_timer),
@@ -282,6 +284,7 @@ module craton_ndp_tb;
       .phy_latency     (phy_latency[r]),
       .monitor_on      (monitor_on),
       .host_period_ns  (HOST_PERIOD),
+      .dfi_cycles      (dfi_cycles[r]),
       .engine_owned    (engine_owned[r]),
       .grant_ok        (grant_ok[r]),
       .refresh_timer   (refresh_timer[r]),
@@ -442,7 +445,7 @@ module craton_ndp_tb;
   endtask
 
   // Ownership
-  task automatic grant(int rank, int timer = -1, int count = -1);
+  task automatic request_grant(int rank, int timer = -1, int count = -1);
     realtime start;
     own_request_t request;
     start = $realtime;
@@ -458,6 +461,11 @@ module craton_ndp_tb;
     request.timer = timer;
     request.count = count;
     own_requests.push_back(request);
+  endtask
+
+  task automatic grant(int rank, int timer = -1, int count = -1);
+    realtime start;
+    request_grant(rank, timer, count);
     start = $realtime;
     while (!engine_owned[rank]) begin
       @(posedge host_clk);
@@ -468,14 +476,18 @@ module craton_ndp_tb;
     end
   endtask
 
-  task automatic release_rank(int rank);
-    realtime start;
+  function automatic void request_release(int rank);
     own_request_t request;
     request.release_request = 1;
     request.rank = rank;
     request.timer = 0;
     request.count = 0;
     own_requests.push_back(request);
+  endfunction
+
+  task automatic release_rank(int rank);
+    realtime start;
+    request_release(rank);
     start = $realtime;
     while (engine_owned[rank]) begin
       @(posedge host_clk);
@@ -489,6 +501,14 @@ module craton_ndp_tb;
   task automatic grant_staggered();
     for (int r = 0; r < 4; r++) begin
       grant(r, programmed.trefi * (r + 1) / 4, 0);
+    end
+  endtask
+
+  // Granted one refresh short of the limit, a busy rank refreshes once per tREFI from its first expiry on.
+  // Lookups must be waiting at the grant, because an idle rank may pay its postponed refreshes back at once.
+  task automatic grant_steady();
+    for (int r = 0; r < 4; r++) begin
+      grant(r, programmed.trefi * (r + 1) / 4, programmed.ref_limit - 1);
     end
   endtask
 
@@ -546,6 +566,15 @@ module craton_ndp_tb;
       ROW_HITS: begin
         burst[4:0] = bank;
         burst[26:11] = hit_rows[bank];
+        spread_index++;
+      end
+      STRIDE7: begin
+        burst[4:0] = 5'(3 * (spread_index % 7));
+        spread_index++;
+      end
+      SAME_GROUP: begin
+        burst[4:0] = {bank[1:0], 3'd0};
+        burst[26:11] = hit_rows[{bank[1:0], 3'd0}];
         spread_index++;
       end
       CONFLICTS: begin
@@ -620,14 +649,18 @@ module craton_ndp_tb;
     u_stream.cut();
   endtask
 
-  task automatic recover(logic [3:0] lost);
-    logic [31:0] status;
+  task automatic settle_after_reset(output logic [31:0] status);
     read_status(status);
     if (!status[0]) begin
       fail($sformatf("STATUS 0x%08h after a reset: ABORT not set", status));
     end
     u_stream.ports_closed = 1;
     wait_settled(status);
+  endtask
+
+  task automatic recover(logic [3:0] lost);
+    logic [31:0] status;
+    settle_after_reset(status);
     if (status[11:8] !== lost) begin
       fail($sformatf("STATUS.LOST is %04b, expected %04b", status[11:8], lost));
     end
@@ -711,19 +744,30 @@ module craton_ndp_tb;
   endtask
 
   // Lookups read per rank per 1,000 core_clk cycles over a window
-  task automatic measure(realtime window, output real rate);
+  task automatic measure(realtime window, output real rate, input bit refresh_check = 0);
     int start_count [4];
+    int start_refreshes [4];
+    int start_cycle [4];
+    int refreshes, intervals;
     realtime start;
     real total;
     start = $realtime;
     for (int r = 0; r < 4; r++) begin
       start_count[r] = rd_count[r];
+      start_refreshes[r] = ref_count[r];
+      start_cycle[r] = dfi_cycles[r];
     end
     #(window);
     total = 0.0;
     for (int r = 0; r < 4; r++) begin
+      refreshes = ref_count[r] - start_refreshes[r];
+      intervals = (dfi_cycles[r] - start_cycle[r]) / programmed.trefi;
       total += real'(rd_count[r] - start_count[r]);
-      note($sformatf("rank %0d: %0d reads in the window", r, rd_count[r] - start_count[r]));
+      note($sformatf("rank %0d: %0d reads and %0d refreshes in the window of %0d dfi_clk cycles", r,
+                     rd_count[r] - start_count[r], refreshes, dfi_cycles[r] - start_cycle[r]));
+      if (refresh_check && refreshes < intervals) begin
+        fail($sformatf("rank %0d: %0d refreshes in a window of %0d whole tREFI", r, refreshes, intervals));
+      end
     end
     rate = total / 4.0 / (($realtime - start) / core_period) * 1000.0;
     $display("FIGURE steady_start_ns %0.0f", start);
@@ -734,12 +778,13 @@ module craton_ndp_tb;
   task automatic run_workload();
     real rate, goal;
     bring_up(DDR5_4400, 1);
-    grant_staggered();
     pattern = SPREAD;
     u_stream.max_outstanding = 512;
     start_traffic();
+    #300.0;
+    grant_steady();
     #1000.0;
-    measure(4.0 * real'(programmed.trefi) * 1.818 + 400.0, rate);
+    measure(4.0 * real'(programmed.trefi) * 1.818 + 400.0, rate, 1);
     goal = 0.88 * 1000.0 * real'(lanes) / 32.0;
     $display("FIGURE lookups_per_kcycle %0.1f", rate);
     $display("FIGURE reduce_lanes %0d", lanes);
@@ -752,11 +797,12 @@ module craton_ndp_tb;
   task automatic run_random_rows();
     real rate;
     bring_up(DDR5_4400, 1);
-    grant_staggered();
     pattern = RANDOM_ROWS;
     data_mix = 1;
     u_stream.max_outstanding = 512;
     start_traffic();
+    #300.0;
+    grant_steady();
     #800.0;
     measure(6000.0, rate);
     $display("FIGURE random_lookups_per_kcycle %0.1f", rate);
@@ -769,6 +815,9 @@ module craton_ndp_tb;
     timing = DDR5_4400;
     timing.rd_latency = 10;
     timing.trefi = 4095;
+
+    // Same-group reads are 8 lookups apart here, so a tCCD_L applied to every group would show in the rate
+    timing.tccd_l = 15;
     for (int r = 0; r < 4; r++) begin
       if (!$test$plusargs("phy_latency")) begin
         phy_latency[r] = 6;
@@ -1061,6 +1110,43 @@ module craton_ndp_tb;
     finish_run();
   endtask
 
+  // STATUS.IDLE is low from an accepted bag until its last beat is taken, also while the beats wait for the host
+  task automatic idle_watch(bit hold_results);
+    logic [31:0] status;
+    int accepted, checked;
+    realtime start;
+    accepted = u_stream.lookups_accepted;
+    checked = u_stream.bags_checked;
+    u_stream.ready_hold = hold_results;
+    for (int i = 0; i < 12; i++) begin
+      u_stream.push_lookup(make_lookup(i == 11, int'($urandom_range(7)), 1'b1, 27'($urandom)));
+    end
+    u_stream.hold = 0;
+    start = $realtime;
+    while (u_stream.lookups_accepted == accepted && $realtime - start < 1000.0) begin
+      @(posedge host_clk);
+    end
+
+    // Allow the accepted word to reach STATUS through its synchronizers
+    #20.0;
+    if (hold_results) begin
+      #1500.0;
+      read_status(status);
+      if (status[1]) begin
+        fail($sformatf("STATUS 0x%08h: IDLE while a bag waits for host_res_ready", status));
+      end
+      u_stream.ready_hold = 0;
+    end
+    while (u_stream.bags_checked == checked && $realtime - start < 3000.0) begin
+      read_status(status);
+      if (status[1] && u_stream.bags_checked == checked) begin
+        fail($sformatf("STATUS 0x%08h: IDLE before the bag was read out", status));
+        break;
+      end
+    end
+    wait_drained(3000.0);
+  endtask
+
   task automatic run_registers();
     logic [31:0] data, status;
     logic [1:0] write_response, read_response;
@@ -1178,6 +1264,8 @@ module craton_ndp_tb;
     if (!status[1]) begin
       fail($sformatf("STATUS 0x%08h: not IDLE after the batch", status));
     end
+    idle_watch(0);
+    idle_watch(1);
 
     // A timing write while owned waits for the release
     reg_write(TIMING0, 32'd9);
@@ -1284,7 +1372,256 @@ module craton_ndp_tb;
         fail($sformatf("idle rank 0: %0d refreshes for 2 due", ref_count[0] - refreshes));
       end
     end
+
+    same_bank_stride();
+    host_reset_owned();
+    host_reset_in_grant();
+    host_reset_in_release();
+    dfi_reset_in_grant();
+    dfi_reset_not_owned();
+    tccd_floor();
+    same_group_reads();
     finish_run();
+  endtask
+
+  // Short resets around ownership changes
+  task automatic pulse_host_reset(int cycles);
+    @(posedge host_clk);
+    #(DRIVE_SKEW) host_rst_n = 0;
+    repeat (cycles) @(posedge host_clk);
+    #(DRIVE_SKEW) host_rst_n = 1;
+  endtask
+
+  task automatic pulse_dfi_reset(int rank, int cycles);
+    @(posedge dfi_clk[rank]);
+    #(DRIVE_SKEW) dfi_rst_n[rank] = 0;
+    repeat (cycles) @(posedge dfi_clk[rank]);
+    #(DRIVE_SKEW) dfi_rst_n[rank] = 1;
+  endtask
+
+  // A rank granted at REF_LIMIT 1 refreshes at once, so an engine that holds a rank it should not shows it
+  task automatic grant_due(int rank);
+    if (engine_owned[rank]) begin
+      release_rank(rank);
+    end
+    grant(rank, 300, 1);
+  endtask
+
+  // After a reset that can end an ownership with no acknowledge, STATUS.OWNED tells who holds each rank
+  task automatic resolve_owners(int rank, int lost_before [4], string label, bit must_stay = 0);
+    logic [31:0] status;
+    string outcome;
+    repeat (24) @(posedge host_clk);
+    settle_after_reset(status);
+    for (int r = 0; r < 4; r++) begin
+      if (status[4 + r] && !engine_owned[r]) begin
+        fail($sformatf("%s: STATUS.OWNED shows rank %0d owned after it came back", label, r));
+      end
+      if (!status[4 + r] && engine_owned[r]) begin
+        taken_back[r] = 1;
+      end
+      if (lost_acks[r] != lost_before[r] && !status[8 + r]) begin
+        fail($sformatf("%s: lost-state acknowledge of rank %0d without STATUS.LOST", label, r));
+      end
+      if (r != rank && (status[8 + r] || status[4 + r] != engine_owned[r])) begin
+        fail($sformatf("%s: STATUS 0x%08h, rank %0d should be untouched", label, status, r));
+      end
+    end
+    if (status[4 + rank]) begin
+      outcome = "still owned";
+    end else if (taken_back[rank]) begin
+      outcome = "handed back without an acknowledge";
+    end else if (lost_acks[rank] != lost_before[rank]) begin
+      outcome = "handed back lost";
+    end else begin
+      outcome = "acknowledged";
+    end
+    note($sformatf("%s: rank %0d %s", label, rank, outcome));
+    if (must_stay && !status[4 + rank]) begin
+      fail($sformatf("%s: rank %0d %s, it should stay owned", label, rank, outcome));
+    end
+    clear_abort(status[11:8]);
+    @(posedge dfi_clk[rank]);
+    #(DRIVE_SKEW);
+  endtask
+
+  // Lookup k and k + 7 share a bank with different rows, so every window holds same-bank pairs
+  task automatic same_bank_stride();
+    for (int r = 0; r < 4; r++) begin
+      if (!engine_owned[r]) begin
+        grant(r);
+      end
+    end
+    pattern = STRIDE7;
+    bag_min = 5;
+    bag_max = 9;
+    start_traffic(12);
+    wait_bags_made();
+    wait_drained();
+  endtask
+
+  // A host reset of any length leaves an owned rank owned. Rank 3 is used because its dfi_clk drifts
+  // against host_clk, so each reset meets the rank at another phase.
+  task automatic host_reset_owned();
+    int lost_before [4];
+    int lengths [8] = '{2, 3, 5, 8, 11, 13, 16, 30};
+    if (!engine_owned[3]) begin
+      grant(3);
+    end
+    foreach (lengths[i]) begin
+      lost_before = lost_acks;
+      pulse_host_reset(lengths[i]);
+      resolve_owners(3, lost_before, $sformatf("host reset of %0d cycles", lengths[i]), 1);
+    end
+  endtask
+
+  // A delay of 0 starts the reset on the edge that drives the grant pulse
+  task automatic host_reset_in_grant();
+    int lost_before [4];
+    int delays [8] = '{0, 1, 2, 3, 4, 6, 9, 12};
+    foreach (delays[i]) begin
+      if (engine_owned[1]) begin
+        release_rank(1);
+      end
+      lost_before = lost_acks;
+      request_grant(1, 300, 1);
+      repeat (delays[i]) @(posedge host_clk);
+      pulse_host_reset(2);
+      resolve_owners(1, lost_before, $sformatf("host reset %0d cycles into a grant", delays[i]));
+    end
+
+    // Two resets in one crossing make a rank wait more than 16 cycles, all of which it must count.
+    // The acknowledge check then finds a hand-back state later than the truth.
+    for (int rank = 0; rank < 4; rank++) begin
+      if (engine_owned[rank]) begin
+        release_rank(rank);
+      end
+      lost_before = lost_acks;
+      request_grant(rank, 300, 1);
+      pulse_host_reset(10);
+      repeat (6) @(posedge host_clk);
+      pulse_host_reset(10);
+      resolve_owners(rank, lost_before, "two host resets in a grant");
+      #400.0;
+      if (engine_owned[rank]) begin
+        release_rank(rank);
+      end
+    end
+  endtask
+
+  // Resets of 20 cycles let the bridge follow the ranks, resets of 2 cycles do not
+  task automatic host_reset_in_release();
+    int lost_before [4];
+    realtime asked;
+    for (int variant = 0; variant < 6; variant++) begin
+      if (!engine_owned[1]) begin
+        grant(1, 300, 1);
+      end
+      #400.0;
+      lost_before = lost_acks;
+      asked = $realtime;
+      request_release(1);
+      if (variant < 3) begin
+        repeat (1 + 3 * variant) @(posedge host_clk);
+      end else begin
+        while (preab_time[1] < asked && $realtime - asked < 1000.0) begin
+          @(posedge host_clk);
+        end
+        repeat (2 * (variant - 3)) @(posedge host_clk);
+      end
+      pulse_host_reset((variant % 2 == 0) ? 20 : 2);
+      resolve_owners(1, lost_before, $sformatf("host reset in release, variant %0d", variant));
+      if (engine_owned[1]) begin
+        release_rank(1);
+      end
+    end
+  endtask
+
+  // The sweep of delays crosses the cycle in which the rank takes the grant. In the overlapping
+  // variants the host reset starts two host_clk cycles ahead, so the bridge is in reset when the dfi reset lands.
+  task automatic dfi_reset_in_grant();
+    int lost_before [4];
+    for (int delay = 0; delay < 17; delay++) begin
+      grant_due(2);
+      lost_before = lost_acks;
+      if (delay < 10) begin
+        repeat (delay) @(posedge dfi_clk[2]);
+        pulse_dfi_reset(2, 2);
+        resolve_owners(2, lost_before, $sformatf("dfi reset %0d cycles into a grant", delay));
+      end else begin
+        repeat (delay - 8) @(posedge dfi_clk[2]);
+        fork
+          pulse_host_reset(6);
+          begin
+            repeat (2) @(posedge host_clk);
+            pulse_dfi_reset(2, 2);
+          end
+        join
+        resolve_owners(2, lost_before, $sformatf("dfi reset %0d cycles into a grant with a host reset", delay - 8));
+      end
+    end
+  endtask
+
+  // Rank 0 is not owned. A grant in the first cycle after its reset may come back lost at once.
+  task automatic dfi_reset_not_owned();
+    int lost_before [4];
+    if (engine_owned[0]) begin
+      release_rank(0);
+    end
+    lost_before = lost_acks;
+    pulse_dfi_reset(0, 110);
+    request_grant(0, 300, 1);
+    resolve_owners(0, lost_before, "grant after a dfi reset of a rank not owned");
+    if (engine_owned[0]) begin
+      release_rank(0);
+    end
+  endtask
+
+  // tCCD of 1 is below the DDR5 minimum and is written directly, because the case checks the design's own floor
+  task automatic tccd_floor();
+    int stalls;
+    realtime start;
+    release_all();
+    reg_write(TIMING0 + 8'(4 * 7), 32'd1);
+    reg_write(TIMING0 + 8'(4 * 8), 32'd1);
+    reg_write(TIMING0 + 8'(4 * 12), 32'd10);
+    #100.0;
+    grant_staggered();
+    pattern = SPREAD;
+    bag_min = 1;
+    bag_max = 4;
+    u_stream.ready_pct = 100;
+    u_stream.valid_gap_pct = 0;
+    u_stream.ready_hold = 1;
+    stalls = u_stream.index_stall_cycles;
+    start_traffic();
+    start = $realtime;
+    while (u_stream.index_stall_cycles < stalls + 200) begin
+      @(posedge host_clk);
+      if ($realtime - start > 30000.0) begin
+        fail("tCCD case: index queue never pushed back");
+        break;
+      end
+    end
+    u_stream.ready_hold = 0;
+    wait_drained();
+  endtask
+
+  // Row hits in one bank group, so reads back to back are held apart by tCCD_L alone
+  task automatic same_group_reads();
+    release_all();
+    reg_write(TIMING0 + 8'(4 * 8), 32'd6);
+    #100.0;
+    for (int b = 0; b < 32; b++) begin
+      hit_rows[b] = 16'($urandom);
+    end
+    grant_staggered();
+    pattern = SAME_GROUP;
+    bag_min = 4;
+    bag_max = 8;
+    start_traffic(12);
+    wait_bags_made();
+    wait_drained();
   endtask
 
   // Watchdog
@@ -1292,7 +1629,7 @@ module craton_ndp_tb;
     realtime limit;
     limit = 60000.0;
     void'($value$plusargs("test=%s", test_name));
-    if (test_name == "workload" || test_name == "ownership") begin
+    if (test_name == "workload" || test_name == "ownership" || test_name == "cases") begin
       limit = 150000.0;
     end
     #(limit);

@@ -13,6 +13,7 @@ module ndp_tb_dram #(
   output logic                     rddata_valid,
 
   input  logic                     host_clk,
+  input  logic                     host_rst_n,
   input  logic                     grant_valid,
   input  logic [1:0]               grant_rank,
   input  logic [11:0]              grant_timer,
@@ -30,6 +31,7 @@ module ndp_tb_dram #(
   input  bit                       monitor_on,
   input  real                      host_period_ns,
 
+  output int                       dfi_cycles,
   output bit                       engine_owned,
   output bit                       grant_ok,
   output int                       refresh_timer,
@@ -60,6 +62,7 @@ module ndp_tb_dram #(
   int      rd_at [32];
   int      act_group_at [8];
   int      rd_group_at [8];
+  int      rd_any_at = LONG_AGO;
   int      act_history [4];
   int      act_index = 0;
   int      ref_at = LONG_AGO;
@@ -77,11 +80,13 @@ module ndp_tb_dram #(
   bit       first_command_due = 0;
   bit       release_pending = 0;
   realtime  release_time = 0.0;
+  realtime  release_deadline = 0.0;
   bit       release_late_reported = 0;
   bit       lost_expected = 0;
   realtime  lost_deadline = 0.0;
   realtime  reset_time = 0.0;
   realtime  reset_end_time = -1.0e9;
+  realtime  host_reset_time = -1.0e9;
   int       host_ack_cycle = LONG_AGO;
   bit       host_closed = 1;
   int       host_pre_cycle = LONG_AGO;
@@ -105,6 +110,7 @@ module ndp_tb_dram #(
   logic [26:0]  enable_burst = '0;
   int           returns_pending = 0;
   int           reset_cycles = 0;
+  int           cycles_out_of_reset = 0;
 
   initial begin
     for (int b = 0; b < 32; b++) begin
@@ -126,6 +132,7 @@ module ndp_tb_dram #(
       return_due[i] = 0;
       return_data[i] = '0;
     end
+    dfi_cycles = 0;
     engine_owned = 0;
     grant_ok = 1;
     refresh_timer = 2145;
@@ -157,6 +164,17 @@ module ndp_tb_dram #(
     end
   endfunction
 
+  // Each command kind starts on its own phase, and a phase without a command half drives its idle pattern
+  localparam logic [13:0] IDLE_CA [4] = '{14'h3803, 14'h3000, 14'h3802, 14'h0103};
+  localparam int START_PHASE [6] = '{-1, 0, 2, 1, 3, 3};
+
+  function automatic void check_phase(command_t kind, int phase);
+    if (phase != START_PHASE[kind]) begin
+      fail($sformatf("%s: %s starts on phase %0d, expected phase %0d", rank_text(), kind.name(), phase,
+                     START_PHASE[kind]));
+    end
+  endfunction
+
   function automatic int latest_precharge();
     int latest;
     latest = LONG_AGO;
@@ -172,6 +190,37 @@ module ndp_tb_dram #(
     for (int b = 0; b < 32; b++) begin
       bank_open[b] = 0;
       pre_at[b] = at;
+    end
+  endfunction
+
+  // Row of the oldest lookup still to be read on a bank, or -1. The lookahead holds 16 lookups, so 32 is ample.
+  function automatic int oldest_row(int index);
+    int depth;
+    depth = read_order[RANK].size() < 32 ? read_order[RANK].size() : 32;
+    for (int i = 0; i < depth; i++) begin
+      if (int'(read_order[RANK][i][4:0]) == index) begin
+        return int'(read_order[RANK][i][26:11]);
+      end
+    end
+    return -1;
+  endfunction
+
+  // Only the oldest waiting lookup of a bank may open or close it
+  function automatic void check_oldest(command_t kind, int index, int row);
+    int wanted;
+    if (stream_cut) begin
+      return;
+    end
+    wanted = oldest_row(index);
+    if (wanted < 0) begin
+      fail($sformatf("%s: %s of bank group %0d bank %0d with no lookup of that bank waiting", rank_text(),
+                     kind.name(), index % 8, index / 8));
+    end else if (kind == CMD_ACT && wanted != row) begin
+      fail($sformatf("%s: ACT of row 0x%04h in bank group %0d bank %0d, its oldest lookup needs row 0x%04h",
+                     rank_text(), row, index % 8, index / 8, wanted));
+    end else if (kind == CMD_PREPB && wanted == row) begin
+      fail($sformatf("%s: PREpb of bank group %0d bank %0d while its oldest lookup needs the open row",
+                     rank_text(), index % 8, index / 8));
     end
   endfunction
 
@@ -222,6 +271,7 @@ module ndp_tb_dram #(
         spacing("tFAW", at - act_history[act_index], checked.tfaw);
         act_history[act_index] = at;
         act_index = (act_index + 1) % 4;
+        check_oldest(CMD_ACT, index, int'({second[11:0], first[5:2]}));
         bank_open[index] = 1;
         bank_row[index] = int'({second[11:0], first[5:2]});
         act_at[index] = at;
@@ -235,6 +285,10 @@ module ndp_tb_dram #(
           fail($sformatf("%s: RD to closed bank group %0d bank %0d", rank_text(), group, bank));
         end
         spacing("tRCD", at - act_at[index], checked.trcd);
+
+        // Two words a read hold the data bus for two cycles, whatever tCCD is programmed to
+        spacing("RD to RD on the data bus", at - rd_any_at, 2);
+        rd_any_at = at;
         for (int g = 0; g < 8; g++) begin
           if (g == group) begin
             spacing("tCCD_L", at - rd_group_at[g], checked.tccd_l);
@@ -269,6 +323,7 @@ module ndp_tb_dram #(
         if (bank_open[index]) begin
           spacing("tRAS", at - act_at[index], checked.tras);
           spacing("tRTP", at - rd_at[index], checked.trtp);
+          check_oldest(CMD_PREPB, index, bank_row[index]);
         end
         bank_open[index] = 0;
         pre_at[index] = at;
@@ -283,6 +338,7 @@ module ndp_tb_dram #(
           end
         end
         close_all(at);
+        preab_time[RANK] = $realtime;
       end
 
       CMD_REFAB: begin
@@ -315,6 +371,7 @@ module ndp_tb_dram #(
     logic [13:0] word;
     int limit, interval;
     cycle++;
+    dfi_cycles = cycle;
 
     if (!dfi_rst_n) begin
       reset_cycles++;
@@ -324,6 +381,7 @@ module ndp_tb_dram #(
       end
       reset_cycles = 0;
     end
+    cycles_out_of_reset = dfi_rst_n ? cycles_out_of_reset + 1 : 0;
 
     // Grant and acknowledge from the host port
     if (grant_event) begin
@@ -337,6 +395,12 @@ module ndp_tb_dram #(
       refresh_timer = grant_event_timer;
       refresh_count = grant_event_count;
       over_limit_reported = 0;
+    end
+    if (taken_back[RANK]) begin
+      taken_back[RANK] = 0;
+      ack_event = engine_owned;
+      ack_event_lost = 1;
+      lost_expected = 0;
     end
     if (ack_event) begin
       ack_event = 0;
@@ -407,24 +471,32 @@ module ndp_tb_dram #(
           execute(second_kind, first_half, word, first_cycle);
         end else if (!cs_n[phase]) begin
           if (word[1:0] == 2'b00) begin
+            check_phase(CMD_ACT, phase);
             second_due = 1;
             second_kind = CMD_ACT;
             first_half = word;
             first_cycle = cycle;
           end else if (word[4:0] == 5'b11101) begin
+            check_phase(CMD_RD, phase);
             second_due = 1;
             second_kind = CMD_RD;
             first_half = word;
             first_cycle = cycle;
           end else if (word[4:0] == 5'b11011) begin
+            check_phase(CMD_PREPB, phase);
             execute(CMD_PREPB, word, '0, cycle);
           end else if (word[4:0] == 5'b01011) begin
+            check_phase(CMD_PREAB, phase);
             execute(CMD_PREAB, word, '0, cycle);
           end else if (word[4:0] == 5'b10011) begin
+            check_phase(CMD_REFAB, phase);
             execute(CMD_REFAB, word, '0, cycle);
           end else begin
             fail($sformatf("%s: unknown command, CA %014b", rank_text(), word));
           end
+        end else if (cycles_out_of_reset > 8 && word !== IDLE_CA[phase]) begin
+          fail($sformatf("%s: idle phase %0d drives CA 0x%04h, expected 0x%04h", rank_text(), phase, word,
+                         IDLE_CA[phase]));
         end
       end
     end
@@ -499,6 +571,13 @@ module ndp_tb_dram #(
       if (release_valid && release_rank == 2'(RANK)) begin
         release_pending = 1;
         release_time = $realtime;
+        release_deadline = $realtime + 2000.0;
+      end
+
+      // A host reset may cancel a release, so the host asks again after it
+      if (!host_rst_n) begin
+        host_reset_time = $realtime;
+        release_deadline = $realtime + 3000.0;
       end
 
       if (ack_valid && ack_rank == 2'(RANK)) begin
@@ -511,6 +590,7 @@ module ndp_tb_dram #(
           end
           note($sformatf("%s: lost-state acknowledge %0.1f ns after the dfi reset", rank_text(),
                          $realtime - reset_time));
+          lost_acks[RANK]++;
           if (ack_timer != 0 || int'(ack_postponed) != programmed.ref_limit) begin
             fail($sformatf("%s: lost-state acknowledge with timer %0d and count %0d, expected 0 and %0d",
                            rank_text(), ack_timer, ack_postponed, programmed.ref_limit));
@@ -553,11 +633,14 @@ module ndp_tb_dram #(
         ack_event_count = int'(ack_postponed);
       end
 
+      // The bridge sends nothing while the host domain is in reset, and STATUS.OWNED then tells the bench
       if (lost_expected && $realtime > lost_deadline) begin
-        fail($sformatf("%s: no lost-state acknowledge within 40 ns of the dfi reset", rank_text()));
+        if (host_reset_time < reset_time - 20.0) begin
+          fail($sformatf("%s: no lost-state acknowledge within 40 ns of the dfi reset", rank_text()));
+        end
         lost_deadline = $realtime + 1.0e9;
       end
-      if (release_pending && !release_late_reported && $realtime - release_time > 2000.0) begin
+      if (release_pending && !release_late_reported && $realtime > release_deadline) begin
         fail($sformatf("%s: no acknowledge within 2 us of the release request", rank_text()));
         release_late_reported = 1;
       end
