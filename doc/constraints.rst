@@ -219,6 +219,12 @@ hold repair goes into the top's part of the path.
 All minimum delays are 0. Against the partition's mean, the earliest new
 value comes 20 ps early plus at least a 25 ps clock-to-output, so 0 is safe.
 
+The zero minimum has a cost at FF. ``dfi_rddata`` reaches the read FIFO's
+data flops through one gate, so after the partition's clock tree hold repair
+put a delay buffer ahead of all 3,584 of them. The specification's limits
+allow no minimum above 0 at these pins, so we keep it and count those
+buffers against the partition's hold-buffer budget.
+
 Crossings and exceptions
 ------------------------
 

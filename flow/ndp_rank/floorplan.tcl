@@ -14,12 +14,17 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Pins
-# DFI pins face the PHY slice south of the partition. Every other pin comes
-# from the top's logic in the north.
-set dfi_pins [get_ports {dfi_*}]
+# DFI data and command pins face the PHY slice south of the partition.
+# Every other pin comes from the top's logic in the north, dfi_clk and
+# dfi_rst_n too, since the top's clock entry and reset synchronizers drive
+# them.
+set dfi_pins {}
 set north_pins {}
 foreach port [get_ports *] {
-  if {![string match dfi_* [get_name $port]]} {
+  set name [get_name $port]
+  if {[string match dfi_* $name] && $name ni {dfi_clk dfi_rst_n}} {
+    lappend dfi_pins $port
+  } else {
     lappend north_pins $port
   }
 }

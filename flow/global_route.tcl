@@ -1,0 +1,39 @@
+# Global route and its congestion report
+source flow/openroad.tcl
+source flow/summary.tcl
+set corners {SS FF}
+load_stage cts $corners
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_wire_estimates
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+
+# The platform's quarter of every layer is held back for detailed routing
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+file delete -force $report_dir/congestion.rpt
+global_route -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
+
+# Timing on the routed estimate
+estimate_parasitics -global_routing
+set report $report_dir/global_route_timing.txt
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -scenes SS -group_path_count 3 -format full_clock_expanded >> $report
+report_checks -path_delay min -scenes FF -group_path_count 3 >> $report
+
+# Congested gcells, one marker each in the report, which the router writes
+# only when some remain
+set congested 0
+if {[file exists $report_dir/congestion.rpt]} {
+  set file [open $report_dir/congestion.rpt]
+  set congested [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  if {$congested == 0} {
+    fail "congestion report holds no marker that this stage can read"
+  }
+}
+write_summary global_route $corners [list congested_gcells $congested]
+
+save_stage global_route
