@@ -45,3 +45,51 @@ otherwise.
      - not run
      - 15,363.7 um2 with the 16 memories
      - 16,460 cells with the ranks as black boxes. Record: First synthesis.
+   * - Placement
+     - e125377, RTL of 3b29fa7
+     - ``ndp_rank``
+     - place
+     - +26.0
+     - 0
+     - +10.2 at FF
+     - not run
+     - not run
+     - 6,312.3 um2
+     - 40,489 cells, utilization 0.513. Record: Placement, clock tree and
+       global route.
+   * - Clock tree
+     - e125377, RTL of 3b29fa7
+     - ``ndp_rank``
+     - cts
+     - +7.9
+     - 0
+     - +9.1 at FF
+     - not run
+     - not run
+     - 6,995.1 um2
+     - dfi_clk sinks spread 103 ps (limit 80). Record: Placement, clock tree
+       and global route.
+   * - Global route
+     - e125377, RTL of 3b29fa7
+     - ``ndp_rank``
+     - global route
+     - -8.4
+     - -42.3
+     - +4.8 at FF
+     - 0 congested gcells
+     - not run
+     - 6,995.1 um2
+     - Worst path from ``cfg_toggle`` into the table bases. Record:
+       Placement, clock tree and global route.
+   * - Placement
+     - e125377, RTL of 3b29fa7
+     - ``craton_ndp``
+     - place
+     - +116.2 (host_clk)
+     - 0
+     - +8.5 at FF
+     - not run
+     - not run
+     - 67,966.7 um2 with macros and ranks
+     - 19,282 cells, utilization 0.519. Record: Placement, clock tree and
+       global route.

@@ -23,25 +23,34 @@ module ndp_cfg_copy (
   output logic         update_toggle
 );
 
-  logic toggle_seen;
-  logic write;
+  logic        toggle_in;
+  logic        toggle_seen;
+  logic [4:0]  addr_in;
+  logic [26:0] data_in;
+  logic        write;
 
   // cfg_ is driven from cfg_clk flops, so this is a timed path and not a
-  // crossing. The sample keeps tracking the toggle in reset, so leaving
-  // reset never looks like a write.
+  // crossing. The port is registered before any decoding because the
+  // cfg_clk launch leaves it the shortest path into the rank; writes are at
+  // least two cfg_clk cycles apart, so the extra cycle costs nothing. The
+  // samples keep tracking the toggle in reset, so leaving reset never looks
+  // like a write.
   always_ff @(posedge clk) begin
-    toggle_seen <= cfg_toggle;
+    toggle_in   <= cfg_toggle;
+    addr_in     <= cfg_addr;
+    data_in     <= cfg_data;
+    toggle_seen <= toggle_in;
   end
 
-  assign write = rst_n && (cfg_toggle != toggle_seen);
+  assign write = rst_n && (toggle_in != toggle_seen);
 
   // Table bases
   always_ff @(posedge clk) begin
     for (int t = 0; t < 8; t++) begin
       if (!rst_n) begin
         table_base[27*t +: 27] <= '0;
-      end else if (write && cfg_addr == 5'(t)) begin
-        table_base[27*t +: 27] <= cfg_data;
+      end else if (write && addr_in == 5'(t)) begin
+        table_base[27*t +: 27] <= data_in;
       end
     end
   end
@@ -64,21 +73,21 @@ module ndp_cfg_copy (
       rd_latency <= 4'd9;
       ref_limit  <= 4'd4;
     end else if (write) begin
-      case (cfg_addr)
-        5'd8:  trcd       <= cfg_data[5:0];
-        5'd9:  trp        <= cfg_data[5:0];
-        5'd10: tras       <= cfg_data[5:0];
-        5'd11: trc        <= cfg_data[5:0];
-        5'd12: trrd_s     <= cfg_data[3:0];
-        5'd13: trrd_l     <= cfg_data[3:0];
-        5'd14: tfaw       <= cfg_data[5:0];
-        5'd15: tccd_s     <= cfg_data[3:0];
-        5'd16: tccd_l     <= cfg_data[3:0];
-        5'd17: trtp       <= cfg_data[3:0];
-        5'd18: trfc       <= cfg_data[8:0];
-        5'd19: trefi      <= cfg_data[11:0];
-        5'd20: rd_latency <= cfg_data[3:0];
-        5'd21: ref_limit  <= cfg_data[3:0];
+      case (addr_in)
+        5'd8:  trcd       <= data_in[5:0];
+        5'd9:  trp        <= data_in[5:0];
+        5'd10: tras       <= data_in[5:0];
+        5'd11: trc        <= data_in[5:0];
+        5'd12: trrd_s     <= data_in[3:0];
+        5'd13: trrd_l     <= data_in[3:0];
+        5'd14: tfaw       <= data_in[5:0];
+        5'd15: tccd_s     <= data_in[3:0];
+        5'd16: tccd_l     <= data_in[3:0];
+        5'd17: trtp       <= data_in[3:0];
+        5'd18: trfc       <= data_in[8:0];
+        5'd19: trefi      <= data_in[11:0];
+        5'd20: rd_latency <= data_in[3:0];
+        5'd21: ref_limit  <= data_in[3:0];
         default: ;
       endcase
     end
@@ -88,7 +97,7 @@ module ndp_cfg_copy (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_toggle <= 1'b0;
-    end else if (write && cfg_addr >= 5'd8 && cfg_addr <= 5'd21) begin
+    end else if (write && addr_in >= 5'd8 && addr_in <= 5'd21) begin
       update_toggle <= !update_toggle;
     end
   end
