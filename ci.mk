@@ -1,16 +1,44 @@
-# Continuous integration, included by the Makefile: make ci
+# Continuous integration, included by the Makefile
 
 CI_OUT := build/ci
 CI_PYTHON ?= python3
 
-.PHONY: ci
+# Three groups run side by side at THREADS each, every step counted on its
+# own. Steps that read a database don't depend on the step that builds it,
+# so a failed placement is not run again.
+CI_RANK_STEPS := ci-rank-bench ci-rank-mutants
+CI_TOP_STEPS := ci-top-bench ci-top-mutants
+CI_FLOW_STEPS := ci-model ci-place ci-floorplan ci-rank-early top-synth ci-top-early
+CI_STEPS := $(CI_RANK_STEPS) $(CI_TOP_STEPS) $(CI_FLOW_STEPS)
+
+.PHONY: ci $(filter ci-%,$(CI_STEPS))
 
 ci:
-	signoff run signoff/ndp_rank.toml --only lock,design,bench --out $(CI_OUT)/ndp_rank-bench
-	signoff run signoff/craton_ndp.toml --only lock,design,bench --out $(CI_OUT)/craton_ndp-bench
-	$(CI_PYTHON) -m pytest -q tests/test_model.py
-	$(MAKE) ci-place
-	BLOCK=ndp_rank openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
+	CI_PYTHON=$(CI_PYTHON) scripts/ci_steps.sh "$(CI_RANK_STEPS)" "$(CI_TOP_STEPS)" "$(CI_FLOW_STEPS)"
+
+# Function
+ci-rank-bench:
+	signoff run signoff/ndp_rank.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/ndp_rank-bench
+
+ci-top-bench:
+	signoff run signoff/craton_ndp.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/craton_ndp-bench
+
+ci-rank-mutants:
+	signoff run signoff/ndp_rank.toml --only mutants -j $(THREADS) --out $(CI_OUT)/ndp_rank-mutants
+
+ci-top-mutants:
+	signoff run signoff/craton_ndp.toml --only mutants -j $(THREADS) --out $(CI_OUT)/craton_ndp-mutants
+
+ci-model:
+	$(CI_PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# Partition through global placement, then its floorplan and scan targets
+ci-floorplan:
+	BLOCK=ndp_rank $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+# Constraints of every level before routing
+ci-rank-early:
 	signoff run signoff/ndp_rank.toml --early build/ndp_rank/global_place.odb --out $(CI_OUT)/ndp_rank-early
-	$(MAKE) top-synth
+
+ci-top-early:
 	signoff run signoff/craton_ndp.toml --early build/craton_ndp/synth.v --out $(CI_OUT)/craton_ndp-early

@@ -35,13 +35,13 @@
     "plusargs": [
       "+test=workload",
       "+test=random_rows",
-      "+test=rowhit_maxlat",
+      "+test=rowhit_maxlat +phy_latency=6",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_host",
       "+test=reset_dfi2",
       "+test=reset_dfi1",
-      "+test=ownership",
+      "+test=ownership +own_us=100",
       "+test=backpressure",
       "+test=registers",
       "+test=cases"

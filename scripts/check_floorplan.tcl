@@ -291,13 +291,14 @@ proc register_domain {inst} {
   return {}
 }
 
-# Source of a net through buffers: a port name, or INSTANCE/PIN of the first
-# cell that is not a buffer
-proc net_source {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+# Driver of a net through buffers: an input port, the output pin of the first
+# cell that is not a buffer, or nothing. Repair puts scan_en behind chains of
+# more than 32 buffers, so the bound only stops a loop of buffers.
+proc net_driver {net} {
+  for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
+        return $bterm
       }
     }
     set driver ""
@@ -306,16 +307,23 @@ proc net_source {net} {
         set driver $iterm
       }
     }
-    if {$driver eq ""} {
-      return ""
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $driver
     }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      return "[$inst getName]/[[$driver getMTerm] getName]"
-    }
-    set net [[$inst findITerm A] getNet]
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return ""
+}
+
+proc net_source {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  if {[string match *dbBTerm* $driver]} {
+    return [$driver getName]
+  }
+  return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
 }
 
 proc pin_source {inst pin} {
@@ -431,9 +439,50 @@ if {$unchained} {
   miss "$unchained scan flops are in no chain"
 }
 
+# Rank chains at the top
+# Each rank chain enters its partition straight from scan_in and leaves
+# through a lockup latch clocked by the chain's own domain.
+if {$block eq "craton_ndp"} {
+  set latched 0
+  for {set rank 0} {$rank < 4} {incr rank} {
+    set partition [$db_block findInst u_rank$rank]
+    if {$partition eq "NULL"} {
+      miss "partition u_rank$rank is missing"
+      continue
+    }
+    for {set chain 0} {$chain < 14} {incr chain} {
+      set port [expr {14 * $rank + $chain}]
+      set domain [expr {$chain < 9 ? "dfi_clk$rank" : "core_clk"}]
+      if {[pin_source $partition "scan_in\[$chain\]"] ne "scan_in\[$port\]"} {
+        miss "u_rank$rank scan_in\[$chain\] is not fed by scan_in\[$port\]"
+      }
+      set out_bterm [$db_block findBTerm "scan_out\[$port\]"]
+      set latch_q ""
+      if {$out_bterm ne "NULL" && [$out_bterm getNet] ne "NULL"} {
+        set latch_q [net_driver [$out_bterm getNet]]
+      }
+      if {$latch_q eq "" || [string match *dbBTerm* $latch_q] || ![string match DLL* [[[$latch_q getInst] getMaster] getName]]} {
+        miss "scan_out\[$port\] is not driven by a lockup latch"
+        continue
+      }
+      set latch [$latch_q getInst]
+      if {[pin_source $latch D] ne "u_rank$rank/scan_out\[$chain\]"} {
+        miss "lockup latch [$latch getName] is not fed by u_rank$rank scan_out\[$chain\]"
+      }
+      if {[register_domain $latch] ne $domain} {
+        miss "lockup latch [$latch getName] runs on [register_domain $latch], expected $domain"
+      }
+      incr latched
+    }
+  }
+}
+
 # Verdict
 puts [format "check_floorplan: %s die %.1f x %.1f um, utilization %.1f%%, %d macros, %d chained flops" \
   $block $die_width $die_height $utilization [llength $macros] [dict size $chained]]
+if {$block eq "craton_ndp"} {
+  puts "check_floorplan: $latched of 56 rank chains end in a lockup latch"
+}
 foreach text $misses {
   puts "MISS: $text"
 }

@@ -45,31 +45,39 @@ lef = "build/ndp_rank/ndp_rank.lef"
 gds = "build/ndp_rank/final.gds"
 lib = { slow = "build/ndp_rank/ndp_rank_SS.lib", typical = "build/ndp_rank/ndp_rank_TT.lib", fast = "build/ndp_rank/ndp_rank_FF.lib" }
 
-# Index queue and readout FIFO pointers
+# Gray pointers of the index queue and the readout FIFO
+# Yosys names each pointer register after the synchronizer input that it
+# drives, so the pointers go by u_sync.d_reg here.
 [[crossing]]
 scheme = "synchroniser"
-from = ["*gray*"]
-reason = "Gray pointers of the index queue and the readout FIFO, each bit through ndp_sync"
+from = ["u_index_write.u_free_sync.g_bit*.u_sync.d_reg", "u_index_read.u_write_sync.g_bit*.u_sync.d_reg", "u_readout.u_read_sync.g_bit*.u_sync.d_reg", "u_result_read.u_write_sync.g_bit*.u_sync.d_reg"]
+reason = "Gray pointers, each bit through ndp_sync"
 
-# Levels and toggles between host_clk, the core side and the dfi resets
+# Single levels and toggles
 [[crossing]]
 scheme = "synchroniser"
-from = ["*toggle*", "*u_own_bridge*owned*", "*abort*"]
-reason = "single levels and toggles, each through ndp_sync"
+from = ["hold_reg", "u_registers.g_rank*.u_owned_sync.d_reg", "u_registers.g_rank*.u_lost_sync.d_reg", "u_rank*/own_owned"]
+reason = "single levels and toggles, each through ndp_sync in the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_reset_sync.sync_stage[1]_reg", "u_dfi0_reset_sync.sync_stage[1]_reg", "u_dfi1_reset_sync.sync_stage[1]_reg", "u_dfi2_reset_sync.sync_stage[1]_reg", "u_dfi3_reset_sync.sync_stage[1]_reg"]
+reason = "the abort controller and the ownership bridge see the synchronized host and dfi resets as levels, through ndp_sync"
 
 # Regfile words are read behind the synchronized write pointer
 [[crossing]]
 scheme = "qualified"
-from = ["*u_macro*"]
-gated_by = ["*gray*"]
-reason = "two-clock regfiles, read only where the synchronized pointer shows a written entry"
+from = ["g_column*.u_index_regfile.u_macro"]
+gated_by = ["u_index_read.u_write_sync.g_bit*.u_sync.d_reg"]
+reason = "index regfiles, written on host_clk and read on core_clk only where the synchronized write pointer shows a written entry"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_column*.u_result_regfile.u_macro"]
+gated_by = ["u_result_read.u_write_sync.g_bit*.u_sync.d_reg"]
+reason = "readout regfiles, written on core_clk and read on host_clk only where the synchronized write pointer shows a written entry"
 
 # Ownership across the rank boundary
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rank*/own_owned"]
-reason = "dfi_clk level from each rank, through ndp_sync in the bridge"
-
 [[crossing]]
 scheme = "qualified"
 from = ["u_rank*/own_ack_timer", "u_rank*/own_ack_postponed"]
@@ -78,7 +86,7 @@ reason = "held from before own_owned falls and loaded on its synchronized edge"
 
 [[crossing]]
 scheme = "static"
-from = ["*ref_limit*"]
+from = ["ref_limit*_reg"]
 reason = "REF_LIMIT is written only while no rank is owned and read by the bridge only on a lost-state acknowledge"
 
 # Resets

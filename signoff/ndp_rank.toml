@@ -57,27 +57,35 @@ name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
 # Crossings between core_clk and dfi_clk
+# Yosys names each Gray pointer register after the synchronizer input that it
+# drives, so the pointers go by u_sync.d_reg here.
 [[crossing]]
 scheme = "synchroniser"
-from = ["*gray*"]
+from = ["u_lookup_fifo.g_*_sync*.u_sync.d_reg", "u_read_fifo.g_*_sync*.u_sync.d_reg"]
 reason = "Gray pointers of the lookup FIFO and the read-data FIFO, each bit through ndp_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*toggle*"]
-reason = "timing update toggle from the core copy, through ndp_sync"
+from = ["core_flush_reg", "dfi_down_reg", "flush_done_reg", "dfi_busy_reg", "u_cfg_copy.update_toggle_reg"]
+reason = "flush handshake and peer status levels, and the timing update toggle, each through ndp_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*fifo*mem*", "*storage*"]
-gated_by = ["*gray*"]
-reason = "FIFO words are read only behind the synchronized write pointer"
+from = ["u_lookup_fifo.g_entry*.word*_reg"]
+gated_by = ["u_lookup_fifo.g_write_sync*.u_sync.d_reg"]
+reason = "lookup FIFO words are read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*timing*"]
-gated_by = ["*toggle*"]
-reason = "dfi-side timing set is a held bus loaded on the synchronized update toggle"
+from = ["u_read_fifo.g_word*.word*_reg"]
+gated_by = ["u_read_fifo.g_write_sync*.u_sync.d_reg"]
+reason = "read-data FIFO words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_t*_reg", "core_rd_latency*_reg", "core_ref_limit*_reg"]
+gated_by = ["u_cfg_copy.update_toggle_reg"]
+reason = "the core-side timing copy is a held bus, loaded into the dfi side on the synchronized update toggle"
 
 # Ownership port, asynchronous from host_clk at the top
 [[crossing]]
@@ -91,18 +99,8 @@ from = ["own_grant_timer", "own_grant_postponed"]
 gated_by = ["own_req"]
 reason = "held from before own_req rises and loaded on its synchronized edge"
 
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "dfi_rst_n"]
-modes = ["func"]
-reason = "synchronized at the top; each domain sees the other's reset through ndp_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "dfi_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds both resets inactive at the top while the chains shift"
+# core_rst_n and dfi_rst_n arrive already synchronized from the top and are
+# timed as inputs of their own domains, so they need no entry here.
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
