@@ -6,16 +6,14 @@ it and worked concrete cases through it by reading and arithmetic. DR-1 to
 DR-12 come from the review of the first plan and DR-13 to DR-18 from a second
 review of the revised plan. Every fix below is in the specification.
 
-The result column is from the sign-off bench run of commit 6963a1f, in which
-21 of 22 items passed. Only the ownership run failed, so DR-9 and DR-16 are
-not yet shown to be fixed. In that run rank 3, granted at REF_LIMIT with tRP +
-30 cycles on its timer, opens a row before it refreshes, and tRAS then holds
-off its PREab and REFab until the count has passed the limit (``ownership:
-rank 3: 5 refreshes postponed, limit 4``). This is a design fault. Commit
-3f391dd fixes it in the scheduler, which now stops ACT and RD in the cycle
-that ``refresh_urgent`` is seen, and the results here will be taken again from
-a sign-off bench run of that commit. The checks named for DR-10 to DR-12 need
-a placed or routed design and have not been run yet.
+The result column is from the sign-off bench run of commit 15af3a5, in which
+all twelve runs passed (22 of 22 items), and from the CI checks on the placed
+partition of commit e125377. An earlier run (commit 6963a1f) failed the
+ownership run: rank 3, granted at REF_LIMIT with tRP + 30 cycles on its
+timer, opened a row before it refreshed, and tRAS then held off its PREab and
+REFab until the count had passed the limit. The scheduler now stops ACT and
+RD in the cycle that ``refresh_urgent`` is seen (commit 3f391dd). The checks
+named for DR-11 and DR-12 need a routed design and have not been run yet.
 
 After both reviews, the first synthesis led us to change ``REDUCE_LANES``
 from 8 to 4 and the scan chains from 13 to 14 per rank (Sizing and Scan chains
@@ -70,7 +68,7 @@ sections of the specification). That change has not been reviewed yet.
        16-Gb DDR5-4400 timing and refresh on, over at least four tREFI. The
        random-row rate is reported as a DRAM-bound estimate.
      - workload (held to the goal), random_rows (reported)
-     - pass, workload 121.8 and random_rows 119.3 per 1,000 cycles
+     - pass, workload 114.3 and random_rows 107.4 per 1,000 cycles
    * - DR-5
      - A 13-lookup batch in bags of 8 and 5 leaves three slots of its second
        index word that pollute the next bag, add false bags or leave a bag
@@ -118,7 +116,7 @@ sections of the specification). That change has not been reviewed yet.
      - The receiving side shortens the loaded timer by the worst-case
        crossing time, so refresh only comes early.
      - ownership
-     - run fails, on this row's grant at the limit
+     - pass
    * - DR-10
      - The read-data FIFO alone puts over 5,000 flops on dfi_clk, more than
        five chains of 1,000 can hold.
@@ -127,8 +125,11 @@ sections of the specification). That change has not been reviewed yet.
        synthesis found 8,010 dfi_clk flops, 1,002 a chain over eight, so a
        rank has 9 dfi_clk and 5 core_clk chains, 63 in all at the top.
      - CI scan check on the placed partition and the scan shift simulation
-     - not run. The first flow run's scan swap stopped at the chain limit,
-       which led to the ninth chain.
+     - pass on the placed partition: the CI check (at most 1,000 flops a
+       chain, one domain a chain) and the shift simulation through all 14
+       chains. The first flow run's scan swap had stopped at the chain
+       limit, which led to the ninth chain. The top's 63 chains are not
+       simulated yet.
    * - DR-11
      - Top core_clk sinks at 250 to 300 ps and partition sinks at 270 to
        330 ps give 80 ps of nominal skew, and with the partition's own spread
@@ -185,7 +186,7 @@ sections of the specification). That change has not been reviewed yet.
        a grant.
      - ownership (release during refresh, DDR5 timing checks across each
        change of owner)
-     - run fails on the DR-9 case, with no error on this row's checks
+     - pass
    * - DR-17
      - A table-base write takes effect at different lookups on different
        ranks, because the ranks drift apart.

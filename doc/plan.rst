@@ -408,26 +408,24 @@ because reads stay in index order and a conflict costs up to tRC. DR-4 puts
 that bound at about 212 per 1,000 cycles with refresh, well above the 4-lane
 rate of 125. It is reported as an estimate and not held to the goal.
 
-The sign-off bench run of commit 6963a1f measured these rates, as reads per
+The sign-off bench run of commit 15af3a5 measured these rates, as reads per
 rank per 1,000 core_clk cycles averaged over the four ranks.
 
 =============== ============ ===================== =========================
 Run             Measured     Share of lane rate    Held to
 =============== ============ ===================== =========================
-workload        121.8        97.4%                 the goal, 110
-random_rows     119.3        95.4%                 nothing (reported)
+workload        114.3        91.4%                 the goal, 110
+random_rows     107.4        85.9%                 nothing (reported)
 rowhit_maxlat   125.0        100%                  98% of the lane rate
 =============== ============ ===================== =========================
 
-The workload figure is above the bound derived here because its window holds
-fewer refreshes than one per tREFI. The bench grants every rank with a
-postponed count of 0, and the scheduler postpones refresh up to REF_LIMIT
-while its lookahead is busy, so in the 16.0-us window each rank refreshes
-about once and rank 0 twice. We infer this from the read counts in the run's
-log: rank 0 read 1,535 slices and ranks 1 to 3 read 1,567 or 1,568, against
-1,600 at the lane rate, and a refresh costs about 29 slices. With one
-refresh per tREFI the rate would settle near the derived 116, which still
-meets the goal.
+In the workload each rank is granted with REF_LIMIT - 1 refreshes already
+postponed, so over the 16.0-us window it refreshes once per tREFI (ranks
+issued 5, 4, 4 and 4 REFab) and the figure is a true steady state with
+refresh running. It lies close to the derived 116. An earlier bench granted
+every rank with no refresh postponed, and the scheduler then postponed
+refresh while its lookahead was busy, so that window held about one refresh
+a rank and read 121.8 (commit 6963a1f).
 
 Sizing
 ------
