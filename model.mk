@@ -7,9 +7,19 @@ MODEL_DIR := build/model
 
 model: $(foreach model,$(MODELS),$(MODEL_DIR)/$(model).result)
 
-# Each checker must finish within five minutes and report no error
-$(MODEL_DIR)/%.result: model/murphi/%.m
+$(MODEL_DIR)/%.m: model/murphi/%.m
 	mkdir -p $(MODEL_DIR)
+	cp $< $@
+
+# The host-reset model is the ownership model with one host reset after
+# power-up and without its liveness checks, which would not finish there
+$(MODEL_DIR)/ownership_host_reset.m: model/murphi/ownership.m
+	mkdir -p $(MODEL_DIR)
+	sed -e 's/^  HOST_RESETS: 0;.*/  HOST_RESETS: 1;/' -e '/^liveness /,$$d' $< > $@
+	grep -q '^  HOST_RESETS: 1;' $@
+
+# Each checker must finish within five minutes and report no error
+$(MODEL_DIR)/%.result: $(MODEL_DIR)/%.m
 	rumur --threads 4 $< --output $(MODEL_DIR)/$*.c
 	cc -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
 	timeout 300 $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1 || { tail -n 30 $(MODEL_DIR)/$*.log; exit 1; }

@@ -17,7 +17,7 @@ const
   TRACK_AFTER: 10;    -- host reset length before the bridge follows the rank
   WAIT_MAX: 12;       -- longest wait for a request held off by a host reset
   SETTLE: 12;         -- host cycles after a host reset before a grant or release
-  HOST_RESETS: 0;     -- host resets after power-up (ownership_host_reset.m)
+  HOST_RESETS: 0;     -- host resets after power-up (1 in the host-reset model that make model derives)
 
 type
   timer_t: 0..TREFI;
