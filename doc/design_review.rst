@@ -37,7 +37,7 @@ sections of the specification). That change has not been reviewed yet.
      - Each rank has its own read pointer in the index queue and its own link
        fetcher, so the ranks drift apart by up to the queue's depth.
      - workload
-     - pass, with about one refresh per rank in the measured window
+     - pass, with every rank refreshing once per tREFI in the measured window
        (Throughput section of the specification)
    * - DR-2
      - One-lookup bags drain bag k+2 into an SRAM while bag k is still read

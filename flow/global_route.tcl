@@ -7,12 +7,28 @@ load_stage cts $corners
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_wire_estimates
+set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
 # The platform's quarter of every layer is held back for detailed routing
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 file delete -force $report_dir/congestion.rpt
 global_route -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
+
+# Hold repair on the routed estimate
+# Routed clock wires move the arrivals by a few ps against the tree stage's
+# estimate, which was enough to break hold on some scan inputs. The test
+# controls are freed as in the tree stage.
+estimate_parasitics -global_routing
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+set_case_analysis 0 $test_controls
 
 # Timing on the routed estimate
 estimate_parasitics -global_routing

@@ -113,9 +113,40 @@ dict for {inst domain} $flops {
   }
   dict lappend units $domain $group
 }
+
+# Flops behind one clock gate shift among themselves where they can. A hop
+# between two differently gated words sees the skew between two gated
+# trees, and hold repair then pads it with delay cells.
+proc clock_gate_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set gated {}
 dict for {inst domain} $flops {
-  if {![dict exists $grouped $inst]} {
+  if {[dict exists $grouped $inst]} {
+    continue
+  }
+  set gate [clock_gate_of $inst]
+  if {$gate eq ""} {
     dict lappend units $domain [list $inst]
+  } else {
+    dict lappend gated [list $domain [$gate getName]] $inst
   }
 }
 
@@ -127,26 +158,53 @@ set top_edge [[$db_block getDieArea] yMax]
 set chain_report [open $out_dir/scan_chains.txt.tmp w]
 puts $chain_report "# chain domain length, then the flops from scan_in to scan_out"
 puts $chain_report "# each flop shifts QN into the next SI, so the data inverts at every flop"
-set scan_en_net [port_net scan_en]
-dict for {domain chains} $scan_chains {
-  if {![dict exists $units $domain]} {
-    fail "no scan flops on $domain"
-  }
+proc band_order {units} {
+  global top_edge band_height
   set keyed {}
-  foreach unit [dict get $units $domain] {
+  foreach unit $units {
     lassign [[lindex $unit 0] getLocation] x y
     set band [expr {int(($top_edge - $y) / $band_height)}]
     set along [expr {$band % 2 ? -$x : $x}]
     lappend keyed [list $band $along $unit]
   }
   set keyed [lsort -integer -index 1 $keyed]
-  set keyed [lsort -integer -index 0 $keyed]
+  return [lsort -integer -index 0 $keyed]
+}
 
+set scan_en_net [port_net scan_en]
+dict for {domain chains} $scan_chains {
   set flop_count 0
-  foreach entry $keyed {
-    incr flop_count [llength [lindex $entry 2]]
+  dict for {key members} $gated {
+    if {[lindex $key 0] eq $domain} {
+      incr flop_count [llength $members]
+    }
+  }
+  if {[dict exists $units $domain]} {
+    foreach unit [dict get $units $domain] {
+      incr flop_count [llength $unit]
+    }
+  }
+  if {$flop_count == 0} {
+    fail "no scan flops on $domain"
   }
   set chain_count [llength $chains]
+
+  # A gated word is walked on its own and cut into pieces of at most half
+  # a chain, so that whole pieces still fill every chain under the limit.
+  set piece_limit [expr {max(1, $flop_count / $chain_count / 2)}]
+  dict for {key members} $gated {
+    if {[lindex $key 0] ne $domain} {
+      continue
+    }
+    set walk {}
+    foreach entry [band_order [lmap flop $members {list $flop}]] {
+      lappend walk [lindex $entry 2 0]
+    }
+    for {set start 0} {$start < [llength $walk]} {incr start $piece_limit} {
+      dict lappend units $domain [lrange $walk $start [expr {$start + $piece_limit - 1}]]
+    }
+  }
+  set keyed [band_order [dict get $units $domain]]
   set position 0
   set placed 0
   foreach chain $chains {

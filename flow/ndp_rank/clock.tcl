@@ -16,3 +16,9 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 50 \
   -balance_levels \
   -repair_clock_nets
+
+# Leaf delay after the tree: the free flops are brought within 20 ps of
+# the latest gated word. BUFx4 adds about 25 ps at SS.
+set leaf_window 20
+set leaf_delay_cell BUFx4_ASAP7_75t_L
+set leaf_rounds 8
