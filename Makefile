@@ -28,7 +28,7 @@ RANK_VIEWS := build/ndp_rank/ndp_rank.lef $(foreach corner,SS TT FF,build/ndp_ra
 
 .PHONY: FORCE synth floorplan place abstract ci-place clean \
 	rank-synth rank-floorplan rank-place rank-abstract rank-cts rank-route \
-	top-synth top-floorplan top-place top-cts
+	top-synth top-floorplan top-place
 
 synth: rank-synth top-synth
 floorplan: rank-floorplan top-floorplan
@@ -41,7 +41,6 @@ rank-place: build/ndp_rank/place.odb build/ndp_rank/reports/ndp_rank_placed.png
 rank-abstract: $(RANK_VIEWS)
 rank-cts: build/ndp_rank/cts.odb
 rank-route: build/ndp_rank/global_route.odb
-top-cts: build/craton_ndp/cts.odb
 top-synth: build/craton_ndp/synth.v
 top-floorplan: build/craton_ndp/scan.odb
 top-place: build/craton_ndp/place.odb build/craton_ndp/reports/craton_ndp_placed.png
@@ -83,8 +82,8 @@ $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),scan,flow
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),global_place,flow/global_place.tcl,build/$(block)/scan.odb,flow/scan_stitch.tcl flow/checks.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),place,flow/place.tcl,build/$(block)/global_place.odb,flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
 
-# Clock tree of both levels, and global route of the partition
-$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),cts,flow/cts.tcl,build/$(block)/place.odb,flow/summary.tcl flow/clock_balance.tcl flow/$(block)/clock.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
+# Clock tree and global route, so far of the partition only
+$(eval $(call stage_rules,ndp_rank,cts,flow/cts.tcl,build/ndp_rank/place.odb,flow/summary.tcl flow/clock_balance.tcl flow/ndp_rank/clock.tcl $(call SDC_INPUTS,ndp_rank)))
 $(eval $(call stage_rules,ndp_rank,global_route,flow/global_route.tcl,build/ndp_rank/cts.odb,flow/summary.tcl $(call SDC_INPUTS,ndp_rank)))
 
 # Pictures of the placed levels, drawn from the DEF that the place stage
