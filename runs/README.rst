@@ -93,3 +93,26 @@ otherwise.
      - 67,966.7 um2 with macros and ranks
      - 19,282 cells, utilization 0.519. Record: Placement, clock tree and
        global route.
+   * - Clock balance
+     - 01df33d, RTL of 15af3a5
+     - ``ndp_rank``
+     - global route
+     - +1.2
+     - 0
+     - +6.3 at FF
+     - 0 congested gcells
+     - not run
+     - 6,599.9 um2
+     - Spread core_clk 76.9 ps, dfi_clk 65.4 ps; 1,111 hold buffers after
+       the tree. Record: Clock balance and chain stitching.
+   * - Placement against new rank views
+     - 01df33d, RTL of 15af3a5
+     - ``craton_ndp``
+     - place
+     - +31.4 (host_clk)
+     - 0
+     - +8.9 at FF
+     - not run
+     - not run
+     - 67,543.9 um2 with macros and ranks
+     - Every clock positive. Record: Clock balance and chain stitching.

@@ -9,7 +9,7 @@ placed four times, and a top level (`craton_ndp`) with 16 SRAMs.
 
 ![craton_ndp after placement: the four rank partitions along the south edge, the SRAM and register-file columns above them, the AXI4-Lite registers in the west strip](runs/craton_ndp_placed.png)
 
-The picture is the top after placement (flow of commit e125377), drawn by
+The picture is the top after placement (flow of commit 01df33d), drawn by
 `flow/layout_image.py`; cells are coloured by unit, macros and partitions
 are grey.
 
@@ -29,18 +29,18 @@ specification's uncertainty.
 | Throughput, bank-spread workload with refresh | at least 88% of the lane rate | 114.3 lookups per 1,000 cycles per rank, 91.4% of 125 | 15af3a5 |
 | Mutants caught | 26 of 30 and 14 of 20 | rank 27 and 18, top 27 and 16 | d9a964a |
 | Line and branch coverage | 90% | rank 98.9% and 97.7%, top 98.5% and 97.8% (not yet in CI) | 3f391dd |
-| Cells | about 26,000 partition, 15,000 top | 46,363 partition after the tree, 19,282 top placed | e125377 |
-| core_clk setup, partition | no negative slack | +26.0 ps placed, +7.9 ps after the tree, -8.4 ps at global route | e125377 (RTL 3b29fa7) |
-| Setup, top (all clocks) | no negative slack | +116.2 ps worst (host_clk), placed | e125377 |
-| Hold at FF, func mode | no negative slack | +4.8 ps partition at global route, +8.5 ps top placed | e125377 |
+| Cells | about 26,000 partition, 15,000 top | 42,552 partition at global route, 19,376 top placed | 01df33d |
+| core_clk setup, partition | no negative slack | +53.1 ps placed, +21.6 ps after the tree, +1.2 ps at global route | 01df33d (RTL 15af3a5) |
+| Setup, top (all clocks) | no negative slack | +31.4 ps worst (host_clk), placed | 01df33d |
+| Hold at FF, func mode | no negative slack | +6.3 ps partition at global route, +8.9 ps top placed | 01df33d |
 | Hold at TT, shift mode, flat | no negative slack | not run | |
-| Insertion delay, partition sinks | at most 590 ps | 253 to 356 ps | e125377 |
+| Insertion delay, partition sinks | at most 590 ps | 284 to 360 ps | 01df33d |
 | Insertion delay, top sinks | at most 350 ps | no top tree yet | |
-| Skew per domain | 80 ps | core_clk 72 ps, dfi_clk 103 ps (missed) | e125377 |
+| Skew per domain | 80 ps | partition core_clk 76.9 ps, dfi_clk 65.4 ps; top not built | 01df33d |
 | Skew across the hierarchy | 100 ps | not run | |
-| Hold buffers | 8% partition, 10% top | about 7% of cell area after the partition's tree (flow report, not on a routed database) | e125377 |
-| SLVT share | at most 35% | 12.7% partition after the tree, 8.0% top placed | e125377 |
-| Utilization | 58% partition, 52% top | 56.9% partition after the tree, 51.9% top placed | e125377 |
+| Hold buffers | 8% partition, 10% top | 1,277 buffers in the partition at global route (share not yet measured on a routed database) | 01df33d |
+| SLVT share | at most 35% | 12.2% partition at global route, 8.0% top placed | 01df33d |
+| Utilization | 58% partition, 52% top | 54.1% partition at global route, 51.8% top placed | 01df33d |
 | Static IR drop | 1.0% partition, 2.0% top | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -48,7 +48,8 @@ The partition came out at about twice its cell estimate at 8 lanes
 (57,849 cells), so `REDUCE_LANES` is 4, the allowed value nearest the
 estimate (`runs/first_synthesis.rst`). RTL is not frozen yet. The clock
 spread inside the partition, routing, GDS, the hand-off views and the whole
-`signoff` runs are the next work; `signoff/pending` lists every open check
+`signoff` runs are the next work, together with the top's clock tree and
+the thin core_clk margin of the partition; `signoff/pending` lists every open check
 with its reason.
 
 ## Building
