@@ -19,7 +19,8 @@ Not signed off. Both levels are synthesized at full size and placed with
 the mission's clocks; the partition also has a clock tree and a global
 route. No level is routed in detail, so `signoff` has no whole run yet and
 every check that needs a routed database stands in `signoff/pending`.
-Figures below come from the commits named in each row; timing is at SS
+`make ci` passed on a fresh clone of commit 01df33d in 975 s. Figures
+below come from the commits named in each row; timing is at SS
 (0.63 V, 100 C) with scan flops, clock gates, 5% OCV and the
 specification's uncertainty.
 
