@@ -13,7 +13,11 @@ export FLOW_HOME THREADS
 
 # Tool versions and the thread count go into every stamp, since both change
 # the results
-SETTINGS := $(shell $(YOSYS) -V; $(OPENROAD) -version) threads=$(THREADS)
+TOOL_VERSIONS := $(shell $(YOSYS) -V; $(OPENROAD) -version)
+SETTINGS := $(TOOL_VERSIONS) threads=$(THREADS)
+
+# Detailed routing runs wider, at its own fixed count
+ROUTE_THREADS := 8
 FLOW_COMMON := flow/common.tcl flow/openroad.tcl
 
 # Design inputs
@@ -27,8 +31,8 @@ craton_ndp_CHILDREN := build/ndp_rank/ndp_rank.lef build/ndp_rank/ndp_rank_SS.li
 RANK_VIEWS := build/ndp_rank/ndp_rank.lef $(foreach corner,SS TT FF,build/ndp_rank/ndp_rank_$(corner).lib)
 
 .PHONY: FORCE synth floorplan place abstract ci-place clean \
-	rank-synth rank-floorplan rank-place rank-abstract rank-cts rank-route \
-	top-synth top-floorplan top-place
+	rank-synth rank-floorplan rank-place rank-abstract rank-cts rank-route rank-final \
+	top-synth top-floorplan top-place top-cts top-route top-final
 
 synth: rank-synth top-synth
 floorplan: rank-floorplan top-floorplan
@@ -40,10 +44,14 @@ rank-floorplan: build/ndp_rank/scan.odb
 rank-place: build/ndp_rank/place.odb build/ndp_rank/reports/ndp_rank_placed.png
 rank-abstract: $(RANK_VIEWS)
 rank-cts: build/ndp_rank/cts.odb
-rank-route: build/ndp_rank/global_route.odb
+rank-route: build/ndp_rank/route.odb
+rank-final: build/ndp_rank/final.gds
 top-synth: build/craton_ndp/synth.v
 top-floorplan: build/craton_ndp/scan.odb
 top-place: build/craton_ndp/place.odb build/craton_ndp/reports/craton_ndp_placed.png
+top-cts: build/craton_ndp/cts.odb
+top-route: build/craton_ndp/route.odb
+top-final: build/craton_ndp/final.gds
 
 # CI runs the partition through global placement and its gate
 ci-place: build/ndp_rank/global_place.odb
@@ -62,14 +70,15 @@ build/$(1)/synth.v: build/$(1)/synth.stamp
 	  > build/$(1)/logs/synth.log 2>&1 || { tail -n 20 build/$(1)/logs/synth.log; exit 1; }
 endef
 
-# OpenROAD stage $(2) of block $(1): script $(3), from $(4), with more inputs $(5)
+# OpenROAD stage $(2) of block $(1): script $(3), from $(4), with more inputs
+# $(5), at $(6) threads where given
 define stage_rules
 build/$(1)/$(2).stamp: $(4) $(5) FORCE
-	@scripts/stamp.sh $$@ "$$(SETTINGS)" $(4) $$(FLOW_COMMON) $(3) flow/$(1)/setup.tcl $(5)
+	@scripts/stamp.sh $$@ "$$(TOOL_VERSIONS) threads=$(or $(6),$$(THREADS))" $(4) $$(FLOW_COMMON) $(3) flow/$(1)/setup.tcl $(5)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).stamp
 	mkdir -p build/$(1)/logs
-	BLOCK=$(1) SDC=$$($(1)_SDC) $$(OPENROAD) -no_init -no_splash -threads $$(THREADS) -exit $(3) \
+	BLOCK=$(1) SDC=$$($(1)_SDC) THREADS=$(or $(6),$$(THREADS)) $$(OPENROAD) -no_init -no_splash -threads $(or $(6),$$(THREADS)) -exit $(3) \
 	  > build/$(1)/logs/$(2).log 2>&1 || { tail -n 20 build/$(1)/logs/$(2).log; exit 1; }
 endef
 
@@ -82,15 +91,46 @@ $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),scan,flow
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),global_place,flow/global_place.tcl,build/$(block)/scan.odb,flow/scan_stitch.tcl flow/checks.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),place,flow/place.tcl,build/$(block)/global_place.odb,flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
 
-# Clock tree and global route, so far of the partition only
-$(eval $(call stage_rules,ndp_rank,cts,flow/cts.tcl,build/ndp_rank/place.odb,flow/summary.tcl flow/clock_balance.tcl flow/ndp_rank/clock.tcl $(call SDC_INPUTS,ndp_rank)))
-$(eval $(call stage_rules,ndp_rank,global_route,flow/global_route.tcl,build/ndp_rank/cts.odb,flow/summary.tcl $(call SDC_INPUTS,ndp_rank)))
+# Clock tree, global and detailed route
+$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),cts,flow/cts.tcl,build/$(block)/place.odb,flow/summary.tcl flow/clock_balance.tcl flow/$(block)/clock.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
+$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),global_route,flow/global_route.tcl,build/$(block)/cts.odb,flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
+$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),route,flow/route.tcl,build/$(block)/global_route.odb,flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)),$(ROUTE_THREADS))))
 
-# Pictures of the placed levels, drawn from the DEF that the place stage
-# writes next to its database
+$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),final,flow/final.tcl,build/$(block)/route.odb,$($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
+
+# GDS
+# KLayout finds the LEFs of its technology file relative to the DEF's folder,
+# so each level gets its own copy of that file, and the cells' GDS are merged
+# in. The memories have no layout and stay empty cells. The DEF's 1 nm grid
+# is read onto the cells' 0.25 nm grid exactly, so KLayout's warning about the
+# two units is expected.
 LEFS := $(FLOW_HOME)/platforms/asap7/lef
 STD_CELL_LEFS := $(foreach flavor,L R SL,$(LEFS)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 MEMORIES := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+LAYOUT_LEFS := $(LEFS)/asap7_tech_1x_201209.lef $(STD_CELL_LEFS) $(MEMORIES:%=$(LEFS)/%.lef)
+CELL_GDS := $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+ndp_rank_LAYOUTS := $(CELL_GDS)
+craton_ndp_LAYOUTS := $(CELL_GDS) build/ndp_rank/final.gds
+ndp_rank_VIEW_LEFS :=
+craton_ndp_VIEW_LEFS := build/ndp_rank/ndp_rank.lef
+
+define gds_rules
+build/$(1)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $$($(1)_VIEW_LEFS)
+	$$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+	  --lef-files $(LAYOUT_LEFS) $$($(1)_VIEW_LEFS) --reference-dir build/$(1)
+
+build/$(1)/final.gds: build/$(1)/final.odb build/$(1)/klayout.lyt $$($(1)_LAYOUTS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
+	  -rd in_files="$$($(1)_LAYOUTS)" -rd seal_file="" -rd out_file=$$@.tmp.gds \
+	  -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/gds.log 2>&1 || { tail -n 20 build/$(1)/logs/gds.log; exit 1; }
+	! grep -i 'error\|warn' build/$(1)/logs/gds.log | grep -v 'Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU' || exit 1
+	mv $$@.tmp.gds $$@
+endef
+$(foreach block,ndp_rank craton_ndp,$(eval $(call gds_rules,$(block))))
+
+# Pictures of the placed levels, drawn from the DEF that the place stage
+# writes next to its database
 ndp_rank_PICTURE_ARGS := $(addprefix --lef ,$(STD_CELL_LEFS))
 craton_ndp_PICTURE_ARGS := $(addprefix --lef ,$(STD_CELL_LEFS) $(MEMORIES:%=$(LEFS)/%.lef) build/ndp_rank/ndp_rank.lef) \
 	$(addprefix --macro ,$(MEMORIES) ndp_rank)
@@ -101,9 +141,10 @@ build/$(1)/reports/$(1)_placed.png: build/$(1)/place.odb flow/layout_image.py
 endef
 $(foreach block,ndp_rank craton_ndp,$(eval $(call picture_rules,$(block))))
 
-# Partition views for the top, one OpenROAD session each
-build/ndp_rank/abstract.stamp: build/ndp_rank/place.odb FORCE
-	@scripts/stamp.sh $@ "$(SETTINGS)" build/ndp_rank/place.odb $(FLOW_COMMON) flow/abstract.tcl flow/ndp_rank/setup.tcl $(call SDC_INPUTS,ndp_rank)
+# Partition views for the top from its routed database, one OpenROAD
+# session each
+build/ndp_rank/abstract.stamp: build/ndp_rank/final.odb FORCE
+	@scripts/stamp.sh $@ "$(SETTINGS)" build/ndp_rank/final.odb build/ndp_rank/route.spef $(FLOW_COMMON) flow/abstract.tcl flow/ndp_rank/setup.tcl $(call SDC_INPUTS,ndp_rank)
 
 build/ndp_rank/ndp_rank.lef: build/ndp_rank/abstract.stamp
 	BLOCK=ndp_rank SDC=$(ndp_rank_SDC) VIEW=lef $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/abstract.tcl \
