@@ -13,7 +13,10 @@ set synth_period_ps 1250
 set core_utilization 0.58
 set aspect_ratio 1.6
 set core_margin 1.08
-set area_growth 1.12
+# Scan flops are already counted at full size, so the growth covers taps,
+# the tree, and timing and hold repair: 4.8% from the floorplan to the first
+# routed partition
+set area_growth 1.05
 set top_routing_layer M6
 set pin_layers {horizontal M4 vertical M5}
 set macro_halo 2.0
