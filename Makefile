@@ -45,13 +45,13 @@ rank-place: build/ndp_rank/place.odb build/ndp_rank/reports/ndp_rank_placed.png
 rank-abstract: $(RANK_VIEWS)
 rank-cts: build/ndp_rank/cts.odb
 rank-route: build/ndp_rank/route.odb
-rank-final: build/ndp_rank/final.gds
+rank-final: build/ndp_rank/final.gds build/ndp_rank/reports/routed.png
 top-synth: build/craton_ndp/synth.v
 top-floorplan: build/craton_ndp/scan.odb
 top-place: build/craton_ndp/place.odb build/craton_ndp/reports/craton_ndp_placed.png
 top-cts: build/craton_ndp/cts.odb
 top-route: build/craton_ndp/route.odb
-top-final: build/craton_ndp/final.gds
+top-final: build/craton_ndp/final.gds build/craton_ndp/reports/routed.png
 
 # CI runs the partition through global placement and its gate
 ci-place: build/ndp_rank/global_place.odb
@@ -141,6 +141,10 @@ build/$(1)/reports/$(1)_placed.png: build/$(1)/place.odb flow/layout_image.py
 endef
 $(foreach block,ndp_rank craton_ndp,$(eval $(call picture_rules,$(block))))
 
+# Pictures of the routed levels, drawn from their GDS
+build/%/reports/routed.png: build/%/final.gds flow/gds_image.py
+	$(PYTHON_EXE) flow/gds_image.py --gds $< --top $* $@ > build/$*/logs/routed_picture.log
+
 # Partition views for the top from its routed database, one OpenROAD
 # session each
 build/ndp_rank/abstract.stamp: build/ndp_rank/final.odb FORCE
@@ -159,3 +163,6 @@ include ci.mk
 
 # Protocol models, outside CI
 include model.mk
+
+# Targets that sign-off does not measure
+include targets.mk

@@ -189,3 +189,204 @@ a few delta cycles, fewer than the data path inside the flop model, and the
 chains pass through gated flops. After the tree a flop with a longer clock
 path could take its neighbour's new value, and a chain would then look one
 flop short.
+
+Layout targets and flat timing
+------------------------------
+
+A few targets of the specification are measured neither by the flow's
+reports nor by the sign-off command. Two scripts of our own measure them on
+the final layouts. Each prints one figure a line (``FIGURE name value``) and
+one line for each target, ``PASS name`` or ``FAIL name figure limit``. A
+script exits nonzero on any miss, and also when an input is missing, does
+not read or holds nothing to measure, in which case it prints
+``FAIL ... cannot_run`` with the cause.
+
+Layout targets
+~~~~~~~~~~~~~~
+
+``scripts/layout_targets.tcl`` reads one level's database in OpenROAD
+(``BLOCK=ndp_rank`` or ``BLOCK=craton_ndp``) together with the flow's views.
+It takes ``build/BLOCK/final.odb`` unless ``DB`` names another database or a
+DEF, and writes ``build/targets/BLOCK/layout_targets.txt``.
+``make layout-targets`` runs both levels. ``ndp_rank_TARGETS_DB`` and
+``craton_ndp_TARGETS_DB`` on the make command line name other databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Target
+     - ndp_rank
+     - craton_ndp
+     - Counted as
+   * - utilization
+     - 58% ± 1
+     - 52% ± 1
+     - standard cells with taps, without fill and decap, plus macros and
+       partitions, over the core area
+   * - channel
+     - 
+     - at most 12 um
+     - gap between the outlines of neighbouring partitions in the row
+   * - hold buffers
+     - at most 8%
+     - at most 10%
+     - area of the cells that ``repair_timing -hold`` names ``holdN`` (also
+       inside a kept module), over the level's standard-cell area
+   * - SLVT cells
+     - at most 35%
+     - at most 35%
+     - ``_SL`` cells over all cells except taps, fill, decap and macros, as
+       the flow's summary counts them
+
+Utilization is a goal and not a ceiling, so it gets a tolerance of one point
+either way. Rounding the outline to the row and site grid moves it by less
+than 0.3 points (one 0.27 um row of the partition's 140 um), and the rest
+allows for the cells that repair adds or removes once the outline is fixed,
+about 1.7% of the cell area at 58%. The script also prints the die that the
+target gives for the measured area, with the flow's aspect ratio and core
+margin (``target_die_width_um``, ``target_die_height_um`` and
+``target_die_area_um2``). At RTL freeze these become the goal on
+``die_area_um2``. At the top that outline comes from area alone. The
+partition row and the memory columns set their own minimum, which the
+floorplan script checks.
+
+The buffers that the tree stage puts in front of early free flops
+(``clock_delay_*``) are no hold buffers. Their area is printed as
+``leaf_delay_area_um2`` and not counted.
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/flat_timing.tcl`` times ``craton_ndp`` with its four ranks flat in
+OpenSTA (``sta``), one corner and one mode in each session. It reads
+``layout/final.v`` and ``parasitics/CORNER.spef`` of both levels from their
+sign-off output folders (``TOP_OUT`` and ``RANK_OUT``, by default
+``build/signoff/craton_ndp`` and ``build/signoff/ndp_rank``), links the top,
+and reads the top's SPEF and then the rank's SPEF once for each of
+``u_rank0`` to ``u_rank3`` with ``-path``. Every driver must be annotated.
+The constraints are the top's, ``constraints/craton_ndp.MODE.sdc``.
+``make flat-timing`` runs both modes at SS, TT and FF and writes
+``build/targets/craton_ndp/flat_MODE_CORNER.txt``, with the worst paths in
+``flat_MODE_CORNER_paths.txt``.
+
+The SDC must be read with ``::clock_tree_built`` set to 1 for a layout with
+its trees (the script sets it from ``CLOCK_TREE``, 1 by default). The clocks
+are then propagated and every port delay refers to the register nearest the
+mean clock arrival. Plain sta has no layout database, so the sign-off helper
+that the SDC sources cannot tell macros from registers here. The mean then
+includes the SRAM and regfile clock pins and the ranks' registers, while the
+top's own sign-off run counts only its own registers. With the planned
+balance this moves the reference by a few ps.
+
+Two groups of exceptions do not carry over to the flat view, so in
+functional mode the script adds them after the SDC:
+
+* the rank's bound on its crossings from core_clk to dfi_clk (1,250 ps, no
+  hold), which only the rank's SDC holds, once for each ``dfi_clkN``;
+* the top's bounds on the ``own_`` paths, which it sets at the rank pins.
+  Those pins are no endpoints once the ranks are flat (sta warns with 1551
+  for each), so the same bounds are given through them.
+
+Setup and hold are reported as WNS and TNS for each capture clock, with all
+``set_max_delay`` paths in a group of their own, and any negative slack
+fails. In functional mode at SS the script also measures the clocks. A
+sink's latency is the sign-off helper's measure, midway between the early
+and late arrival of the register's active edge, so the figures are the ones
+that the port budgets count from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Figure
+     - Bound
+     - On a miss
+   * - insertion at the top's sinks, each clock
+     - 350 ps
+     - FAIL
+   * - insertion at the ranks' sinks, each clock
+     - 590 ps
+     - FAIL
+   * - skew within each level of each clock domain
+     - 80 ps
+     - FAIL
+   * - skew between the top's core_clk and cfg_clk sinks and the ranks'
+       core_clk sinks
+     - 100 ps
+     - FAIL
+   * - spread of the arrivals at the four ranks' core_clk pins
+     - 10 ps
+     - ``PLAN ... missed``
+   * - lead of each SRAM and regfile clock pin over the registers that drive
+       its inputs on the same clock
+     - 30 to 40 ps
+     - ``PLAN ... missed``
+
+The arrival at a rank's clock pin is taken at the first cell inside the rank
+that the pin's net reaches. The lead is the mean latency of the driving
+registers less the latency of the memory's clock pin. A two-clock regfile
+counts as a register of its read clock only, so its write clock pin is
+measured on its own.
+
+``make flat-timing-dev`` runs the same sessions on inputs written from the
+placed databases into ``build/targets/dev``: the netlists by
+``write_verilog`` and the parasitics by
+``estimate_parasitics -placement -spef_file``. The estimate has one set of
+wire values, so the three corners share one file. Neither placed database
+has a clock tree at the top, so the run keeps the clocks ideal and every
+latency reads zero.
+
+Bad inputs
+~~~~~~~~~~
+
+``make targets-selftest`` runs each script on a small input of its own and
+expects it to fail with the miss that the input holds and no other.
+
+* ``tests/cases/layout_targets_slvt.def`` is a partition of 12 cells and two
+  taps at 57.7% utilization with one hold buffer (5.8% of the area), in
+  which 5 cells are SLVT.
+* ``tests/cases/flat_timing_hold/`` holds both levels of a shift path from a
+  top flop into a flop of each rank, whose clock passes six buffers inside
+  the rank, with a small SDC. The capture clock arrives 168 ps after the
+  launch clock.
+
+.. code-block:: text
+
+   $ make targets-selftest
+   FAIL slvt_share 41.67 35.0
+   FAIL hold_shift_SS_scan_clk -68.5 0.0
+   targets self-test: both scripts fail on their bad inputs
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Run
+     - Result
+     - Output
+   * - ``ndp_rank``, global route database
+     - fail
+     - utilization 54.1% (57 to 59), hold buffers 1.9%, SLVT 12.2%
+   * - ``craton_ndp``, placed database
+     - pass
+     - utilization 51.8%, channels 9.94 um, hold buffers 5.2%, SLVT 8.0%
+   * - flat timing on the placed databases, ideal clocks
+     - pass
+     - worst setup 31.4 ps (host_clk, SS) and worst hold 8.9 ps (core_clk,
+       FF), memory leads 0 ps and so outside the plan
+   * - flat timing, SS, partition with its trees (global route), top placed
+     - fail
+     - skew inside a rank 33.4 ps (core_clk) and 23.2 ps (dfi_clk), against
+       31.4 and 24.6 ps in the tree stage's report. The top's unbuffered
+       clock nets fail the rest.
+
+The partition's core is sized for the area after the tree and repair, so its
+routed utilization sits below 58% until the outline is taken from the
+measured area (the script gives 86.5 x 137.1 um against the present
+89.0 x 142.6 um). Neither script has run on a routed top or on sign-off's
+final netlists and extracted parasitics yet, so the flat clock figures and
+the memory leads are still unmeasured. A flat session on the placed
+databases takes about 45 s with ideal clocks. With propagated clocks it took
+about 5 minutes, most of it in reading the SDC, whose every mean arrival
+times the whole design.
