@@ -3,18 +3,23 @@
 CI_OUT := build/ci
 CI_PYTHON ?= python3
 
-# Three groups run side by side at THREADS each, every step counted on its
+# The groups run side by side at THREADS each, every step counted on its
 # own. Steps that read a database don't depend on the step that builds it,
-# so a failed placement is not run again.
+# so a failed placement is not run again. Each coverage step has a group of
+# its own, because nearly all of its time goes into compiling one large
+# instrumented model on a single core.
 CI_RANK_STEPS := ci-rank-bench ci-rank-mutants
 CI_TOP_STEPS := ci-top-bench ci-top-mutants
 CI_FLOW_STEPS := ci-model ci-place ci-floorplan ci-rank-early top-synth ci-top-early
-CI_STEPS := $(CI_RANK_STEPS) $(CI_TOP_STEPS) $(CI_FLOW_STEPS)
+CI_RANK_COVERAGE_STEPS := ci-rank-coverage
+CI_TOP_COVERAGE_STEPS := ci-top-coverage
+CI_STEPS := $(CI_RANK_STEPS) $(CI_TOP_STEPS) $(CI_FLOW_STEPS) $(CI_RANK_COVERAGE_STEPS) $(CI_TOP_COVERAGE_STEPS)
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 
 ci:
-	CI_PYTHON=$(CI_PYTHON) scripts/ci_steps.sh "$(CI_RANK_STEPS)" "$(CI_TOP_STEPS)" "$(CI_FLOW_STEPS)"
+	CI_PYTHON=$(CI_PYTHON) scripts/ci_steps.sh "$(CI_RANK_STEPS)" "$(CI_TOP_STEPS)" "$(CI_FLOW_STEPS)" \
+		"$(CI_RANK_COVERAGE_STEPS)" "$(CI_TOP_COVERAGE_STEPS)"
 
 # Function
 ci-rank-bench:
@@ -28,6 +33,12 @@ ci-rank-mutants:
 
 ci-top-mutants:
 	signoff run signoff/craton_ndp.toml --only mutants -j $(THREADS) --out $(CI_OUT)/craton_ndp-mutants
+
+ci-rank-coverage:
+	signoff run signoff/ndp_rank.toml --only coverage -j $(THREADS) --out $(CI_OUT)/ndp_rank-coverage
+
+ci-top-coverage:
+	signoff run signoff/craton_ndp.toml --only coverage -j $(THREADS) --out $(CI_OUT)/craton_ndp-coverage
 
 ci-model:
 	$(CI_PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py

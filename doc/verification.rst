@@ -223,6 +223,23 @@ acknowledge. For example, with tREFI 2,145 and REF_LIMIT 4, an acknowledge of
 (timer 2,000, count 3) passes, because 2,000 + 2,145 is less than 90 +
 2 x 2,145.
 
+The model reads each port one edge after the design changes it, so the
+latency is taken between the launching edges. It runs from the dfi_clk edge
+that puts the closing PREab on the slice to the host_clk edge that raises
+``host_ack_valid`` for the rank, and is divided by the host_clk period
+(0.909 ns). Every release of every run is measured this way, and a run fails
+on the first acknowledge later than 12 cycles. ``+release_ack_limit=N``
+lowers the bound for a local run, which is how the check was seen to fail
+(the ownership run with N = 4)::
+
+    BENCH FAIL 585.851 ns ownership: rank 0: acknowledge 4.27 host_clk cycles after the closing PREab, limit 4
+    BENCH FAIL 600.395 ns ownership: rank 1: acknowledge 4.35 host_clk cycles after the closing PREab, limit 4
+    ...
+    BENCH FAIL: 918 errors in ownership
+
+A lost-state acknowledge has no closing PREab and is not counted. Its own
+bound is given below.
+
 While the host owns a rank, the model follows the host rules of the
 Integration notes. It waits tRP after an acknowledge, closes every bank,
 refreshes whenever its count is above zero, and grants again only with tRP and
@@ -281,7 +298,8 @@ and expects STATUS to show IDLE with no rank owned and no abort.
      - One open row per bank, RD_LATENCY 10, PHY latency 6, tREFI 4,095 and
        grant timers of 4,095, so no refresh falls in the run. tCCD_L is 15,
        which the pattern never meets because same-group reads are eight
-       lookups apart. Fails below 98% of the lane rate over 3 us.
+       lookups apart. Fails below 98% of the lane rate over 3 us, or when
+       one rank stays below 99% of it.
      - DR-3
    * - reset_core
      - Conservative timing and random table bases, traffic with random gaps
@@ -394,10 +412,17 @@ The cases run works through these steps in order.
    * - Same bank group
      - TCCD_L 6 and row hits in one bank group, so reads back to back are
        held apart by tCCD_L alone.
+   * - tRC above tRAS + tRP
+     - TRC 40 with tRAS 18 and tRP 10, then REF_LIMIT written again so that
+       TRC is not the last timing write. Row conflicts on 20 bags, in which
+       only tRC holds back the second ACT to a bank.
 
 Figures
 ~~~~~~~
 
+Every run ends by printing ``FIGURE release_ack_host_cycles``, the longest
+release acknowledge of the run over all four ranks in host_clk cycles, with
+each rank's count of measured acknowledges. A run that measured none fails.
 The workload run prints ``FIGURE lookups_per_kcycle`` (reads per rank per
 1,000 core_clk cycles, averaged over the four ranks) and ``FIGURE
 reduce_lanes`` (from ``+lanes``, default 4, because the bench cannot read the
@@ -425,9 +450,10 @@ Status
 ------
 
 The figures below come from the sign-off bench run (``--only
-design,bench``) on the RTL of commit 3b29fa7, with this bench. All twelve
-runs pass, and together they take 18.0 s of wall time, of which ownership
-takes 5.4 s and cases 3.8 s.
+design,bench``) on the RTL of commit 15af3a5, with this bench. All twelve
+runs pass, and together they take 26.5 s of wall time on a machine shared
+with other jobs (27.9 s for the bench before the tRC case, in the same
+conditions), of which ownership takes 7.4 s and cases 5.6 s.
 
 .. list-table::
    :header-rows: 1
@@ -444,11 +470,22 @@ takes 5.4 s and cases 3.8 s.
      - 107.4 lookups per 1,000 cycles, reported only
      - 0.75 s
    * - rowhit_maxlat
-     - 125.0 lookups per 1,000 cycles
-     - 0.42 s
+     - 125.0 lookups per 1,000 cycles, 300 reads on every rank
+     - 0.51 s
+   * - ownership
+     - 918 release acknowledges, the longest 5.00 host_clk cycles after
+       its closing PREab
+     - 7.36 s
    * - all others
-     - pass
-     - 0.8 to 5.4 s
+     - pass, release acknowledges at most 4.29 to 4.98 host_clk cycles
+     - 1.2 to 5.6 s
+
+Sign-off keeps ``release_ack_host_cycles`` from the workload run only
+(4.59). The longest over all runs is 5.00 cycles, against the
+specification's 12. The Rank ownership document derives at most 7 cycles for
+one rank and 10 behind three lower ranks. That count allows for a
+metastable first stage and the crossing path, which a simulation without
+delays never shows, so the bench's figure sits two cycles below it.
 
 The workload figure used to be taken from ranks granted with no refresh
 postponed. A busy rank refreshes only when its count reaches REF_LIMIT, so
@@ -502,72 +539,179 @@ The ownership cases of the cases run reached these outcomes:
 Mutants
 ~~~~~~~
 
-The sign-off mutant runs of both levels were repeated with this bench on
-their own mutated netlists. A rank mutant is placed in all four ranks, and a
-top mutant in one instance. The table lists the survivors of the earlier
-bench and what now catches them.
+The sign-off mutant runs of both levels were repeated with this bench
+(``--only mutants -j 4``). A rank mutant is placed in all four ranks, and a
+top mutant in one instance. The draw follows each expression's text, so the
+rank's numbers moved when the ``cfg_`` port was registered, and 95 and 104 are
+new to the list.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Wall time
+     - Survivors
+   * - ndp_rank
+     - 27
+     - 17
+     - 6.2 to 8.7 min
+     - 13, 17, 20, 99, 104, 106
+   * - craton_ndp
+     - 27
+     - 17
+     - 14.4 to 16.2 min
+     - 10, 12, 27, 93, 96, 108
+
+Two survivors of the first run with this bench now have tests:
+
+* Rank 95 inverts the TRC match in the core-side timing copy, so a
+  ``cfg_`` write to any field after TRC, or to a table base, sets tRC. With the DDR5 set, tRAS + tRP (28) already
+  exceeds tRC (27), so a wrong tRC could not show. The tRC case of the cases
+  run programs TRC 40, and the mutant then issues the second ACT to a bank
+  28 cycles after the first.
+* Top 92 makes rank 2 load bank group 4's tCCD_L counter in every cycle in
+  which it is zero, so a read to that group waits for the next such cycle.
+  It only delays reads, and the run average of rowhit_maxlat hid it (124.4
+  against a bound of 122.5). Rank 2 alone read 294 of 300, so rowhit_maxlat
+  now also holds each rank to 99% of the lane rate.
+
+No test was found for the others. Each is explained below from what the
+ports can show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
 
    * - Mutant
      - Change
-     - Caught by, or why not
-   * - rank 27
-     - Lookahead slot 11 compares the wrong bank bit against slot 4, and
-       opens or closes a bank ahead of its oldest entry
-     - random_rows and cases, by the oldest-of-bank check
-   * - rank 110
-     - ``lk_idle`` stuck at 1
-     - registers, by STATUS.IDLE read back to back during a bag
-   * - top 15
-     - Bit 4 of the grant's wait count stuck at 0 in rank 2
-     - cases, two host resets in a grant (hand-back state 9 cycles later
-       than the truth)
-   * - top 19
-     - Rank 2 never loads tCCD_L into its dfi-side copy
-     - cases, same bank group with tCCD_L 6
+     - Why no test catches it
+   * - rank 13
+     - Read-data FIFO word 10 captured on the falling edge of dfi_clk
+     - The falling edge comes 0.909 ns after the launching edge, and the
+       partition's input budget for ``dfi_rddata`` is 0.88 ns. Read data
+       within the DFI timing is already stable at the falling edge, so both
+       captures take the same word.
    * - rank 17
      - Host hold-off of 3 cycles instead of 6
-     - Survives. Every host reset length and phase that we tried leaves the
-       rank owned, because the hold-off has margin in a simulation without
-       wire delay.
-   * - rank 106
-     - ``own_owned`` inverted in the first cycle of a dfi reset
-     - Survives. The bridge ignores ``own_owned`` of a rank it has not
-       granted, and for a granted rank it sees the dfi reset in the same
-       cycle.
-   * - rank 13
-     - One read-data FIFO word clocked on the falling edge
-     - Survives. The DFI model holds read data for the whole cycle.
+     - The hold-off is margin for synchronizers that resolve a cycle late.
+       Without wire delay or metastability the last change of ``own_req``
+       in a host reset and the end of that reset cross in the same cycle,
+       so three cycles still cover it. A release early enough to meet the
+       shorter hold-off would come before the 24 host_clk cycles that the
+       host rules ask after a reset.
    * - rank 20, 99
      - Reset of ``faw_wait`` and ``pre_wait`` lost
-     - Survive. Both counters run down during any reset longer than the
-       timing they hold.
-   * - top 92
-     - One bank group's tCCD_L counter loaded by every RD in rank 2
-     - Survives. It costs 0.6 lookups per 1,000 cycles in rowhit_maxlat with
-       tCCD_L 15, because the rank is lane-bound at 4 lanes.
-   * - top 9, 93, 96
-     - An extra readout SRAM read in the read slot, the readout FIFO seen
-       empty by the abort controller, and rank 0's link opened a few cycles
-       early after a flush
-     - Survive. The first reads data that nothing uses, and the other two
-       are hidden by the configuration replay, which lasts longer.
-   * - top 11, 108
-     - Rank 3's busy flag without the drain term, and its flush head shifted
-       without a capture
-     - Survive, not explained from the ports
+     - Both counters keep running down through the reset. Every bank is
+       closed by the reset and ``pre_wait`` is loaded again by the ACT that
+       opens it. The first ACT after a dfi reset waits for the reset itself
+       (at least 2 cycles), the hold-off and tRP, 18 cycles or more, which
+       is longer than the bench's tFAW of 8 to 12. With a longer tFAW the mutant only delays that ACT, which is
+       still legal.
+   * - rank 104
+     - TRTP of the core-side copy written in every cycle in which
+       ``cfg_addr`` shows TRTP, not only on a write
+     - The ``cfg_`` bus holds the address and data of the last write, so the
+       copy takes the same value again. It differs only when a core reset
+       follows a TRTP write. The copy then holds the register value instead
+       of the reset value until the replay writes that value again.
+   * - rank 106
+     - ``own_owned`` inverted in the first cycle of a dfi reset
+     - The bridge sees the same synchronized reset on ``dfi_rst_n`` one
+       dfi_clk cycle earlier, through a synchronizer of the same length. An
+       owned rank is then already answered lost, and the bridge ignores
+       ``own_owned`` of a rank that it sees in reset.
+   * - top 10
+     - An extra even-SRAM read in step 2 of the readout
+     - It reads the address of step 0 again into the same output register,
+       so the word is unchanged.
+   * - top 12
+     - Rank 3's busy flag without the drain term
+     - Between the entry of a bag's last element group and the capture of
+       its first final sum, only ``draining`` holds busy, for one cycle.
+       ``lk_idle`` needs two quiet cycles in a row, so it never rises there.
    * - top 27
      - A lockup latch with its clock stuck at 0
-     - Survives. Only a scan shift can show it, which the bench never does.
+     - Only a scan shift can show it, which the bench never does. The scan
+       shift simulation covers the latches.
+   * - top 93, 96
+     - The abort controller sees the readout FIFO empty, and rank 0's link
+       opens a few cycles early after a flush
+     - The replay of the configuration after every abort lasts longer
+       (about 110 ns) than the readout FIFO's discard and the flush
+       handshake, and credits are returned only after it.
+   * - top 108
+     - Rank 3's flush head shifts whenever it is free, even while a bag is
+       partly captured
+     - Once the first final sum of a bag is captured, the other seven
+       follow on consecutive loop advances, and the loop stops whenever the
+       head is not free. A free head during a fill therefore always meets a
+       capture, as the read words of a slice arrive back to back.
 
-With these, the rank catches 27 of 30 over all modules and 18 of 20 in
-control logic, and the top 27 of 30 and 16 of 20 (bars 26 and 14).
+Coverage
+~~~~~~~~
+
+Sign-off coverage (``--only coverage -j 4``) with this bench reaches 99.2%
+of lines and 98.0% of branches in the rank, and 99.3% and 98.5% at the top,
+against the specification's 90%. What is left:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Not reached
+     - Why
+   * - ``ndp_flush.sv`` column wrap
+     - At 4 lanes the flush buffer has one column, so it always wraps.
+   * - ``ndp_ownership.sv`` saturation of ``waited`` and one arm of the
+       release under a host reset
+     - A request would have to wait 31 cycles, which takes host resets
+       back to back.
+   * - ``ndp_scheduler.sv`` RD_LATENCY 5, 6 and 8
+     - The runs program 4, 7, 9 and 10.
+   * - ``ndp_clock_mux.sv`` scan clock
+     - Scan shift only.
+   * - ``ndp_own_bridge.sv`` dfi reset seen while another rank's
+       acknowledge is served
+     - No run puts an acknowledge and a dfi reset of two ranks in one cycle.
+
+Both levels run in CI as ``ci-rank-coverage`` and ``ci-top-coverage``.
+Nearly all of each step is the compile of the instrumented model, which
+runs on one core. The table gives two measurements of the two steps side by
+side, on 15 cores shared with other jobs (load 11 to 18).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beside them
+     - Rank coverage
+     - Top coverage
+     - CPU per step
+   * - Top mutants
+     - 11.8 min
+     - 12.3 min
+     - 1.2 cores
+   * - Rank and top mutants
+     - 13.7 min
+     - 13.6 min
+     - 1.05 cores
+
+Each step therefore has a group of its own beside the three existing
+groups. That adds about 2.5 cores to the 12 of those groups, and both steps
+end before the top group's bench and mutants (3.1 and 14.4 to 16.2 minutes),
+so ``make ci`` should still take about as long as that group. Added to the
+rank group, coverage would take it to about 22 minutes, and both steps in one
+group to about 26. A whole ``make ci`` was not run with the new groups.
 
 Open points
 -----------
+
+* The cases run releases all four ranks on consecutive cycles, but the
+  bench does not record whether two hand-backs reached the bridge in one
+  cycle. The 10-cycle bound for acknowledges queued behind lower ranks rests
+  on the Rank ownership document's count.
 
 * Only one outcome of each ownership case was reached. A two-cycle host
   reset inside a grant crossing always left the rank owned, and a dfi reset

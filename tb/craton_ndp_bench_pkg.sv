@@ -204,6 +204,9 @@ package craton_ndp_bench_pkg;
   logic [26:0] read_order[RANKS][$];
   bit          stream_cut = 0;
 
+  // Release acknowledge bound in host_clk cycles, lowered by +release_ack_limit to show the check failing
+  int          release_ack_limit = 12;
+
   // Ownership events seen by the DRAM models, and a rank that the host takes back without an acknowledge
   realtime     preab_time[RANKS] = '{default: -1.0};
   int          lost_acks[RANKS] = '{default: 0};

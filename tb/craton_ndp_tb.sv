@@ -99,7 +99,8 @@ module craton_ndp_tb;
   int          ref_count [4];
   int          open_banks [4];
   int          reads_in_flight [4];
-  real         worst_ack_ns [4];
+  real         worst_ack_cycles [4];
+  int          acks_timed [4];
 
   string test_name = "workload";
   int    lanes = 4;
@@ -293,7 +294,8 @@ module craton_ndp_tb;
       .ref_count       (ref_count[r]),
       .open_banks      (open_banks[r]),
       .reads_in_flight (reads_in_flight[r]),
-      .worst_ack_ns    (worst_ack_ns[r])
+      .worst_ack_cycles (worst_ack_cycles[r]),
+      .acks_timed      (acks_timed[r])
     );
   end
 
@@ -718,6 +720,8 @@ module craton_ndp_tb;
 
   task automatic finish_run();
     logic [31:0] status;
+    real worst;
+    int timed;
     wait_drained();
     #300.0;
     release_all();
@@ -729,9 +733,23 @@ module craton_ndp_tb;
     note($sformatf("%0d bags checked, %0d lookups, index stalls %0d, result stalls %0d",
                    u_stream.bags_checked, u_stream.lookups_accepted, u_stream.index_stall_cycles,
                    u_stream.result_stall_cycles));
-    note($sformatf("refreshes %0d %0d %0d %0d, worst acknowledge %0.2f %0.2f %0.2f %0.2f ns",
-                   ref_count[0], ref_count[1], ref_count[2], ref_count[3],
-                   worst_ack_ns[0], worst_ack_ns[1], worst_ack_ns[2], worst_ack_ns[3]));
+    note($sformatf("refreshes %0d %0d %0d %0d", ref_count[0], ref_count[1], ref_count[2], ref_count[3]));
+
+    // Release acknowledge latency over every rank
+    worst = 0.0;
+    timed = 0;
+    for (int r = 0; r < 4; r++) begin
+      note($sformatf("rank %0d: %0d acknowledges, worst %0.2f host_clk cycles after the closing PREab", r,
+                     acks_timed[r], worst_ack_cycles[r]));
+      timed += acks_timed[r];
+      if (worst_ack_cycles[r] > worst) begin
+        worst = worst_ack_cycles[r];
+      end
+    end
+    if (timed == 0) begin
+      fail("no release acknowledge was timed");
+    end
+    $display("FIGURE release_ack_host_cycles %0.2f", worst);
   endtask
 
   task automatic verdict();
@@ -744,13 +762,13 @@ module craton_ndp_tb;
   endtask
 
   // Lookups read per rank per 1,000 core_clk cycles over a window
-  task automatic measure(realtime window, output real rate, input bit refresh_check = 0);
+  task automatic measure(realtime window, output real rate, input bit refresh_check = 0, input real rank_goal = 0.0);
     int start_count [4];
     int start_refreshes [4];
     int start_cycle [4];
     int refreshes, intervals;
     realtime start;
-    real total;
+    real total, rank_rate;
     start = $realtime;
     for (int r = 0; r < 4; r++) begin
       start_count[r] = rd_count[r];
@@ -767,6 +785,10 @@ module craton_ndp_tb;
                      rd_count[r] - start_count[r], refreshes, dfi_cycles[r] - start_cycle[r]));
       if (refresh_check && refreshes < intervals) begin
         fail($sformatf("rank %0d: %0d refreshes in a window of %0d whole tREFI", r, refreshes, intervals));
+      end
+      rank_rate = real'(rd_count[r] - start_count[r]) / (($realtime - start) / core_period) * 1000.0;
+      if (rank_rate < rank_goal) begin
+        fail($sformatf("rank %0d: %0.1f lookups per 1,000 cycles, goal %0.1f per rank", r, rank_rate, rank_goal));
       end
     end
     rate = total / 4.0 / (($realtime - start) / core_period) * 1000.0;
@@ -834,7 +856,9 @@ module craton_ndp_tb;
     u_stream.max_outstanding = 256;
     start_traffic();
     #600.0;
-    measure(3000.0, rate);
+
+    // No refresh falls in the window, so every rank must keep up with its lanes on its own
+    measure(3000.0, rate, 0, 0.99 * 1000.0 * real'(lanes) / 32.0);
     goal = 0.98 * 1000.0 * real'(lanes) / 32.0;
     $display("FIGURE rowhit_lookups_per_kcycle %0.1f", rate);
     if (rate < goal) begin
@@ -992,7 +1016,7 @@ module craton_ndp_tb;
 
   // Granted at the limit, the rank refreshes at once, and the release meets that refresh
   task automatic release_in_refresh(int rank);
-    int seen;
+    int seen, timed;
     realtime start;
     release_rank(rank);
     seen = ref_count[rank];
@@ -1005,8 +1029,9 @@ module craton_ndp_tb;
         return;
       end
     end
+    timed = acks_timed[rank];
     release_rank(rank);
-    if (worst_ack_ns[rank] == 0.0 || $realtime - start > 2000.0) begin
+    if (acks_timed[rank] == timed || $realtime - start > 2000.0) begin
       fail($sformatf("rank %0d: release during refresh not seen", rank));
     end
     grant(rank);
@@ -1381,6 +1406,7 @@ module craton_ndp_tb;
     dfi_reset_not_owned();
     tccd_floor();
     same_group_reads();
+    row_cycle_bound();
     finish_run();
   endtask
 
@@ -1624,6 +1650,22 @@ module craton_ndp_tb;
     wait_drained();
   endtask
 
+  // tRC above tRAS + tRP, so that tRC alone spaces two ACTs to one bank on a row conflict.
+  // REF_LIMIT is written again afterwards, so the TRC write is not the last one the ranks see.
+  task automatic row_cycle_bound();
+    release_all();
+    reg_write(TIMING0 + 8'(4 * 3), 32'd40);
+    reg_write(TIMING0 + 8'(4 * 13), 32'(programmed.ref_limit));
+    #100.0;
+    grant_staggered();
+    pattern = CONFLICTS;
+    bag_min = 2;
+    bag_max = 10;
+    start_traffic(20);
+    wait_bags_made();
+    wait_drained();
+  endtask
+
   // Watchdog
   initial begin
     realtime limit;
@@ -1671,6 +1713,7 @@ module craton_ndp_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("lanes=%d", lanes));
     void'($value$plusargs("seed=%d", data_seed));
+    void'($value$plusargs("release_ack_limit=%d", release_ack_limit));
     if ($value$plusargs("phy_latency=%d", phy_latency[0])) begin
       for (int r = 1; r < 4; r++) begin
         phy_latency[r] = phy_latency[0];

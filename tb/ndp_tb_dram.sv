@@ -40,7 +40,8 @@ module ndp_tb_dram #(
   output int                       ref_count,
   output int                       open_banks,
   output int                       reads_in_flight,
-  output real                      worst_ack_ns
+  output real                      worst_ack_cycles,
+  output int                       acks_timed
 );
 
   import craton_ndp_bench_pkg::*;
@@ -74,6 +75,13 @@ module ndp_tb_dram #(
   int          first_cycle = 0;
   command_t    last_kind = CMD_NONE;
   realtime     last_command_time = 0.0;
+
+  // Edge times, so that a port's change is timed from the edge that launched it
+  realtime     dfi_edge_time = 0.0;
+  realtime     dfi_launch_time = 0.0;
+  realtime     host_edge_time = 0.0;
+  realtime     host_launch_time = 0.0;
+  realtime     preab_launch_time = 0.0;
 
   // Ownership as the host sees it
   int       grant_cycle = LONG_AGO;
@@ -141,7 +149,8 @@ module ndp_tb_dram #(
     ref_count = 0;
     open_banks = 0;
     reads_in_flight = 0;
-    worst_ack_ns = 0.0;
+    worst_ack_cycles = 0.0;
+    acks_timed = 0;
     checked = programmed;
     void'($value$plusargs("trace_rank=%d", trace_rank));
     rddata = '0;
@@ -339,6 +348,7 @@ module ndp_tb_dram #(
         end
         close_all(at);
         preab_time[RANK] = $realtime;
+        preab_launch_time = dfi_launch_time;
       end
 
       CMD_REFAB: begin
@@ -372,6 +382,8 @@ module ndp_tb_dram #(
     int limit, interval;
     cycle++;
     dfi_cycles = cycle;
+    dfi_launch_time = dfi_edge_time;
+    dfi_edge_time = $realtime;
 
     if (!dfi_rst_n) begin
       reset_cycles++;
@@ -552,8 +564,10 @@ module ndp_tb_dram #(
 
   // Grant, release and acknowledge on the host port
   always @(posedge host_clk) begin
-    realtime latency;
+    real latency;
     int limit, granted_deadline, true_deadline;
+    host_launch_time = host_edge_time;
+    host_edge_time = $realtime;
     if (monitor_on) begin
       if (grant_valid && grant_rank == 2'(RANK)) begin
         if (engine_owned || grant_event) begin
@@ -605,13 +619,15 @@ module ndp_tb_dram #(
           if (last_kind != CMD_PREAB || last_command_time < release_time) begin
             fail($sformatf("%s: acknowledge after %s, not after a closing PREab", rank_text(), last_kind.name()));
           end
-          latency = $realtime - last_command_time;
-          if (latency > worst_ack_ns) begin
-            worst_ack_ns = latency;
+          // Both ports are read an edge after they change, so the launching edges are compared
+          latency = (host_launch_time - preab_launch_time) / host_period_ns;
+          acks_timed++;
+          if (latency > worst_ack_cycles) begin
+            worst_ack_cycles = latency;
           end
-          if (latency > 12.0 * host_period_ns + 0.001) begin
-            fail($sformatf("%s: acknowledge %0.3f ns after the closing PREab, limit 12 host_clk cycles",
-                           rank_text(), latency));
+          if (latency > real'(release_ack_limit) + 0.001) begin
+            fail($sformatf("%s: acknowledge %0.2f host_clk cycles after the closing PREab, limit %0d", rank_text(),
+                           latency, release_ack_limit));
           end
 
           // The handed-back state may only be earlier than the truth
