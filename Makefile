@@ -166,3 +166,9 @@ include model.mk
 
 # Targets that sign-off does not measure
 include targets.mk
+
+# Every level to GDS from a clean checkout, then the whole sign-off of each
+# and the project's own scripts
+.PHONY: signoff
+signoff: rank-final rank-abstract top-final
+	scripts/signoff_all.sh
