@@ -29,8 +29,11 @@ module ndp_result_bank (
   end
 
   // Slot parity keeps flush and readout apart
+  // The check waits until rst_n has been high for three edges, because the
+  // reset synchronizer's plain stages hold random values for the first two
+  // edges after power-up, when write and read are random too.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n) && $past(rst_n, 2)) begin
       assert (!(write && read));
     end
   end
