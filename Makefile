@@ -25,6 +25,8 @@ ndp_rank_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/rank/*.sv
 craton_ndp_RTL ?= $(ndp_rank_RTL) $(sort $(wildcard rtl/top/*.sv))
 ndp_rank_SDC ?= constraints/ndp_rank.func.sdc
 craton_ndp_SDC ?= constraints/craton_ndp.func.sdc
+ndp_rank_SHIFT_SDC ?= constraints/ndp_rank.shift.sdc
+craton_ndp_SHIFT_SDC ?= constraints/craton_ndp.shift.sdc
 ndp_rank_CHILDREN :=
 craton_ndp_CHILDREN := build/ndp_rank/ndp_rank.lef build/ndp_rank/ndp_rank_SS.lib build/ndp_rank/ndp_rank_FF.lib
 
@@ -78,7 +80,7 @@ build/$(1)/$(2).stamp: $(4) $(5) FORCE
 
 build/$(1)/$(2).odb: build/$(1)/$(2).stamp
 	mkdir -p build/$(1)/logs
-	BLOCK=$(1) SDC=$$($(1)_SDC) THREADS=$(or $(6),$$(THREADS)) $$(OPENROAD) -no_init -no_splash -threads $(or $(6),$$(THREADS)) -exit $(3) \
+	BLOCK=$(1) SDC=$$($(1)_SDC) SHIFT_SDC=$$($(1)_SHIFT_SDC) THREADS=$(or $(6),$$(THREADS)) $$(OPENROAD) -no_init -no_splash -threads $(or $(6),$$(THREADS)) -exit $(3) \
 	  > build/$(1)/logs/$(2).log 2>&1 || { tail -n 20 build/$(1)/logs/$(2).log; exit 1; }
 endef
 
@@ -89,14 +91,19 @@ $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),floorplan
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),pdn,flow/pdn.tcl,build/$(block)/floorplan.odb,flow/$(block)/pdn.tcl $($(block)_CHILDREN))))
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),scan,flow/scan_swap.tcl,build/$(block)/pdn.odb,$($(block)_CHILDREN))))
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),global_place,flow/global_place.tcl,build/$(block)/scan.odb,flow/scan_stitch.tcl flow/checks.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
-$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),place,flow/place.tcl,build/$(block)/global_place.odb,flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
+$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),place,flow/place.tcl,build/$(block)/global_place.odb,flow/summary.tcl flow/port_buffers.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
 
 # Clock tree, global and detailed route
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),cts,flow/cts.tcl,build/$(block)/place.odb,flow/summary.tcl flow/clock_balance.tcl flow/$(block)/clock.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),global_route,flow/global_route.tcl,build/$(block)/cts.odb,flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),route,flow/route.tcl,build/$(block)/global_route.odb,flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)),$(ROUTE_THREADS))))
 
-$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),final,flow/final.tcl,build/$(block)/route.odb,$($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
+$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),eco_func,flow/eco_func.tcl,build/$(block)/route.odb,build/$(block)/route.spef flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
+$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),eco,flow/eco.tcl,build/$(block)/eco_func.odb,build/$(block)/eco_func_changes.txt flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)) $($(block)_SHIFT_SDC),$(ROUTE_THREADS))))
+# Files that a stage writes beside its database
+build/%/route.spef: build/%/route.odb ;
+build/%/eco_func_changes.txt: build/%/eco_func.odb ;
+$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),final,flow/final.tcl,build/$(block)/eco.odb,flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
 
 # GDS
 # KLayout finds the LEFs of its technology file relative to the DEF's folder,
@@ -148,7 +155,7 @@ build/%/reports/routed.png: build/%/final.gds flow/gds_image.py
 # Partition views for the top from its routed database, one OpenROAD
 # session each
 build/ndp_rank/abstract.stamp: build/ndp_rank/final.odb FORCE
-	@scripts/stamp.sh $@ "$(SETTINGS)" build/ndp_rank/final.odb build/ndp_rank/route.spef $(FLOW_COMMON) flow/abstract.tcl flow/ndp_rank/setup.tcl $(call SDC_INPUTS,ndp_rank)
+	@scripts/stamp.sh $@ "$(SETTINGS)" build/ndp_rank/final.odb build/ndp_rank/final.spef $(FLOW_COMMON) flow/abstract.tcl flow/ndp_rank/setup.tcl $(call SDC_INPUTS,ndp_rank)
 
 build/ndp_rank/ndp_rank.lef: build/ndp_rank/abstract.stamp
 	BLOCK=ndp_rank SDC=$(ndp_rank_SDC) VIEW=lef $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/abstract.tcl \

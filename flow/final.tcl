@@ -1,7 +1,8 @@
 # Filler, then the final database, netlist and DEF
 source flow/openroad.tcl
+source flow/summary.tcl
 set corners {SS FF}
-load_stage route $corners
+load_stage eco $corners
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -32,3 +33,19 @@ if {[llength $unrouted]} {
 write_def $out_dir/final.def
 write_verilog $out_dir/final.v
 save_stage final
+
+# Functional timing on the extracted layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/final.spef
+}
+set report $report_dir/final_timing.txt
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} >> $report
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt
+write_summary final $corners

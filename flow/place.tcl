@@ -15,6 +15,11 @@ estimate_parasitics -placement
 # get no hold repair. The reports below hold them at 0 again.
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
+
+# Every signal port gets its buffer here, so that repair and the tree see it
+source flow/port_buffers.tcl
+puts "place: [buffer_all_ports] inputs buffered by hand"
+
 repair_design
 global_connect
 detailed_placement

@@ -1,0 +1,121 @@
+# Last repairs on the routed database, second session: shift mode, then the
+# wires
+# Hold is repaired in shift mode, which the earlier stages never read:
+# there a port that feeds a synchronizer's first stage has a zero minimum
+# input delay. Cells already placed are locked, so only the new buffers
+# move. When this session or the functional one (flow/eco_func.tcl) changed
+# any net, every signal wire is routed again.
+source flow/openroad.tcl
+source flow/summary.tcl
+set corners {SS FF}
+load_stage eco_func $corners
+
+set ::clock_tree_built 1
+read_constraints $::env(SHIFT_SDC)
+set_wire_estimates
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+
+# Pins of every net before the edits
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set db_block [ord::get_db_block]
+set pins_before [dict create]
+foreach net [$db_block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set locked {}
+foreach inst [$db_block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Shift-mode hold
+# The wires of the first session's buffers are not routed yet, so the
+# repair works on placement estimates and the extracted report below
+# judges it.
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  fail "placement is not legal after the repairs: $message"
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Wires
+# Routing only the changed nets stopped at pins of untouched cells that had
+# lost every access point (DRT-1231), so when anything changed every signal
+# wire is routed again, globally and in detail, with the global-route
+# stage's settings. With nothing changed the routed wires stand.
+set changed 0
+foreach net [$db_block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}
+      && !([dict exists $pins_before [$net getName]] && [dict get $pins_before [$net getName]] eq [net_pins $net])} {
+    incr changed
+  }
+}
+set file [open $out_dir/eco_func_changes.txt]
+set func_changed [string trim [read $file]]
+close $file
+if {![string is integer -strict $func_changed]} {
+  fail "eco_func_changes.txt holds no count: $func_changed"
+}
+set rerouted [expr {$changed + $func_changed}]
+puts "eco: $changed nets changed here, $func_changed in the functional session"
+
+if {$rerouted > 0} {
+  foreach net [$db_block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+  global_route -allow_congestion -verbose
+  detailed_route \
+    -output_drc $report_dir/eco_drc.rpt \
+    -droute_end_iter 64 \
+    -or_seed 1 \
+    -verbose 1
+  set drc_report $report_dir/eco_drc.rpt
+} else {
+  set drc_report $report_dir/route_drc.rpt
+}
+set route_violations 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set route_violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
+
+# The database goes out before extraction, which drops the router's patches
+save_stage eco
+
+# Shift-mode timing on the extracted layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/eco.spef
+}
+set report $report_dir/eco_shift_timing.txt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded >> $report
+report_checks -path_delay min -scenes SS -group_path_count 5 -format full_clock_expanded >> $report
+write_summary eco_shift $corners [list changed_nets $rerouted route_violations $route_violations]
