@@ -92,7 +92,12 @@ set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n host_rst_n dfi_rst_n
 # each chain's ports against its own clock with a nominal 250 ps outside, so
 # they stay constrained without an exception. Chain 14r+c is rank r's chain c (0 to 8
 # on dfi_clkr, 9 to 13 on core_clk), then 56 and 57 on host_clk, 58 to 61 on
-# core_clk and 62 on cfg_clk.
+# core_clk and 62 on cfg_clk. A partition chain leaves through a lockup
+# latch, which passes its data on the falling edge, half a cycle after a
+# flop would, so the tester strobes those 56 scan_out ports on the falling
+# edge too. Against the rising edge, half a cycle from rank 3's latch to the
+# west edge missed by 161 ps at global route on a trial top with the 250 ps
+# outside, and by 82 ps with none.
 set core_clock [at_mean_arrival core_clk]
 set chain_clocks {}
 foreach rank {0 1 2 3} {
@@ -106,8 +111,9 @@ set chain 0
 foreach chain_clock $chain_clocks {
   set_input_delay {*}$chain_clock -max 250 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$chain_clock -max 250 [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
+  set strobe [expr {$chain < 56 ? "-clock_fall" : ""}]
+  set_output_delay {*}$chain_clock {*}$strobe -max 250 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$chain_clock {*}$strobe -min 0 [get_ports "scan_out\[$chain\]"]
   incr chain
 }
 

@@ -139,14 +139,21 @@ delay of 0 and outputs a minimum of 0.
      - scan_clk
      - 2500
    * - ``scan_in``, ``scan_out`` in func
-     - their chain's clock
+     - their chain's clock (``scan_out`` of chains 0 to 55 on its falling
+       edge)
      - 250
 
 In functional mode the tester holds ``scan_in`` still and ignores
 ``scan_out``. We still time each chain's ports against its own clock with a
 nominal 250 ps outside, so they stay constrained without an exception. Chain
 14r+c is rank r's chain c (0 to 8 on dfi_clkr, 9 to 13 on core_clk), chains 56
-and 57 are on host_clk, 58 to 61 on core_clk and 62 on cfg_clk.
+and 57 are on host_clk, 58 to 61 on core_clk and 62 on cfg_clk. A
+partition chain (0 to 55) leaves through a lockup latch, which passes its
+data on the falling edge, half a cycle after a flop would, so the tester
+strobes those ``scan_out`` ports on the falling edge too. Against the rising
+edge, the half cycle from rank 3's latch to the west edge missed by 161 ps
+at global route on a trial top with the 250 ps outside, and by 82 ps with
+none. Shift mode is unchanged.
 
 Partition budgets
 -----------------

@@ -1,5 +1,8 @@
 include = "signoff/craton_ndp.limits.toml"
 design = "design.json"
+# The top holds four partitions and 16 memories: every tool gets three times
+# its usual time-out
+patience = 3
 
 [files]
 synth = "build/craton_ndp/synth.v"
