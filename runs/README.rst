@@ -116,3 +116,40 @@ otherwise.
      - not run
      - 67,543.9 um2 with macros and ranks
      - Every clock positive. Record: Clock balance and chain stitching.
+   * - Top trial, run 1
+     - 75fa434 with the top clock script of b5df61a aimed at the cap
+     - ``craton_ndp``
+     - global route
+     - -161.4 (core_clk)
+     - -300.2 (core_clk)
+     - -27.1 at FF
+     - 0 congested gcells
+     - not run
+     - 65,270.0 um2 with macros and ranks
+     - Partition views from its global-route database. Record: Top trial
+       on early partition views.
+   * - Top trial, run 2
+     - 75fa434 with the top clock script of b5df61a
+     - ``craton_ndp``
+     - global route
+     - -81.7 (core_clk)
+     - -193.3 (core_clk)
+     - -6.9 at FF
+     - 0 congested gcells
+     - not run
+     - 65,234.9 um2 with macros and ranks
+     - Trees aimed at the ranks' flops; the worst path, a lockup latch into
+       ``scan_out``, now timed on the falling edge. Record: Top trial on
+       early partition views.
+   * - Partition to GDS
+     - d99340e, RTL of 75fa434
+     - ``ndp_rank``
+     - GDS and views
+     - +3.2
+     - 0
+     - +4.0 at FF (func), +6.8 at FF (shift)
+     - 0 congested gcells
+     - 0 (router)
+     - 6,578.9 um2
+     - 42,954 cells, utilization 57.39%, 2.02% hold buffers, 12.11% SLVT.
+       Global route -10.5 ps, route +5.2 ps. Record: Partition to GDS.
