@@ -31,9 +31,16 @@ module ndp_result_bank (
   // Slot parity keeps flush and readout apart
   // The check waits until rst_n has been high for three edges, because the
   // reset synchronizer's plain stages hold random values for the first two
-  // edges after power-up, when write and read are random too.
+  // edges after power-up, when write and read are random too. The history
+  // is kept in two registers of its own rather than by $past, which Icarus
+  // does not know; synthesis drops them with the assertion.
+  logic [1:0] rst_history_q;
   always_ff @(posedge clk) begin
-    if (rst_n && $past(rst_n) && $past(rst_n, 2)) begin
+    rst_history_q <= {rst_history_q[0], rst_n};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && rst_history_q == 2'b11) begin
       assert (!(write && read));
     end
   end
