@@ -82,6 +82,10 @@ status=0
 timeout 120 vvp -n "$out/fourstate.vvp" > "$out/sim.log" 2>&1 || status=$?
 grep '^FOURSTATE' "$out/sim.log" || true
 [ $status -ne 124 ] || fail "vvp timed out after 120 s"
+if grep -q 'not runnable' "$out/sim.log"; then
+  grep 'Error' "$out/sim.log" | sort -u | head -n 5
+  fail "vvp could not run the compiled bench, see $out/sim.log"
+fi
 
 checked=$(sed -n 's/^FOURSTATE PORTS //p' "$out/sim.log" | tr ' ' '\n' | sort)
 missing=$(comm -23 <(echo "$ports") <(echo "$checked"))
