@@ -349,13 +349,14 @@ expects it to fail with the miss that the input holds and no other.
 * ``tests/cases/flat_timing_hold/`` holds both levels of a shift path from a
   top flop into a flop of each rank, whose clock passes six buffers inside
   the rank, with a small SDC. The capture clock arrives 168 ps after the
-  launch clock.
+  launch clock. Its SPEF files, one per level, are written by hand: a
+  0.5 fF node on every net, joined to each pin by 10 ohm.
 
 .. code-block:: text
 
    $ make targets-selftest
    FAIL slvt_share 41.67 35.0
-   FAIL hold_shift_SS_scan_clk -68.5 0.0
+   FAIL hold_shift_SS_scan_clk -74.2 0.0
    targets self-test: both scripts fail on their bad inputs
 
 .. list-table::
