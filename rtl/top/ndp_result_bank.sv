@@ -33,8 +33,11 @@ module ndp_result_bank (
   // reset synchronizer's plain stages hold random values for the first two
   // edges after power-up, when write and read are random too. The history
   // is kept in two registers of its own rather than by $past, which Icarus
-  // does not know; synthesis drops them with the assertion.
+  // does not know; synthesis drops them with the assertion. They start at
+  // zero, as $past does, since a simulation that starts every register at
+  // random would otherwise open the check at the first edge.
   logic [1:0] rst_history_q;
+  initial rst_history_q = 2'b00;
   always_ff @(posedge clk) begin
     rst_history_q <= {rst_history_q[0], rst_n};
   end
