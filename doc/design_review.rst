@@ -13,7 +13,8 @@ ownership run: rank 3, granted at REF_LIMIT with tRP + 30 cycles on its
 timer, opened a row before it refreshed, and tRAS then held off its PREab and
 REFab until the count had passed the limit. The scheduler now stops ACT and
 RD in the cycle that ``refresh_urgent`` is seen (commit 3f391dd). The checks
-named for DR-11 and DR-12 need a routed design and have not been run yet.
+named for DR-11 and DR-12 need a routed top; the tree and global-route
+figures of the top are in their rows.
 
 After both reviews, the first synthesis led us to change ``REDUCE_LANES``
 from 8 to 4 and the scan chains from 13 to 14 per rank (Sizing and Scan chains
@@ -125,11 +126,12 @@ sections of the specification). That change has not been reviewed yet.
        synthesis found 8,010 dfi_clk flops, 1,002 a chain over eight, so a
        rank has 9 dfi_clk and 5 core_clk chains, 63 in all at the top.
      - CI scan check on the placed partition and the scan shift simulation
-     - pass on the placed partition: the CI check (at most 1,000 flops a
-       chain, one domain a chain) and the shift simulation through all 14
-       chains. The first flow run's scan swap had stopped at the chain
-       limit, which led to the ninth chain. The top's 63 chains are not
-       simulated yet.
+     - pass on the partition: the CI check on the placed partition (at
+       most 1,000 flops a chain, one domain a chain) and the shift
+       simulation through all 14 chains of the routed partition (990
+       shifts, run of d99340e). The first flow run's scan swap had stopped
+       at the chain limit, which led to the ninth chain. The top's 63 chains
+       are not simulated on a routed top yet.
    * - DR-11
      - Top core_clk sinks at 250 to 300 ps and partition sinks at 270 to
        330 ps give 80 ps of nominal skew, and with the partition's own spread
@@ -140,7 +142,12 @@ sections of the specification). That change has not been reviewed yet.
        partitions' mean (about 300 ps).
      - flat skew and hold reports for core_clk and for cfg_clk into core_clk
        at SS and FF with derates
-     - not run
+     - not run flat. The top's tree (run of b5df61a) brings the four rank
+       pins within 1.6 ps of each other and the top's core_clk and cfg_clk
+       flops to 694 and 684 ps against the ranks' flops at 685 ps from the
+       views; the partition's late spread is 27.5 ps. The sinks sit near
+       690 ps, not 300 ps: the west-edge clock entry leaves the east
+       columns near 600 ps before any delay.
    * - DR-12
      - About 1,700 macro inputs at the top need 50 ps of hold at every corner.
        Two or three BUFx2 each use 77 to 115% of the top's 10% hold-buffer
@@ -149,7 +156,10 @@ sections of the specification). That change has not been reviewed yet.
      - Macro clock pins are scheduled 30 to 40 ps early, and HB delay cells
        are allowed for hold repair.
      - the top's hold-buffer report after routed hold repair at TT and FF
-     - not run
+     - not met at global route (run of b5df61a): memory clock pins lead
+       their writers by -18 to +43 ps, and hold buffers took 11.28% of the
+       top's standard-cell area against 10%, before the routed and
+       shift-mode repairs
    * - DR-13
      - A host reset empties the index queue but leaves the ranks running, so
        when ``host_rst_n`` pulses alone the ranks sit at different words and

@@ -542,6 +542,36 @@ The 4-lane partition is smaller, so both outlines are computed again by the
 next flow run. At RTL freeze the outline computed from the measured area at
 58% and 52% becomes a goal on the die area in the limits.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 2ad070e. From there on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+table gives the standard-cell area that ``scripts/layout_targets.tcl``
+measured on each level's routed database (taps in, fill out) and the
+outline that the plan's utilization gives for it, with the margins above.
+
+============================ ======================== =========================
+Item                         ``ndp_rank``             ``craton_ndp``
+============================ ======================== =========================
+Routed database              final of d99340e         route of b5df61a, before
+                                                      its ECO sessions
+Standard cells               6,578.9 um2              4,214.8 um2
+Macros and partitions        none                     61,071.5 um2 (16 memories
+                                                      and four partition dies)
+Utilization as built         57.39% of 11,463.4 um2   52.45% of 124,478.2 um2
+Die as built                 11,943.9 um2             127,734.8 um2
+Outline at 58% and 52%       86.36 x 136.88 um,       505.42 x 254.87 um,
+                             11,820.5 um2             128,816.3 um2
+============================ ======================== =========================
+
+Those outlines are goals on ``die_area_um2`` in each level's sign-off
+configuration. The partition as built is 1.0% over its goal, because its
+core was sized from the growth of an earlier routed run (5%); the goal
+stands in ``signoff/pending`` until the partition is floorplanned again.
+The top as built is 0.8% under its goal; its ECO sessions add hold
+buffers to the standard cells above.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -7,51 +7,58 @@ queue, every lookup goes to four rank partitions, each partition reads its
 returns each bag's 128 FP32 sums. The block is one partition (`ndp_rank`),
 placed four times, and a top level (`craton_ndp`) with 16 SRAMs.
 
-![craton_ndp after placement: the four rank partitions along the south edge, the SRAM and register-file columns above them, the AXI4-Lite registers in the west strip](runs/craton_ndp_placed.png)
+![ndp_rank routed: M2 to M6 of the partition drawn from its GDS](runs/ndp_rank_routed.png)
 
-The picture is the top after placement (flow of commit 01df33d), drawn by
-`flow/layout_image.py`; cells are coloured by unit, macros and partitions
-are grey.
+The picture is the routed partition drawn from its GDS by
+`flow/gds_image.py` (run of commit d99340e, `runs/partition_to_gds.rst`).
 
 ## Status
 
-Not signed off. Both levels are synthesized at full size and placed with
-the mission's clocks; the partition also has a clock tree and a global
-route. No level is routed in detail, so `signoff` has no whole run yet and
-every check that needs a routed database stands in `signoff/pending`.
-`make ci` passed on a fresh clone of commit 01df33d in 975 s. Figures
-below come from the commits named in each row; timing is at SS
-(0.63 V, 100 C) with scan flops, clock gates, 5% OCV and the
-specification's uncertainty.
+Not signed off. RTL is frozen at commit 2ad070e (`doc/plan.rst`, RTL
+freeze). The partition `ndp_rank` is routed to GDS with its views for the
+top. Its whole `signoff` run of commit d99340e failed two checks: core_clk
+setup at SS, 1.8 ps short on one endpoint, and gatesim, on an assertion of
+the RTL that commit 2ad070e mended (gatesim alone then passed 24 of 24);
+every other check passed, DRC, LVS (traced; the kit has no deck), IR,
+power, equivalence, crossings, electrical, clocks, bench, coverage and
+mutants among them. The top `craton_ndp` is routed in detail with the
+routed partition's views (0 routing violations; host_clk -8.8 ps and
+hold -13.8 ps at FF on the flow's extraction), but its ECO sessions,
+fill, GDS and whole run are not done: the setup repair of its functional
+ECO session crashed OpenROAD (signal 11) on the extracted top. Flat
+timing, the top's scan shift and its layout targets on a final database
+are therefore not run either. `make ci` passed on a
+fresh clone of commit 75fa434 in 2,347 s. Figures below come from the
+commits named in each row; timing is at SS (0.63 V, 100 C) with scan flops,
+clock gates, 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Bench | every run passes | 12 of 12 runs pass (`signoff --only design,bench`) | 15af3a5 |
+| Bench | every run passes | 16 of 16 items, and gatesim 24 of 24 on the partition's netlist | d99340e (RTL a71ed81), gatesim on 2ad070e |
 | Throughput, bank-spread workload with refresh | at least 88% of the lane rate | 114.3 lookups per 1,000 cycles per rank, 91.4% of 125 | 15af3a5 |
-| Mutants caught | 26 of 30 and 14 of 20 | rank 27 and 18, top 27 and 16 | d9a964a |
-| Line and branch coverage | 90% | rank 98.9% and 97.7%, top 98.5% and 97.8% (not yet in CI) | 3f391dd |
-| Cells | about 26,000 partition, 15,000 top | 42,552 partition at global route, 19,376 top placed | 01df33d |
-| core_clk setup, partition | no negative slack | +53.1 ps placed, +21.6 ps after the tree, +1.2 ps at global route | 01df33d (RTL 15af3a5) |
-| Setup, top (all clocks) | no negative slack | +31.4 ps worst (host_clk), placed | 01df33d |
-| Hold at FF, func mode | no negative slack | +6.3 ps partition at global route, +8.9 ps top placed | 01df33d |
-| Hold at TT, shift mode, flat | no negative slack | not run | |
-| Insertion delay, partition sinks | at most 590 ps | 284 to 360 ps | 01df33d |
-| Insertion delay, top sinks | at most 350 ps | no top tree yet | |
-| Skew per domain | 80 ps | partition core_clk 76.9 ps, dfi_clk 65.4 ps; top not built | 01df33d |
-| Skew across the hierarchy | 100 ps | not run | |
-| Hold buffers | 8% partition, 10% top | 1,277 buffers in the partition at global route (share not yet measured on a routed database) | 01df33d |
-| SLVT share | at most 35% | 12.2% partition at global route, 8.0% top placed | 01df33d |
-| Utilization | 58% partition, 52% top | 54.1% partition at global route, 51.8% top placed | 01df33d |
-| Static IR drop | 1.0% partition, 2.0% top | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Release acknowledge | within 12 host_clk cycles | at most 5.00 cycles over 918 acknowledges | 0a14fa9 |
+| Mutants caught | 26 of 30 and 14 of 20 | rank 27 of 30 and 17 of 20 at both levels | 0a14fa9 |
+| Line and branch coverage | 90% | rank 99.2% and 98.0%, top 99.3% and 98.5%, in CI | 0a14fa9 |
+| Cells | about 26,000 partition, 15,000 top | 42,954 partition routed (before fill), 25,823 top routed | d99340e, b5df61a |
+| Setup, partition (signoff, func, SS) | no negative slack | -1.8 ps on one endpoint (`core_rst_n` into `table_base[71]`); the flow's own extraction read +3.2 ps | d99340e |
+| Hold, partition (signoff, both modes, all corners) | no negative slack | met in both modes at SS, TT and FF | d99340e |
+| Setup and hold, top | no negative slack | routed, before its ECO: host_clk -8.8 ps (`host_res_ready` into the result-read clock gate), core_clk +80.9 ps, cfg_clk +120.7 ps, hold -13.8 ps at FF; no sign-off run yet | b5df61a |
+| Hold at TT, shift mode, flat | no negative slack | not run: needs the top's whole run | |
+| Insertion delay, partition sinks | at most 590 ps | missed: 275 to 356 ps from the partition's pins, but the top's trunk brings the pins to about 440 ps, so the ranks' flops sit near 690 ps from the top's ports | d99340e, b5df61a |
+| Insertion delay, top sinks | at most 350 ps | missed: the top's flops are aimed at the ranks' flops, about 690 ps, since the west-edge clock entry leaves the east columns near 600 ps before any delay | b5df61a |
+| Skew per domain | 80 ps | partition late spread 27.5 ps (core_clk), 33.0 ps (dfi_clk); top after its tree 58.0 ps (core_clk), 24.9 ps (cfg_clk), 69.6 ps (host_clk) | d99340e, b5df61a |
+| Skew across the hierarchy | 100 ps | not run flat; by the tree's own report the top's core_clk and cfg_clk flops end at 694 and 684 ps against the ranks' flops at 685 ps (views) | b5df61a |
+| Hold buffers | 8% partition, 10% top | partition 2.02% (1,305 buffers); top 11.28% at detailed route, before its ECO (missed) | d99340e, b5df61a |
+| SLVT share | at most 35% | partition 12.11%; top 5.08% at detailed route | d99340e, b5df61a |
+| Utilization | 58% partition, 52% top | partition 57.39%; top 52.45% at detailed route | d99340e, b5df61a |
+| Static IR drop | 1.0% partition, 2.0% top | partition passes (`signoff` ir); top not run | d99340e |
+| DRC, LVS, antennas | clean | partition: DRC and LVS pass (LVS traced metal to cell pins; the kit has no deck), antennas not applicable (the kit has no antenna rules); top not run | d99340e |
 
 The partition came out at about twice its cell estimate at 8 lanes
 (57,849 cells), so `REDUCE_LANES` is 4, the allowed value nearest the
-estimate (`runs/first_synthesis.rst`). RTL is not frozen yet. The clock
-spread inside the partition, routing, GDS, the hand-off views and the whole
-`signoff` runs are the next work, together with the top's clock tree and
-the thin core_clk margin of the partition; `signoff/pending` lists every open check
-with its reason.
+estimate (`runs/first_synthesis.rst`). `signoff/pending` lists every open
+check with its figure and cause, and `runs/` holds a record of each run
+that decided something.
 
 ## Building
 
@@ -65,9 +72,12 @@ pytest and numpy, and the ASAP7 platform of OpenROAD-flow-scripts at
 |---|---|
 | `make ci` | the test command: bench and design checks at both levels, model tests, the partition through global placement with its floorplan and scan check, and the early constraint checks |
 | `make rank-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of one level |
-| `make rank-abstract` | the partition's LEF and Liberty views for the top |
+| `make rank-final`, `make top-final` | the level on through its clock tree, global and detailed route, the two ECO sessions (functional setup and hold, shift-mode hold) and fill to its GDS and routed picture |
+| `make rank-abstract` | the partition's LEF and its Liberty views at SS, TT and FF, one OpenROAD session each, from the routed database |
+| `make signoff` | every level to GDS from a clean checkout, then `scripts/signoff_all.sh`: the whole `signoff` run of each level and the project's own scripts below; the summary goes to `build/signoff/summary.txt` |
+| `make layout-targets`, `make flat-timing`, `make targets-selftest` | utilization, die outline, hold-buffer and SLVT shares on each level's final database; flat setup and hold of the whole hierarchy in sta at SS, TT and FF in both modes; each script run on its bad input (`doc/checks.rst`) |
 | `make model` | the Murphi models of the scheduler's bank table and the ownership protocol (outside CI) |
-| `make fourstate`, `make scan-shift` | the four-state reset check on the RTL and the scan shift simulation on the placed partition (outside CI) |
+| `make fourstate`, `scripts/scan_shift.sh` | the four-state reset check of the top in Icarus, and the scan shift simulation of a level's database through every chain (outside CI) |
 
 Every stage writes its database under `build/<block>/` and reruns only when
 the content of its inputs changes. `THREADS` (default 4) is passed to every
