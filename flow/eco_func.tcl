@@ -1,7 +1,7 @@
 # Last repairs on the routed database, first session: functional mode
-# Ports whose buffer repair took away get one again, and setup and hold
-# are repaired on the extracted layout, since the routed wires moved some
-# paths a few ps past the global-route estimate. The shift mode follows in a session
+# Ports whose buffer repair took away get one again, and hold is repaired
+# on the extracted layout, since the routed wires moved some port paths a
+# few ps past the global-route estimate. The shift mode follows in a session
 # of its own (flow/eco.tcl), because reading a second SDC into one session
 # crashed the timer. Cells already placed are locked, so only new cells
 # move; the wires are routed again in the next session.
@@ -89,11 +89,7 @@ foreach bterm [$db_block getBTerms] {
 }
 puts "eco_func: $port_buffers port buffers added"
 
-# Functional setup, then hold, on the extracted layout
-# The top's global route left host_clk and cfg_clk short on paths that the
-# router usually wins back; what it leaves is repaired here. Without a
-# setup miss the repair changes nothing.
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+# Functional hold on the extracted layout
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
