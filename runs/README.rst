@@ -153,3 +153,15 @@ otherwise.
      - 6,578.9 um2
      - 42,954 cells, utilization 57.39%, 2.02% hold buffers, 12.11% SLVT.
        Global route -10.5 ps, route +5.2 ps. Record: Partition to GDS.
+   * - Top to detailed route
+     - b5df61a, RTL of 75fa434, partition views of d99340e
+     - ``craton_ndp``
+     - route
+     - -8.8 (host_clk)
+     - -8.8 (host_clk)
+     - -13.8 at FF
+     - 0 congested gcells
+     - 0 (router)
+     - 65,286.3 um2 with macros and ranks
+     - 25,823 cells, utilization 52.45%, 11.28% hold buffers, 5.08% SLVT.
+       Record: Top to detailed route.
