@@ -16,12 +16,12 @@ The picture is the routed partition drawn from its GDS by
 
 Not signed off. RTL is frozen at commit 2ad070e (`doc/plan.rst`, RTL
 freeze). The partition `ndp_rank` is routed to GDS with its views for the
-top. Its whole `signoff` run of commit d99340e failed two checks: core_clk
-setup at SS, 1.8 ps short on one endpoint, and gatesim, on an assertion of
-the RTL that commit 2ad070e mended (gatesim alone then passed 24 of 24);
-every other check passed, DRC, LVS (traced; the kit has no deck), IR,
-power, equivalence, crossings, electrical, clocks, bench, coverage and
-mutants among them. The top `craton_ndp` is routed in detail with the
+top. Its whole `signoff` run (RTL 2ad070e, layout of the flow of d99340e)
+says SIGNOFF OPEN: 25 checks pass, DRC, LVS (traced; the kit has no deck),
+IR, power, equivalence, crossings, electrical, clocks, gatesim, bench,
+coverage and mutants among them, and the two that fail stand in
+`signoff/pending`: core_clk setup at SS, 1.8 ps short on one endpoint, and
+the die-area goal, 1.0% over. The top `craton_ndp` is routed in detail with the
 routed partition's views (0 routing violations; host_clk -8.8 ps and
 hold -13.8 ps at FF on the flow's extraction), but its ECO sessions,
 fill, GDS and whole run are not done: the setup repair of its functional
@@ -34,14 +34,14 @@ clock gates, 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Bench | every run passes | 16 of 16 items, and gatesim 24 of 24 on the partition's netlist | d99340e (RTL a71ed81), gatesim on 2ad070e |
+| Bench | every run passes | 16 of 16 items, and gatesim 24 of 24 on the partition's netlist | partition run on 2ad070e |
 | Throughput, bank-spread workload with refresh | at least 88% of the lane rate | 114.3 lookups per 1,000 cycles per rank, 91.4% of 125 | 15af3a5 |
 | Release acknowledge | within 12 host_clk cycles | at most 5.00 cycles over 918 acknowledges | 0a14fa9 |
 | Mutants caught | 26 of 30 and 14 of 20 | rank 27 of 30 and 17 of 20 at both levels | 0a14fa9 |
 | Line and branch coverage | 90% | rank 99.2% and 98.0%, top 99.3% and 98.5%, in CI | 0a14fa9 |
 | Cells | about 26,000 partition, 15,000 top | 42,954 partition routed (before fill), 25,823 top routed | d99340e, b5df61a |
-| Setup, partition (signoff, func, SS) | no negative slack | -1.8 ps on one endpoint (`core_rst_n` into `table_base[71]`); the flow's own extraction read +3.2 ps | d99340e |
-| Hold, partition (signoff, both modes, all corners) | no negative slack | met in both modes at SS, TT and FF | d99340e |
+| Setup, partition (signoff, func, SS) | no negative slack | -1.8 ps on one endpoint (`core_rst_n` into `table_base[71]`); the flow's own extraction read +3.2 ps | partition run on 2ad070e |
+| Hold, partition (signoff, both modes, all corners) | no negative slack | met in both modes at SS, TT and FF, +6.8 ps worst (shift, FF) | partition run on 2ad070e |
 | Setup and hold, top | no negative slack | routed, before its ECO: host_clk -8.8 ps (`host_res_ready` into the result-read clock gate), core_clk +80.9 ps, cfg_clk +120.7 ps, hold -13.8 ps at FF; no sign-off run yet | b5df61a |
 | Hold at TT, shift mode, flat | no negative slack | not run: needs the top's whole run | |
 | Insertion delay, partition sinks | at most 590 ps | missed: 275 to 356 ps from the partition's pins, but the top's trunk brings the pins to about 440 ps, so the ranks' flops sit near 690 ps from the top's ports | d99340e, b5df61a |
@@ -51,8 +51,8 @@ clock gates, 5% OCV and the specification's uncertainty.
 | Hold buffers | 8% partition, 10% top | partition 2.02% (1,305 buffers); top 11.28% at detailed route, before its ECO (missed) | d99340e, b5df61a |
 | SLVT share | at most 35% | partition 12.11%; top 5.08% at detailed route | d99340e, b5df61a |
 | Utilization | 58% partition, 52% top | partition 57.39%; top 52.45% at detailed route | d99340e, b5df61a |
-| Static IR drop | 1.0% partition, 2.0% top | partition passes (`signoff` ir); top not run | d99340e |
-| DRC, LVS, antennas | clean | partition: DRC and LVS pass (LVS traced metal to cell pins; the kit has no deck), antennas not applicable (the kit has no antenna rules); top not run | d99340e |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.16% (1.09 mV); top not run | partition run on 2ad070e |
+| DRC, LVS, antennas | clean | partition: DRC and LVS pass (LVS traced metal to cell pins; the kit has no deck), antennas not applicable (the kit has no antenna rules); top not run | partition run on 2ad070e |
 
 The partition came out at about twice its cell estimate at 8 lanes
 (57,849 cells), so `REDUCE_LANES` is 4, the allowed value nearest the
