@@ -28,7 +28,7 @@ fill, GDS and whole run are not done: the setup repair of its functional
 ECO session crashed OpenROAD (signal 11) on the extracted top. Flat
 timing, the top's scan shift and its layout targets on a final database
 are therefore not run either. `make ci` passed on a
-fresh clone of commit 75fa434 in 2,347 s. Figures below come from the
+fresh clone of commit c5112e8 in 3,074 s, with an empty HOME. Figures below come from the
 commits named in each row; timing is at SS (0.63 V, 100 C) with scan flops,
 clock gates, 5% OCV and the specification's uncertainty.
 
