@@ -72,3 +72,10 @@ early views (runs/top_trial.rst) found that the shift mode needs about
 460 ps (host_clk) to 700 ps (core_clk), and OpenSTA keeps the scan flops'
 unconditional D hold arc with scan_en held at 1, so every functional path
 between domains gets a hold check.
+
+The ECO sessions without the setup repair then ran on this routed
+database, started by hand with the Makefile's command lines: the frozen
+RTL had changed the top's synthesized netlist text, so ``make`` would
+have rebuilt the top from synthesis. The functional session added 178
+hold buffers on 202 endpoints, the shift-mode session 3,615 on 1,065, and
+every signal wire was routed again.
