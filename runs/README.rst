@@ -165,3 +165,15 @@ otherwise.
      - 65,286.3 um2 with macros and ranks
      - 25,823 cells, utilization 52.45%, 11.28% hold buffers, 5.08% SLVT.
        Record: Top to detailed route.
+   * - Top ECO and GDS
+     - b5df61a with the ECO of f97d07c (hold only), started by hand
+     - ``craton_ndp``
+     - GDS
+     - -2,034.9 (host_clk)
+     - not read
+     - -161.9 at FF (func), -115.3 at FF (shift)
+     - not read
+     - 0 (router)
+     - 65,675.8 um2 with macros and ranks (after the ECO)
+     - 3,615 shift-mode hold buffers broke functional timing; not fit for
+       sign-off. Record: Top to detailed route.

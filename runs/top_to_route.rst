@@ -79,3 +79,21 @@ RTL had changed the top's synthesized netlist text, so ``make`` would
 have rebuilt the top from synthesis. The functional session added 178
 hold buffers on 202 endpoints, the shift-mode session 3,615 on 1,065, and
 every signal wire was routed again.
+
+Result of the ECO (final stage, flow's own extraction, figures from
+``build/craton_ndp/reports/summary.txt``): the top reached GDS with 0
+routing violations, but the shift-mode hold buffers broke functional
+timing. host_clk fell to -2,034.9 ps and the set_max_delay paths to
+-826.5 ps, functional hold to -161.9 ps at FF, and shift-mode hold was
+still -115.3 ps at FF after the session (core_clk +110.1 ps, cfg_clk
++107.7 ps). The shift session repairs hold without reading the functional
+mode, so its buffers landed on functional paths. This database is not fit
+for sign-off, and no whole run was made on it; the fix is to balance the
+trees so that shift mode needs few hold buffers, and to repair shift-mode
+hold before, not after, the functional session.
+
+.. image:: craton_ndp_routed.png
+   :width: 600
+
+The picture is that GDS drawn by ``flow/gds_image.py`` at 800 pixels (M2
+to M7).

@@ -23,12 +23,12 @@ coverage and mutants among them, and the two that fail stand in
 `signoff/pending`: core_clk setup at SS, 1.8 ps short on one endpoint, and
 the die-area goal, 1.0% over. The top `craton_ndp` is routed in detail with the
 routed partition's views (0 routing violations; host_clk -8.8 ps and
-hold -13.8 ps at FF on the flow's extraction), but it has no whole `signoff` run: the setup repair of its functional
-ECO session crashed OpenROAD (signal 11) on the extracted top and was taken
-out, and the hold-only ECO sessions (178 functional and 3,615 shift-mode
-hold buffers) were still routing when this commit was made. Flat timing,
-the top's scan shift and its layout targets on a final database are
-therefore not run either. `make ci` passed on a
+hold -13.8 ps at FF on the flow's extraction), but it has no whole `signoff` run. Its ECO sessions (hold only, after
+the setup repair crashed OpenROAD) reached a GDS with 0 routing
+violations, but the 3,615 shift-mode hold buffers broke functional timing
+(host_clk -2,034.9 ps, hold -161.9 ps at FF; `runs/top_to_route.rst`), so
+that database is not fit for sign-off. Flat timing, the top's scan shift
+and its layout targets on a final database are not run. `make ci` passed on a
 fresh clone of commit c5112e8 in 3,074 s, with an empty HOME. Figures below come from the
 commits named in each row; timing is at SS (0.63 V, 100 C) with scan flops,
 clock gates, 5% OCV and the specification's uncertainty.
