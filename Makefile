@@ -16,8 +16,11 @@ export FLOW_HOME THREADS
 TOOL_VERSIONS := $(shell $(YOSYS) -V; $(OPENROAD) -version)
 SETTINGS := $(TOOL_VERSIONS) threads=$(THREADS)
 
-# Detailed routing runs wider, at its own fixed count
+# Detailed routing runs wider, at its own fixed count for each level: the
+# top's routing and ECO sessions are the longest stages of the flow
 ROUTE_THREADS := 8
+ndp_rank_ROUTE_THREADS := $(ROUTE_THREADS)
+craton_ndp_ROUTE_THREADS := 12
 FLOW_COMMON := flow/common.tcl flow/openroad.tcl
 
 # Design inputs
@@ -96,10 +99,10 @@ $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),place,flo
 # Clock tree, global and detailed route
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),cts,flow/cts.tcl,build/$(block)/place.odb,flow/summary.tcl flow/clock_balance.tcl flow/$(block)/clock.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),global_route,flow/global_route.tcl,build/$(block)/cts.odb,flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
-$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),route,flow/route.tcl,build/$(block)/global_route.odb,flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)),$(ROUTE_THREADS))))
+$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),route,flow/route.tcl,build/$(block)/global_route.odb,flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)),$($(block)_ROUTE_THREADS))))
 
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),eco_func,flow/eco_func.tcl,build/$(block)/route.odb,build/$(block)/route.spef flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
-$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),eco,flow/eco.tcl,build/$(block)/eco_func.odb,build/$(block)/eco_func_changes.txt flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)) $($(block)_SHIFT_SDC),$(ROUTE_THREADS))))
+$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),eco,flow/eco.tcl,build/$(block)/eco_func.odb,build/$(block)/eco_func_changes.txt flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)) $($(block)_SHIFT_SDC),$($(block)_ROUTE_THREADS))))
 # Files that a stage writes beside its database
 build/%/route.spef: build/%/route.odb ;
 build/%/eco_func_changes.txt: build/%/eco_func.odb ;

@@ -10,10 +10,19 @@ set dbu [$db_block getDbUnitsPerMicron]
 # Lead of the memory clock pins on their writers at SS in ps
 set memory_lead 35
 
-# Leaf delay after the tree, as in the partition
+# Leaf delay after the tree
+# The top's leaves drive up to 20 flops, against the partition's smaller
+# clusters. A BUFx4 in front of such a leaf added up to 72 ps where the
+# leaf delay counts on 25, so leaves overshot the target; the second pass
+# after the port budgets then took the latest as its target and pulled
+# core_clk to 840 ps, 150 ps after the ranks' flops. A BUFx8 adds nearly
+# the same delay at any leaf load.
 set leaf_window 20
-set leaf_delay_cell BUFx4_ASAP7_75t_L
+set leaf_delay_cell BUFx8_ASAP7_75t_L
 set leaf_rounds 8
+# Leaf drivers are weakened no further than BUFx4, which still drives 20
+# flops inside the slew limit
+set buffer_ladder {BUFx12 BUFx10 BUFx8 BUFx5 BUFx4}
 
 # Hard clock pins
 # Each rank and memory clock pin hangs straight on the net of its clock's
@@ -177,19 +186,55 @@ proc build_trunk {net from iterms} {
 }
 
 # Scan clock to the moved muxes
-# A mux that moved far from the scan_clk gate gets repeaters on that
-# input. The bare wire to the host_clk mux broke the slew limit.
-foreach gate_input [[[$db_block findBTerm scan_clk] getNet] getITerms] {
-  set scan_net [[[$gate_input getInst] getFirstOutput] getNet]
-  set from [iterm_location [$scan_net getFirstOutput]]
-  foreach iterm [$scan_net getITerms] {
-    set to [iterm_location $iterm]
-    if {[lsearch -exact $muxes [$iterm getInst]] < 0
-        || abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1]) <= $trunk_spacing} {
-      continue
+# In shift mode scan_clk reaches every tree through its mux, so the scan
+# side of each mux gets the same number of repeaters as the farthest one:
+# along the way for a mux that moved far from the scan_clk gate, stacked
+# at the gate for a near one. The scan net is the net that two or more
+# muxes share; found through the scan_clk port's net, it was the port
+# buffer's input once ports were buffered at placement, so the host_clk
+# mux, 400 um away, hung on a bare wire that took 380 ps at FF and put
+# host_clk 330 ps behind the other trees in shift mode.
+set mux_net_count {}
+foreach mux $muxes {
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict incr mux_net_count [[$iterm getNet] getName]
     }
+  }
+}
+set scan_nets {}
+dict for {name count} $mux_net_count {
+  if {$count >= 2} {
+    lappend scan_nets $name
+  }
+}
+if {![llength $scan_nets]} {
+  fail "no net feeds two test muxes: the scan_clk side wasn't found"
+}
+set scan_figures {}
+set scan_inputs {}
+foreach net_name $scan_nets {
+  set scan_net [$db_block findNet $net_name]
+  set from [iterm_location [$scan_net getFirstOutput]]
+  set mux_inputs {}
+  foreach iterm [$scan_net getITerms] {
+    if {[lsearch -exact $muxes [$iterm getInst]] >= 0} {
+      set to [iterm_location $iterm]
+      set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+      lappend mux_inputs [list $iterm $to [expr {max(0, int(ceil($length / $trunk_spacing)) - 1)}]]
+    }
+  }
+  set repeats [tcl::mathfunc::max 0 {*}[lmap input $mux_inputs {lindex $input 2}]]
+  foreach input $mux_inputs {
+    lassign $input iterm to own
     $iterm disconnect
-    $iterm connect [repeat_clock $scan_net $from $to 0]
+    set net [expr {$own > 0 ? [repeat_clock $scan_net $from $to 0] : $scan_net}]
+    for {set extra $own} {$extra < $repeats} {incr extra} {
+      set net [add_clock_buffer $trunk_cell $net {*}$from]
+    }
+    $iterm connect $net
+    dict set scan_inputs [[$iterm getInst] getName] $iterm
+    lappend scan_figures "[[$iterm getInst] getName] $own along, [expr {$repeats - $own}] at the gate"
   }
 }
 
@@ -250,9 +295,23 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-dict for {clock first_buffer} $trunk_roots {
+# Trunk delay
+# In shift mode one scan_clk drives every tree through its test mux, so a
+# tree that arrives early against another turns each functional path
+# between the two into a hold miss in shift, with the scan flops' D arc
+# still timed, and inside a rank too, where the top can't mend it. The
+# trunks to the rank pins are so made equal first: each trunk that
+# arrives early on the latest gets buffers at its root, in front of its
+# first repeater, measured each round as the flop delay below is. A
+# buffer there adds about 25 ps, and a trunk stops within one buffer of the
+# latest, never past it: with a first guess of 15 ps a trunk overshot by
+# 118 ps.
+set trunk_delay_cell BUFx4_ASAP7_75t_L
+set trunk_delay_buffers 0
+
+proc rank_pin_arrivals {clock} {
+  global rank_pins
   set arrivals {}
-  set latencies {}
   dict for {name entry} $rank_pins {
     lassign $entry iterm pin_clock
     if {$pin_clock ne $clock} {
@@ -263,7 +322,48 @@ dict for {clock first_buffer} $trunk_roots {
       fail "$clock doesn't reach $name after the trunk"
     }
     lappend arrivals $arrival
-    lappend latencies [view_latency [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+  }
+  return $arrivals
+}
+
+set pin_target 0.0
+dict for {clock first_buffer} $trunk_roots {
+  set pin_target [expr {max($pin_target, [mean [rank_pin_arrivals $clock]])}]
+}
+set trunk_figures {}
+dict for {clock first_buffer} $trunk_roots {
+  set before [mean [rank_pin_arrivals $clock]]
+  set arrival $before
+  set step 25.0
+  set count [expr {int(($pin_target - $arrival) / $step)}]
+  for {set round 1} {$round <= 5 && $count >= 1} {incr round} {
+    set input [$first_buffer findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      incr trunk_delay_buffers
+      insert_buffer -buffer_cell $trunk_delay_cell -load_pins [sta_pin $input] \
+        -location [iterm_location $driver] \
+        -buffer_name clock_trunk_delay_$trunk_delay_buffers -net_name clock_trunk_delay_net_$clock
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [mean [rank_pin_arrivals $clock]]
+    set step [expr {max(10.0, ($arrival - $previous) / $count)}]
+    puts [format "trunk delay %s round %d: %d buffers, rank pins at %.1f ps, target %.1f ps" $clock $round $count $arrival $pin_target]
+    set count [expr {int(($pin_target - $arrival) / $step)}]
+  }
+  dict set trunk_figures $clock [list $before $arrival]
+}
+
+dict for {clock first_buffer} $trunk_roots {
+  set arrivals [rank_pin_arrivals $clock]
+  set latencies {}
+  dict for {name entry} $rank_pins {
+    lassign $entry iterm pin_clock
+    if {$pin_clock eq $clock} {
+      lappend latencies [view_latency [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+    }
   }
   set rank_mean [expr {[mean $arrivals] + [mean $latencies]}]
   set target [expr {$rank_mean + $leaf_window / 2.0}]
@@ -272,20 +372,25 @@ dict for {clock first_buffer} $trunk_roots {
 }
 
 # Targets
-# Every tree that meets the ranks follows the ranks' flops, past the 350 ps
+# Every tree follows the ranks' flops of its clock, past the 350 ps
 # insertion cap of the top's sinks. With the clock entry on the west edge
 # the top's core_clk flops arrive near 600 ps before any delay, so the cap
-# can't be met, and the 100 ps skew limit between the top's core_clk and
-# cfg_clk sinks and the partitions' core_clk sinks binds instead. Held at
-# the cap, cfg_clk stood 380 ps ahead of the ranks' flops and every cfg_
-# bit needed hold buffers. The top's few dfi_clk flops follow their rank's
-# flops too, because the DFI port budgets count from the mean arrival at
-# the top's registers of that clock, which leaves the ranks out. Left at
-# the cap, every DFI read data input of a rank missed hold by the ranks'
-# extra latency. cfg_clk launches the cfg_ port into the ranks' core_clk
-# flops, so it takes core_clk's target.
+# can't be met, and the 100 ps skew limit between the top's sinks and the
+# partitions' sinks binds instead. Held at the cap, cfg_clk stood 380 ps
+# ahead of the ranks' flops and every cfg_ bit needed hold buffers. The
+# DFI port budgets count from the mean arrival at the top's registers of
+# that clock, which leaves the ranks out: left at the cap, every DFI read
+# data input of a rank missed hold by the ranks' extra latency. cfg_clk
+# launches the cfg_ port into the ranks' core_clk flops, so it takes
+# core_clk's target. host_clk meets no rank pin, but in shift mode it is
+# scan_clk like the others: left at its own 460 ps against 690 ps for the
+# other trees, the shift-mode ECO needed 3,615 hold buffers, which broke
+# functional timing, so it takes core_clk's target too. One target for all
+# trees, the latest rank's, put the top's core_clk flops 147 ps after the
+# ranks' core_clk flops and needed 5,428 hold buffers.
 if {[dict exists $flop_targets core_clk]} {
   dict set flop_targets cfg_clk [dict get $flop_targets core_clk]
+  dict set flop_targets host_clk [dict get $flop_targets core_clk]
 }
 
 # Flop delay
@@ -322,46 +427,19 @@ proc root_loads {clock} {
   return $roots
 }
 
-set flop_figures {}
-dict for {clock target} $flop_targets {
-  set before [latest_flop $clock]
-  set latest $before
-  set step 30.0
-  set count [expr {int(($target - $latest) / $step)}]
-  for {set round 1} {$round <= 5 && $count >= 1} {incr round} {
-    dict for {net loads} [root_loads $clock] {
-      set driver [[$db_block findNet $net] getFirstOutput]
-      for {set buffer 0} {$buffer < $count} {incr buffer} {
-        incr chain_buffers
-        insert_buffer -buffer_cell $chain_cell -load_pins $loads \
-          -location [iterm_location $driver] \
-          -buffer_name clock_root_delay_$chain_buffers -net_name clock_root_delay_net_$clock
-      }
-    }
-    estimate_parasitics -placement
-    set previous $latest
-    set latest [latest_flop $clock]
-    if {$count > 1} {
-      set step [expr {max(10.0, ($latest - $previous) / $count)}]
-    }
-    puts [format "root delay %s round %d: %d buffers, latest flop %.1f ps, target %.1f ps" $clock $round $count $latest $target]
-    set count [expr {int(($target - $latest) / $step)}]
-  }
-  dict set flop_figures $clock [list $before $latest]
-}
-
-foreach clock $tree_clocks {
-  balance_leaves $clock $leaf_window $leaf_delay_cell $leaf_rounds
-}
-estimate_parasitics -placement
-
 # Memory clock pins
 # Each memory clock pin gets a BUFx4 of its own beside it, fed from a net
 # of its clock's ungated tree, so that the pin's load doesn't slow the
 # flops already on that net. The memory must lead the flops that feed its
 # inputs by the lead. Nets are ranked by how far their arrival, plus the
 # buffer and 0.5 ps per um of wire to it, misses that target. The pin's
-# arrival is measured for the best six and the best one is kept.
+# arrival is measured for the best six and the best one is kept. The pins
+# are hung before the flop delay and the leaf delay, whose measurements
+# then count the memories' load: hung after them, on a tree net far from
+# the memory, they slowed core_clk's flops by 50 to 90 ps, and the leaf
+# delay after the port budgets pulled the whole tree after them, 100 ps
+# past the ranks' flops. The leaf delay still brings the writers up to
+# the latest flop, so the target counts from there.
 set memory_cell BUFx4_ASAP7_75t_L
 set memory_buffer_delay 25.0
 set wire_delay 0.5
@@ -446,7 +524,7 @@ dict for {name entry} $memory_pins {
   if {![llength $writers]} {
     fail "no $clock flop feeds $name"
   }
-  set target [expr {[mean $writers] - $memory_lead}]
+  set target [expr {[latest_flop $clock] - $leaf_window / 2.0 - $memory_lead}]
 
   set location [iterm_location $iterm]
   incr trunk_buffers
@@ -488,8 +566,131 @@ dict for {name entry} $memory_pins {
     fail "$clock doesn't reach $name"
   }
   $buffer_input connect [lindex $best 0]
-  dict set memory_figures $name [list $clock [mean $writers] [lindex $best 1]]
+  dict set memory_figures $name [list $iterm $clock]
 }
+estimate_parasitics -placement
+
+set flop_figures {}
+dict for {clock target} $flop_targets {
+  set before [latest_flop $clock]
+  set latest $before
+  set step 30.0
+  set count [expr {int(($target - $latest) / $step)}]
+  for {set round 1} {$round <= 5 && $count >= 1} {incr round} {
+    dict for {net loads} [root_loads $clock] {
+      set driver [[$db_block findNet $net] getFirstOutput]
+      for {set buffer 0} {$buffer < $count} {incr buffer} {
+        incr chain_buffers
+        insert_buffer -buffer_cell $chain_cell -load_pins $loads \
+          -location [iterm_location $driver] \
+          -buffer_name clock_root_delay_$chain_buffers -net_name clock_root_delay_net_$clock
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set previous $latest
+    set latest [latest_flop $clock]
+    if {$count > 1} {
+      set step [expr {max(10.0, ($latest - $previous) / $count)}]
+    }
+    puts [format "root delay %s round %d: %d buffers, latest flop %.1f ps, target %.1f ps" $clock $round $count $latest $target]
+    set count [expr {int(($target - $latest) / $step)}]
+  }
+  dict set flop_figures $clock [list $before $latest]
+}
+
+foreach clock $tree_clocks {
+  balance_leaves $clock $leaf_window $leaf_delay_cell $leaf_rounds
+}
+estimate_parasitics -placement
+
+# Settle
+# Slew repair and legal places, then the leaves once more, so that the
+# leaf delay after the port budgets starts from a settled tree
+repair_design
+detailed_placement
+foreach clock $tree_clocks {
+  balance_leaves $clock $leaf_window $leaf_delay_cell $leaf_rounds
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Scan side delay
+# Equal repeater counts still left the host_clk mux 125 ps behind the
+# others at FF in shift mode, since its repeaters drive 100 um each, and
+# its tree adds 40 ps more below the mux than core_clk's. The flops of
+# each tree are listed in the functional mode; scan_clk is then freed,
+# test_mode held at 1 as in shift mode, so that the muxes pass scan_clk
+# alone, and a probe clock on scan_clk gives each tree's latest flop in
+# shift mode. Each tree that arrives early on the latest gets buffers on
+# its mux's scan input, which only scan_clk passes. The functional case
+# analysis is then restored, which holds the probe clock constant for the
+# rest of the session. With test_mode merely freed, a pin's worst arrival
+# mixed the two modes' tags and the measure was useless.
+set scan_delay_buffers 0
+set tree_flops {}
+foreach clock $tree_clocks {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  set net [lindex [mux_nets $clock] 0]
+  set mux [[$net getFirstOutput] getInst]
+  if {![llength $pins] || ![dict exists $scan_inputs [$mux getName]]} {
+    fail "the tree of $clock has no flops or its test mux no scan input"
+  }
+  dict set tree_flops $clock [list [dict get $scan_inputs [$mux getName]] $pins]
+}
+unset_case_analysis [get_ports scan_clk]
+set_case_analysis 1 [get_ports test_mode]
+create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+estimate_parasitics -placement
+proc shift_latest {pins} {
+  set latest ""
+  foreach pin $pins {
+    set arrival [pin_arrival $pin]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  if {$latest eq ""} {
+    fail "scan_clk reaches no flop of a tree with the probe clock"
+  }
+  return $latest
+}
+set shift_target 0.0
+dict for {clock entry} $tree_flops {
+  set shift_target [expr {max($shift_target, [shift_latest [lindex $entry 1]])}]
+}
+set scan_figures_after {}
+dict for {clock entry} $tree_flops {
+  lassign $entry iterm pins
+  set before [shift_latest $pins]
+  set arrival $before
+  set step 25.0
+  set count [expr {int(($shift_target - $arrival) / $step)}]
+  for {set round 1} {$round <= 5 && $count >= 1} {incr round} {
+    set driver [[$iterm getNet] getFirstOutput]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      incr scan_delay_buffers
+      insert_buffer -buffer_cell $chain_cell -load_pins [sta_pin $iterm] \
+        -location [iterm_location $driver] \
+        -buffer_name clock_scan_delay_$scan_delay_buffers -net_name clock_scan_delay_net_$clock
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [shift_latest $pins]
+    set step [expr {max(10.0, ($arrival - $previous) / $count)}]
+    puts [format "scan side delay %s round %d: %d buffers, latest flop in shift %.1f ps, target %.1f ps" $clock $round $count $arrival $shift_target]
+    set count [expr {int(($shift_target - $arrival) / $step)}]
+  }
+  lappend scan_figures_after [format "%s %.1f to %.1f ps" $clock $before $arrival]
+}
+set_case_analysis 0 [get_ports {scan_clk test_mode}]
 estimate_parasitics -placement
 
 # Report of the hard pins and targets
@@ -503,10 +704,22 @@ dict for {clock figures} $rank_figures {
 dict for {clock figures} $flop_figures {
   puts $report [format "%-9s latest flop %.1f ps before the root delay, %.1f ps after" $clock {*}$figures]
 }
-puts $report [format "%d trunk buffers, %d root delay buffers" $trunk_buffers $chain_buffers]
+dict for {clock figures} $trunk_figures {
+  puts $report [format "%-9s rank pins at %.1f ps before the trunk delay, %.1f ps after, target %.1f ps" $clock {*}$figures $pin_target]
+}
+puts $report "scan_clk repeaters to each test mux: [join $scan_figures {; }]"
+puts $report [format "shift-mode latest flop by tree at SS, before and after the scan side delay (target %.1f ps): %s" $shift_target [join $scan_figures_after {; }]]
+puts $report [format "%d trunk buffers, %d trunk delay buffers, %d root delay buffers, %d scan side delay buffers" \
+  $trunk_buffers $trunk_delay_buffers $chain_buffers $scan_delay_buffers]
 puts $report [format "%-60s %-9s %8s %8s %8s" "memory clock pin" clock writers pin lead]
+set flop_arrivals {}
 dict for {name figures} $memory_figures {
-  lassign $figures clock writers arrival
+  lassign $figures iterm clock
+  if {![dict exists $flop_arrivals $clock]} {
+    dict set flop_arrivals $clock [flop_arrivals $clock]
+  }
+  set writers [mean [writer_arrivals [$iterm getInst] $iterm [dict get $flop_arrivals $clock]]]
+  set arrival [pin_arrival [sta_pin $iterm]]
   puts $report [format "%-60s %-9s %8.1f %8.1f %8.1f" $name $clock $writers $arrival [expr {$writers - $arrival}]]
 }
 close $report
