@@ -177,3 +177,28 @@ otherwise.
      - 65,675.8 um2 with macros and ranks (after the ECO)
      - 3,615 shift-mode hold buffers broke functional timing; not fit for
        sign-off. Record: Top to detailed route.
+   * - Top trees, runs A to F
+     - f7016fa's changes in steps, uncommitted while they ran
+     - ``craton_ndp``
+     - cts, global route (E)
+     - -36.2 to -0.8 at the tree; -24.3 (host_clk) at global route (E)
+     - not read
+     - -43.1 to +3.2 at the tree (SS and FF)
+     - 0 congested gcells (E)
+     - not run
+     - 65,323.0 um2 with macros and ranks (E)
+     - Stopped once their figures decided the next change. Record: Top
+       clock trees balanced for shift mode.
+   * - Top trees, run G
+     - f7016fa
+     - ``craton_ndp``
+     - global route, then detailed route
+     - -61.1 (host_clk)
+     - -167.2
+     - -11.0 at FF
+     - 0 congested gcells
+     - not read
+     - 65,349.9 um2 with macros and ranks
+     - 25,825 cells, utilization 52.5%, 5.1% SLVT, 4,256 hold buffers after
+       the tree. Shift mode on the tree's database -126.1 worst, -6,245.3
+       total. Record: Top clock trees balanced for shift mode.

@@ -21,15 +21,22 @@ says SIGNOFF OPEN: 25 checks pass, DRC, LVS (traced; the kit has no deck),
 IR, power, equivalence, crossings, electrical, clocks, gatesim, bench,
 coverage and mutants among them, and the two that fail stand in
 `signoff/pending`: core_clk setup at SS, 1.8 ps short on one endpoint, and
-the die-area goal, 1.0% over. The top `craton_ndp` is routed in detail with the
-routed partition's views (0 routing violations; host_clk -8.8 ps and
-hold -13.8 ps at FF on the flow's extraction), but it has no whole `signoff` run. Its ECO sessions (hold only, after
-the setup repair crashed OpenROAD) reached a GDS with 0 routing
-violations, but the 3,615 shift-mode hold buffers broke functional timing
-(host_clk -2,034.9 ps, hold -161.9 ps at FF; `runs/top_to_route.rst`), so
-that database is not fit for sign-off. Flat timing, the top's scan shift
-and its layout targets on a final database are not run. `make ci` passed on a
-fresh clone of commit c5112e8 in 3,074 s, with an empty HOME. Figures below come from the
+the die-area goal, 1.0% over. The top `craton_ndp` has no whole `signoff`
+run and no final database fit for one. Its first ECO (flow b5df61a) reached
+a GDS, but 3,615 shift-mode hold buffers broke functional timing
+(host_clk -2,034.9 ps; `runs/top_to_route.rst`). The cause was in the top's
+clock trees: scan_clk reached the host_clk test mux on a bare 400 um wire,
+host_clk had no target, and the DFI trunks reached their rank pins up to
+160 ps early. Commit f7016fa balances the trees for shift mode
+(`runs/top_shift_balance.rst`): on the tree's database the shift-mode hold
+total fell from -65,657.6 ps to -6,245.3 ps (worst -126.1 ps). That top
+reached global route with all clocks met but host_clk (-61.1 ps:
+`scan_in[56]` into the first flop of its chain, and `host_res_ready` into
+the result-read clock gates) and hold -11.0 ps at FF, and is in detailed
+routing at the time of this commit. Flat timing, the top's scan shift and
+its layout targets on a final database are not run. `make ci` passed on a
+fresh clone of commit f7016fa in 3,600 s, with an empty HOME and another run
+beside it. Figures below come from the
 commits named in each row; timing is at SS (0.63 V, 100 C) with scan flops,
 clock gates, 5% OCV and the specification's uncertainty.
 
@@ -43,13 +50,13 @@ clock gates, 5% OCV and the specification's uncertainty.
 | Cells | about 26,000 partition, 15,000 top | 42,954 partition routed (before fill), 25,823 top routed | d99340e, b5df61a |
 | Setup, partition (signoff, func, SS) | no negative slack | -1.8 ps on one endpoint (`core_rst_n` into `table_base[71]`); the flow's own extraction read +3.2 ps | partition run on 2ad070e |
 | Hold, partition (signoff, both modes, all corners) | no negative slack | met in both modes at SS, TT and FF, +6.8 ps worst (shift, FF) | partition run on 2ad070e |
-| Setup and hold, top | no negative slack | routed, before its ECO: host_clk -8.8 ps (`host_res_ready` into the result-read clock gate), core_clk +80.9 ps, cfg_clk +120.7 ps, hold -13.8 ps at FF; no sign-off run yet | b5df61a |
+| Setup and hold, top | no negative slack | global route with the shift-balanced trees: host_clk -61.1 ps (`scan_in[56]`; `host_res_ready` into the result-read clock gates -42.6 ps), core_clk +132.5 ps, cfg_clk +85.4 ps, DFI +227.8 ps or more, hold -11.0 ps at FF; no sign-off run yet | f7016fa |
 | Hold at TT, shift mode, flat | no negative slack | not run: needs the top's whole run | |
 | Insertion delay, partition sinks | at most 590 ps | missed: 275 to 356 ps from the partition's pins, but the top's trunk brings the pins to about 440 ps, so the ranks' flops sit near 690 ps from the top's ports | d99340e, b5df61a |
 | Insertion delay, top sinks | at most 350 ps | missed: the top's flops are aimed at the ranks' flops, about 690 ps, since the west-edge clock entry leaves the east columns near 600 ps before any delay | b5df61a |
-| Skew per domain | 80 ps | partition late spread 27.5 ps (core_clk), 33.0 ps (dfi_clk); top after its tree 58.0 ps (core_clk), 24.9 ps (cfg_clk), 69.6 ps (host_clk) | d99340e, b5df61a |
-| Skew across the hierarchy | 100 ps | not run flat; by the tree's own report the top's core_clk and cfg_clk flops end at 694 and 684 ps against the ranks' flops at 685 ps (views) | b5df61a |
-| Hold buffers | 8% partition, 10% top | partition 2.02% (1,305 buffers); top 11.28% at detailed route, before its ECO (missed) | d99340e, b5df61a |
+| Skew per domain | 80 ps | partition late spread 27.5 ps (core_clk), 33.0 ps (dfi_clk); top after its tree 47.8 ps (core_clk), 21.2 ps (cfg_clk), 47.6 ps (host_clk), 11.6 to 37.3 ps (DFI) | d99340e, f7016fa |
+| Skew across the hierarchy | 100 ps | not run flat; by the tree's own report the top's core_clk flops end at 709 to 757 ps and its cfg_clk flops at 671 to 692 ps against the ranks' core_clk flops at 685.5 ps (views) | f7016fa |
+| Hold buffers | 8% partition, 10% top | partition 2.02% (1,305 buffers); top 11.28% at detailed route of b5df61a (missed); 4,256 hold buffers after the tree of f7016fa against 1,998 there, share not yet measured | d99340e, b5df61a, f7016fa |
 | SLVT share | at most 35% | partition 12.11%; top 5.08% at detailed route | d99340e, b5df61a |
 | Utilization | 58% partition, 52% top | partition 57.39%; top 52.45% at detailed route | d99340e, b5df61a |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.16% (1.09 mV); top not run | partition run on 2ad070e |
@@ -73,7 +80,7 @@ pytest and numpy, and the ASAP7 platform of OpenROAD-flow-scripts at
 |---|---|
 | `make ci` | the test command: bench and design checks at both levels, model tests, the partition through global placement with its floorplan and scan check, and the early constraint checks |
 | `make rank-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of one level |
-| `make rank-final`, `make top-final` | the level on through its clock tree, global and detailed route, the two ECO sessions (functional setup and hold, shift-mode hold) and fill to its GDS and routed picture |
+| `make rank-final`, `make top-final` | the level on through its clock tree, global and detailed route, the two ECO sessions (functional-mode hold on the extracted route, then shift-mode hold and a full reroute) and fill to its GDS and routed picture; detailed routing and the second ECO session run at 8 threads in the partition and 12 at the top |
 | `make rank-abstract` | the partition's LEF and its Liberty views at SS, TT and FF, one OpenROAD session each, from the routed database |
 | `make signoff` | every level to GDS from a clean checkout, then `scripts/signoff_all.sh`: the whole `signoff` run of each level and the project's own scripts below; the summary goes to `build/signoff/summary.txt` |
 | `make layout-targets`, `make flat-timing`, `make targets-selftest` | utilization, die outline, hold-buffer and SLVT shares on each level's final database; flat setup and hold of the whole hierarchy in sta at SS, TT and FF in both modes; each script run on its bad input (`doc/checks.rst`) |
