@@ -91,3 +91,20 @@ gate whose enable comes from a port. They change nothing: the flop delay
 then aims the gated flops at the same target, so the gate stands as far
 ahead of the port budget's reference as before (run E: -24.3 ps at global
 route). They were taken out in run F.
+
+Run G to detailed route and the ECO
+-----------------------------------
+
+Run G went on with ``make top-final``: detailed route at 12 threads took
+52 minutes and ended with 0 violations. On the flow's extraction at the
+route stage host_clk read -29.6 ps (``host_res_ready`` into the result
+read's three clock gates, -29.6, -13.8 and -1.9 ps), every other clock and
+``max_delay`` met (core_clk +120.7 ps, cfg_clk +226.1 ps, DFI +230.7 ps or
+more), and hold -36.2 ps at FF and -0.9 ps at SS, on the memory inputs of
+``g_column[1].u_even_bank`` among others.
+
+The functional ECO session changed 1,110 nets and read hold +10.0 ps at FF
+and +11.6 ps at SS on placement estimates, with setup unchanged. The
+shift-mode session then found 371 endpoints that missed hold and inserted
+456 hold buffers, against 3,615 in the first top run, before the full
+reroute.
