@@ -202,3 +202,18 @@ otherwise.
      - 25,825 cells, utilization 52.5%, 5.1% SLVT, 4,256 hold buffers after
        the tree. Shift mode on the tree's database -126.1 worst, -6,245.3
        total. Record: Top clock trees balanced for shift mode.
+   * - Top to GDS on the shift-balanced trees
+     - f7016fa
+     - ``craton_ndp``
+     - GDS
+     - -150.6 (host_clk); ``max_delay`` -148.0
+     - -12,695.8 (host_clk), -924.3 (``max_delay``)
+     - -29.4 at FF (func), -29.4 at FF (shift)
+     - 0 congested gcells at global route
+     - 0 (router)
+     - 65,453.2 um2 with macros and ranks (before fill)
+     - Route 0 violations, host_clk -29.6. ECO: 1,110 nets in the
+       functional session, 456 shift-mode hold buffers on 371 endpoints
+       (3,615 before), one of which, behind ``host_res_ready``, broke
+       host_clk. Not fit for sign-off. Record: Top clock trees balanced for
+       shift mode.

@@ -108,3 +108,21 @@ and +11.6 ps at SS on placement estimates, with setup unchanged. The
 shift-mode session then found 371 endpoints that missed hold and inserted
 456 hold buffers, against 3,615 in the first top run, before the full
 reroute.
+
+After the full reroute the ECO read 0 routing violations and shift-mode
+hold of -29.4 ps at FF and -17.8 ps at SS on its extraction. The final
+stage (fill, GDS, final SPEF) read on the flow's extraction: core_clk
++133.4 ps, cfg_clk +236.6 ps, DFI +229.9 ps or more, but host_clk
+-150.6 ps (total -12,695.8 ps), ``max_delay`` -148.0 ps (``u_rank1``'s
+acknowledge timer into ``host_ack_timer``) and functional hold -29.4 ps at
+FF and -3.4 ps at SS. The worst host_clk path shows the cause: the
+shift-mode session put a 134 ps delay cell (``HB4xp67``) behind the
+``host_res_ready`` port, whose shift-mode budget is 0 ps at the mean
+arrival, and the functional session, which ran before it, can't see it. The
+shift-mode buffers are a seventh of the first run's, and functional timing
+lost 150 ps where it lost 2,035 ps, but the database is still not fit for
+sign-off. The next step is an ECO order in which functional setup is
+judged after the shift-mode repair, or a shift-mode repair that leaves
+paths alone whose functional setup slack is short; with one SDC per
+OpenROAD session (a second one crashed the session) that needs a third
+session. The routed picture is ``runs/craton_ndp_routed.png``.

@@ -9,8 +9,10 @@ placed four times, and a top level (`craton_ndp`) with 16 SRAMs.
 
 ![ndp_rank routed: M2 to M6 of the partition drawn from its GDS](runs/ndp_rank_routed.png)
 
+![craton_ndp routed: the top with its four partitions and 16 memories, drawn from its GDS](runs/craton_ndp_routed.png)
+
 The picture is the routed partition drawn from its GDS by
-`flow/gds_image.py` (run of commit d99340e, `runs/partition_to_gds.rst`).
+`flow/gds_image.py` (run of commit d99340e, `runs/partition_to_gds.rst`); the second is the top, drawn from the GDS of the run of f7016fa, which is not fit for sign-off (`runs/top_shift_balance.rst`).
 
 ## Status
 
@@ -30,10 +32,14 @@ host_clk had no target, and the DFI trunks reached their rank pins up to
 160 ps early. Commit f7016fa balances the trees for shift mode
 (`runs/top_shift_balance.rst`): on the tree's database the shift-mode hold
 total fell from -65,657.6 ps to -6,245.3 ps (worst -126.1 ps). That top
-reached global route with all clocks met but host_clk (-61.1 ps:
-`scan_in[56]` into the first flop of its chain, and `host_res_ready` into
-the result-read clock gates) and hold -11.0 ps at FF, and is in detailed
-routing at the time of this commit. Flat timing, the top's scan shift and
+was taken to GDS: detailed route with 0 violations (host_clk -29.6 ps,
+the result-read clock gates), an ECO that needed 456 shift-mode hold
+buffers instead of 3,615, and a full reroute with 0 violations. Its final
+extraction reads core_clk, cfg_clk and DFI met, but host_clk -150.6 ps,
+`max_delay` -148.0 ps and hold -29.4 ps at FF in both modes: the
+shift-mode session, which runs after the functional one, put a 134 ps delay
+cell behind the `host_res_ready` port. That database is not fit for
+sign-off either, and the top has no whole `signoff` run. Flat timing, the top's scan shift and
 its layout targets on a final database are not run. `make ci` passed on a
 fresh clone of commit f7016fa in 3,600 s, with an empty HOME and another run
 beside it. Figures below come from the
@@ -50,7 +56,7 @@ clock gates, 5% OCV and the specification's uncertainty.
 | Cells | about 26,000 partition, 15,000 top | 42,954 partition routed (before fill), 25,823 top routed | d99340e, b5df61a |
 | Setup, partition (signoff, func, SS) | no negative slack | -1.8 ps on one endpoint (`core_rst_n` into `table_base[71]`); the flow's own extraction read +3.2 ps | partition run on 2ad070e |
 | Hold, partition (signoff, both modes, all corners) | no negative slack | met in both modes at SS, TT and FF, +6.8 ps worst (shift, FF) | partition run on 2ad070e |
-| Setup and hold, top | no negative slack | global route with the shift-balanced trees: host_clk -61.1 ps (`scan_in[56]`; `host_res_ready` into the result-read clock gates -42.6 ps), core_clk +132.5 ps, cfg_clk +85.4 ps, DFI +227.8 ps or more, hold -11.0 ps at FF; no sign-off run yet | f7016fa |
+| Setup and hold, top | no negative slack | final database of the run of f7016fa (flow's extraction, not sign-off): host_clk -150.6 ps (a shift-mode hold cell behind `host_res_ready`), `max_delay` -148.0 ps, core_clk +133.4 ps, cfg_clk +236.6 ps, DFI +229.9 ps or more, hold -29.4 ps at FF in both modes; no sign-off run yet | f7016fa |
 | Hold at TT, shift mode, flat | no negative slack | not run: needs the top's whole run | |
 | Insertion delay, partition sinks | at most 590 ps | missed: 275 to 356 ps from the partition's pins, but the top's trunk brings the pins to about 440 ps, so the ranks' flops sit near 690 ps from the top's ports | d99340e, b5df61a |
 | Insertion delay, top sinks | at most 350 ps | missed: the top's flops are aimed at the ranks' flops, about 690 ps, since the west-edge clock entry leaves the east columns near 600 ps before any delay | b5df61a |
