@@ -39,8 +39,7 @@ extraction reads core_clk, cfg_clk and DFI met, but host_clk -150.6 ps,
 `max_delay` -148.0 ps and hold -29.4 ps at FF in both modes: the
 shift-mode session, which runs after the functional one, put a 134 ps delay
 cell behind the `host_res_ready` port. That database is not fit for
-sign-off either, and the top has no whole `signoff` run. Flat timing, the top's scan shift and
-its layout targets on a final database are not run. `make ci` passed on a
+sign-off either, and the top has no whole `signoff` run. `make layout-targets` on that database reads utilization 52.58% and a hold-buffer share of 13.18% against 10%. Flat timing is not run. `make ci` passed on a
 fresh clone of commit f7016fa in 3,600 s, with an empty HOME and another run
 beside it. Figures below come from the
 commits named in each row; timing is at SS (0.63 V, 100 C) with scan flops,
@@ -62,9 +61,9 @@ clock gates, 5% OCV and the specification's uncertainty.
 | Insertion delay, top sinks | at most 350 ps | missed: the top's flops are aimed at the ranks' flops, about 690 ps, since the west-edge clock entry leaves the east columns near 600 ps before any delay | b5df61a |
 | Skew per domain | 80 ps | partition late spread 27.5 ps (core_clk), 33.0 ps (dfi_clk); top after its tree 47.8 ps (core_clk), 21.2 ps (cfg_clk), 47.6 ps (host_clk), 11.6 to 37.3 ps (DFI) | d99340e, f7016fa |
 | Skew across the hierarchy | 100 ps | not run flat; by the tree's own report the top's core_clk flops end at 709 to 757 ps and its cfg_clk flops at 671 to 692 ps against the ranks' core_clk flops at 685.5 ps (views) | f7016fa |
-| Hold buffers | 8% partition, 10% top | partition 2.02% (1,305 buffers); top 11.28% at detailed route of b5df61a (missed); 4,256 hold buffers after the tree of f7016fa against 1,998 there, share not yet measured | d99340e, b5df61a, f7016fa |
-| SLVT share | at most 35% | partition 12.11%; top 5.08% at detailed route | d99340e, b5df61a |
-| Utilization | 58% partition, 52% top | partition 57.39%; top 52.45% at detailed route | d99340e, b5df61a |
+| Hold buffers | 8% partition, 10% top | partition 2.02% (1,305 buffers); top 13.18% (5,692 buffers) on the final database of the run of f7016fa, which is not fit for sign-off (missed) | d99340e, f7016fa |
+| SLVT share | at most 35% | partition 12.11%; top 4.90% on the final database of the run of f7016fa | d99340e, f7016fa |
+| Utilization | 58% partition, 52% top | partition 57.39%; top 52.58% on the final database of the run of f7016fa | d99340e, f7016fa |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.16% (1.09 mV); top not run | partition run on 2ad070e |
 | DRC, LVS, antennas | clean | partition: DRC and LVS pass (LVS traced metal to cell pins; the kit has no deck), antennas not applicable (the kit has no antenna rules); top not run | partition run on 2ad070e |
 
