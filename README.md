@@ -39,7 +39,7 @@ extraction reads core_clk, cfg_clk and DFI met, but host_clk -150.6 ps,
 `max_delay` -148.0 ps and hold -29.4 ps at FF in both modes: the
 shift-mode session, which runs after the functional one, put a 134 ps delay
 cell behind the `host_res_ready` port. That database is not fit for
-sign-off either, and the top has no whole `signoff` run. `make layout-targets` on that database reads utilization 52.58% and a hold-buffer share of 13.18% against 10%. Flat timing is not run. `make ci` passed on a
+sign-off either, and the top has no whole `signoff` run. `make layout-targets` on that database reads utilization 52.58% and a hold-buffer share of 13.18% against 10%. `scripts/scan_shift.sh` passes through all 63 chains of that database with the partitions' routed netlists (990 shifts, 1,077 s). Flat timing is not run. `make ci` passed on a
 fresh clone of commit f7016fa in 3,600 s, with an empty HOME and another run
 beside it. Figures below come from the
 commits named in each row; timing is at SS (0.63 V, 100 C) with scan flops,
