@@ -131,7 +131,9 @@ sections of the specification). That change has not been reviewed yet.
        simulation through all 14 chains of the routed partition (990
        shifts, run of d99340e). The first flow run's scan swap had stopped
        at the chain limit, which led to the ninth chain. The top's 63 chains
-       are not simulated on a routed top yet.
+       pass the shift simulation on the top's GDS database of the run of
+       f7016fa (990 shifts), a database not fit for sign-off for its
+       timing.
    * - DR-11
      - Top core_clk sinks at 250 to 300 ps and partition sinks at 270 to
        330 ps give 80 ps of nominal skew, and with the partition's own spread
