@@ -13,8 +13,8 @@ ownership run: rank 3, granted at REF_LIMIT with tRP + 30 cycles on its
 timer, opened a row before it refreshed, and tRAS then held off its PREab and
 REFab until the count had passed the limit. The scheduler now stops ACT and
 RD in the cycle that ``refresh_urgent`` is seen (commit 3f391dd). The checks
-named for DR-11 and DR-12 need a routed top; the tree and global-route
-figures of the top are in their rows.
+named for DR-11 and DR-12 were run on the top's final database and its
+whole sign-off run (record: Top's first whole sign-off run).
 
 After both reviews, the first synthesis led us to change ``REDUCE_LANES``
 from 8 to 4 and the scan chains from 13 to 14 per rank (Sizing and Scan chains
@@ -144,12 +144,13 @@ sections of the specification). That change has not been reviewed yet.
        partitions' mean (about 300 ps).
      - flat skew and hold reports for core_clk and for cfg_clk into core_clk
        at SS and FF with derates
-     - not run flat. The top's tree (run of b5df61a) brings the four rank
-       pins within 1.6 ps of each other and the top's core_clk and cfg_clk
-       flops to 694 and 684 ps against the ranks' flops at 685 ps from the
-       views; the partition's late spread is 27.5 ps. The sinks sit near
-       690 ps, not 300 ps: the west-edge clock entry leaves the east
-       columns near 600 ps before any delay.
+     - missed. Flat timing at SS of the top's whole run (final database of
+       the run of f7016fa) keeps the skew across the hierarchy to 76.0 ps
+       against 100, and hold between cfg_clk and core_clk met (+13.1 and
+       +21.3 ps at SS), but the top's own core_clk sinks spread 99.3 ps
+       (611.4 to 710.6 ps) against 80, and the sinks stand near 690 ps,
+       not 300: the west-edge clock entry leaves the east columns near
+       600 ps before any delay.
    * - DR-12
      - About 1,700 macro inputs at the top need 50 ps of hold at every corner.
        Two or three BUFx2 each use 77 to 115% of the top's 10% hold-buffer
@@ -158,10 +159,11 @@ sections of the specification). That change has not been reviewed yet.
      - Macro clock pins are scheduled 30 to 40 ps early, and HB delay cells
        are allowed for hold repair.
      - the top's hold-buffer report after routed hold repair at TT and FF
-     - not met at global route (run of b5df61a): memory clock pins lead
-       their writers by -18 to +43 ps, and hold buffers took 11.28% of the
-       top's standard-cell area against 10%, before the routed and
-       shift-mode repairs
+     - missed. On the final database of the run of f7016fa, hold buffers
+       take 13.18% of the top's standard-cell area against 10%
+       (``make layout-targets``), flat timing at SS reads memory clock leads
+       of -36.2 to 100.1 ps against 30 to 40, and the top's whole run misses
+       hold by 29.4 ps at FF at an SRAM's ``ce_in``
    * - DR-13
      - A host reset empties the index queue but leaves the ranks running, so
        when ``host_rst_n`` pulses alone the ranks sit at different words and
@@ -217,4 +219,6 @@ sections of the specification). That change has not been reviewed yet.
        clock edge, and that path is timed.
      - reset_dfi2 and reset_dfi1 (DFI model decodes every command around the
        reset), and the setup and hold checks of sign-off on the reset paths
-     - bench runs pass, sign-off timing not run
+     - bench runs pass; the partition's whole run misses setup by 1.8 ps on
+       one reset path (``core_rst_n`` into ``table_base[71]``); the top's
+       whole run was not read path by path for its reset paths

@@ -217,3 +217,16 @@ otherwise.
        (3,615 before), one of which, behind ``host_res_ready``, broke
        host_clk. Not fit for sign-off. Record: Top clock trees balanced for
        shift mode.
+   * - Top's first whole sign-off run
+     - f7016fa (layout), configuration of a92a452
+     - ``craton_ndp``
+     - signoff, whole, both modes
+     - -148.0 (func, SS)
+     - -12,960
+     - -29.4 at FF (func and shift)
+     - not read
+     - 0 (kit deck)
+     - 3,943.9 um2 of top cells by signoff's count, 127,734.8 um2 die
+     - SIGNOFF FAIL; 17 checks failed only on stale pending rows. IR
+       1.16%, LVS traced clean, clock slew at TT over on 311 pins. Record:
+       Top's first whole sign-off run.

@@ -62,23 +62,28 @@ scheme = "synchroniser"
 from = ["hold_reg", "u_registers.g_rank*.u_owned_sync.d_reg", "u_registers.g_rank*.u_lost_sync.d_reg", "u_rank*/own_owned"]
 reason = "single levels and toggles, each through ndp_sync in the receiving domain"
 
+# Into the ranks
+# The ranks are hardened, so the check doesn't see past their pins. Each
+# rank takes own_req and own_host_rst_n through ndp_sync on dfi_clk and loads
+# the grant fields on the synchronized edge of own_req; the partition's own
+# crossings check verifies those structures inside the rank.
+[[crossing]]
+scheme = "other"
+from = ["own_req[*]_reg", "own_grant_timer[*]_reg", "own_grant_postponed[*]_reg", "u_host_reset_sync.sync_stage[1]_reg"]
+to = ["u_rank*.own_req", "u_rank*.own_grant_timer", "u_rank*.own_grant_postponed", "u_rank*.own_host_rst_n"]
+reason = "host_clk levels and held grant fields into the ranks, synchronized and qualified inside each rank, where the partition's run verifies them"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_host_reset_sync.sync_stage[1]_reg", "u_dfi0_reset_sync.sync_stage[1]_reg", "u_dfi1_reset_sync.sync_stage[1]_reg", "u_dfi2_reset_sync.sync_stage[1]_reg", "u_dfi3_reset_sync.sync_stage[1]_reg"]
 reason = "the abort controller and the ownership bridge see the synchronized host and dfi resets as levels, through ndp_sync"
 
-# Regfile words are read behind the synchronized write pointer
-[[crossing]]
-scheme = "qualified"
-from = ["g_column*.u_index_regfile.u_macro"]
-gated_by = ["u_index_read.u_write_sync.g_bit*.u_sync.d_reg"]
-reason = "index regfiles, written on host_clk and read on core_clk only where the synchronized write pointer shows a written entry"
-
-[[crossing]]
-scheme = "qualified"
-from = ["g_column*.u_result_regfile.u_macro"]
-gated_by = ["u_result_read.u_write_sync.g_bit*.u_sync.d_reg"]
-reason = "readout regfiles, written on core_clk and read on host_clk only where the synchronized write pointer shows a written entry"
+# Regfile words cross inside the regfile macros, which take both clocks:
+# the check doesn't see into a macro, so an entry for them matches nothing.
+# The index regfiles are written on host_clk and read on core_clk only
+# where the synchronized write pointer shows a written entry, and the
+# readout regfiles the other way round; the bench's lookups and result
+# reads pass through both, and signoff leaves the inside of macros to it.
 
 # Ownership across the rank boundary
 [[crossing]]
@@ -110,6 +115,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_rdata[27]", "axil_rdata[28]", "axil_rdata[29]", "axil_rdata[30]", "axil_rdata[31]", "axil_bresp[0]", "axil_rresp[0]"]
+reason = "the widest register field is 27 bits, so read data bits 31 to 27 read as zero, and the port answers OKAY or SLVERR only, so bit 0 of each response is zero (Interface, AXI4-Lite register port and Registers)"
 
 [[allow]]
 what = "latch"

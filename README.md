@@ -17,33 +17,46 @@ The picture is the routed partition drawn from its GDS by
 ## Status
 
 Not signed off. RTL is frozen at commit 2ad070e (`doc/plan.rst`, RTL
-freeze). The partition `ndp_rank` is routed to GDS with its views for the
-top. Its whole `signoff` run (RTL 2ad070e, layout of the flow of d99340e)
-says SIGNOFF OPEN: 25 checks pass, DRC, LVS (traced; the kit has no deck),
-IR, power, equivalence, crossings, electrical, clocks, gatesim, bench,
-coverage and mutants among them, and the two that fail stand in
-`signoff/pending`: core_clk setup at SS, 1.8 ps short on one endpoint, and
-the die-area goal, 1.0% over. The top `craton_ndp` has no whole `signoff`
-run and no final database fit for one. Its first ECO (flow b5df61a) reached
-a GDS, but 3,615 shift-mode hold buffers broke functional timing
-(host_clk -2,034.9 ps; `runs/top_to_route.rst`). The cause was in the top's
-clock trees: scan_clk reached the host_clk test mux on a bare 400 um wire,
-host_clk had no target, and the DFI trunks reached their rank pins up to
-160 ps early. Commit f7016fa balances the trees for shift mode
-(`runs/top_shift_balance.rst`): on the tree's database the shift-mode hold
-total fell from -65,657.6 ps to -6,245.3 ps (worst -126.1 ps). That top
-was taken to GDS: detailed route with 0 violations (host_clk -29.6 ps,
-the result-read clock gates), an ECO that needed 456 shift-mode hold
-buffers instead of 3,615, and a full reroute with 0 violations. Its final
-extraction reads core_clk, cfg_clk and DFI met, but host_clk -150.6 ps,
-`max_delay` -148.0 ps and hold -29.4 ps at FF in both modes: the
-shift-mode session, which runs after the functional one, put a 134 ps delay
-cell behind the `host_res_ready` port. That database is not fit for
-sign-off either, and the top has no whole `signoff` run. `make layout-targets` on that database reads utilization 52.58% and a hold-buffer share of 13.18% against 10%. `scripts/scan_shift.sh` passes through all 63 chains of that database with the partitions' routed netlists (990 shifts, 1,077 s). Flat timing is not run. `make ci` passed on a
-fresh clone of commit f7016fa in 3,600 s, with an empty HOME and another run
-beside it. Figures below come from the
-commits named in each row; timing is at SS (0.63 V, 100 C) with scan flops,
-clock gates, 5% OCV and the specification's uncertainty.
+freeze). Both levels are routed to GDS and have been judged whole by
+`signoff`, in both modes.
+
+The partition `ndp_rank` (RTL 2ad070e, layout of the flow of d99340e) says
+SIGNOFF OPEN: 25 checks pass, DRC, LVS (traced; the kit has no deck), IR,
+power, equivalence, crossings, electrical, clocks, gatesim, bench, coverage
+and mutants among them, and the two that fail stand in `signoff/pending`:
+core_clk setup at SS, 1.8 ps short on one endpoint, and the die-area goal,
+1.0% over.
+
+The top `craton_ndp` was judged on its final database of the run of
+f7016fa, on those partition views (`runs/top_first_signoff.rst`). It passes
+DRC (0 violations in the kit's deck), LVS (traced), IR (1.16% against 2%),
+routing, equivalence with the synthesized netlist, gate-level simulation of
+the final netlist, power, placement, grid and macros. It misses setup by
+148.0 ps at SS (the ranks' acknowledge fields into the host_clk registers
+under their 909 ps maximum delay, and `host_res_ready` into the result-read
+clock gates), hold by 29.4 ps at FF in both modes (SRAM enable inputs) and
+by 17.8 ps at SS in shift mode (an index-pointer synchronizer), the
+clock-pin slew limit at
+TT on 311 of 4,766 clock pins, the port skew of core_clk and host_clk, and
+Liberty's slew limit on 50 pins. The setup miss came from the shift-mode ECO
+session, which repaired hold on placement estimates that put host_clk's
+flops 72 ps late at FF and so added 456 hold buffers where the routed
+extraction needed few. The remedy, reading the routed extraction in that
+session, changes the partition's ECO too, and so takes a new run of the
+partition and then of the top. Flat timing of the whole
+hierarchy keeps the skew across it to 76.0 ps against 100 ps, but misses
+hold in shift mode by 151.5 ps inside the ranks, where the top's test muxes
+put the ranks' dfi_clk pins about 260 ps ahead of their core_clk pins (the
+scan-side delay of the DFI and cfg_clk muxes went onto their select
+inputs), as well as each domain's skew at the top (81.5 to 130.2 ps
+against 80 ps) and both insertion caps. `make layout-targets` reads the top's
+utilization 52.58% and a hold-buffer share of 13.18% against 10%;
+`scripts/scan_shift.sh` passes through all 63 chains of the top's database
+with the partitions' routed netlists, and `make fourstate` passes. `make
+ci` passed on a fresh clone of commit f7016fa in 3,600 s, with an empty HOME
+and another run beside it. Figures below come from the commits named in
+each row; timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5%
+OCV and the specification's uncertainty.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -55,17 +68,17 @@ clock gates, 5% OCV and the specification's uncertainty.
 | Cells | about 26,000 partition, 15,000 top | 42,954 partition routed (before fill), 25,823 top routed | d99340e, b5df61a |
 | Setup, partition (signoff, func, SS) | no negative slack | -1.8 ps on one endpoint (`core_rst_n` into `table_base[71]`); the flow's own extraction read +3.2 ps | partition run on 2ad070e |
 | Hold, partition (signoff, both modes, all corners) | no negative slack | met in both modes at SS, TT and FF, +6.8 ps worst (shift, FF) | partition run on 2ad070e |
-| Setup and hold, top | no negative slack | final database of the run of f7016fa (flow's extraction, not sign-off): host_clk -150.6 ps (a shift-mode hold cell behind `host_res_ready`), `max_delay` -148.0 ps, core_clk +133.4 ps, cfg_clk +236.6 ps, DFI +229.9 ps or more, hold -29.4 ps at FF in both modes; no sign-off run yet | f7016fa |
-| Hold at TT, shift mode, flat | no negative slack | not run: needs the top's whole run | |
-| Insertion delay, partition sinks | at most 590 ps | missed: 275 to 356 ps from the partition's pins, but the top's trunk brings the pins to about 440 ps, so the ranks' flops sit near 690 ps from the top's ports | d99340e, b5df61a |
-| Insertion delay, top sinks | at most 350 ps | missed: the top's flops are aimed at the ranks' flops, about 690 ps, since the west-edge clock entry leaves the east columns near 600 ps before any delay | b5df61a |
-| Skew per domain | 80 ps | partition late spread 27.5 ps (core_clk), 33.0 ps (dfi_clk); top after its tree 47.8 ps (core_clk), 21.2 ps (cfg_clk), 47.6 ps (host_clk), 11.6 to 37.3 ps (DFI) | d99340e, f7016fa |
-| Skew across the hierarchy | 100 ps | not run flat; by the tree's own report the top's core_clk flops end at 709 to 757 ps and its cfg_clk flops at 671 to 692 ps against the ranks' core_clk flops at 685.5 ps (views) | f7016fa |
+| Setup and hold, top (signoff, both modes, all corners) | no negative slack | missed: setup/func -148.0 ps at SS (`u_rank1/own_ack_timer[2]` into `host_ack_timer[2]_reg` under the 909 ps maximum delay, 195 endpoints), +37.0 ps at TT, +135.2 ps at FF; hold/func -3.4 ps at SS, -2.6 ps at TT, -29.4 ps at FF (SRAM `ce_in`, 30 endpoints); hold/shift -17.8 ps at SS, -29.4 ps at FF; shift setup +1,503.4 ps | top's whole run on the final database of the run of f7016fa |
+| Hold at TT, shift mode, flat | no negative slack | missed: -126.8 ps (-151.5 ps at SS, -121.6 ps at FF), inside the ranks from dfi_clk flops into core_clk synchronizers: the scan-side delay of the top's DFI and cfg_clk test muxes went onto their select inputs, so in shift mode the ranks' dfi_clk pins arrive about 260 ps ahead of their core_clk pins | flat timing of the top's whole run (f7016fa) |
+| Insertion delay, partition sinks | at most 590 ps | missed: 275 to 356 ps from the partition's pins, but the top's trunk brings the pins to about 440 ps, so flat at SS the ranks' flops stand at 613.3 to 691.7 ps from the top's ports | flat timing of the top's whole run (f7016fa) |
+| Insertion delay, top sinks | at most 350 ps | missed: flat at SS the top's sinks stand at 598.2 to 765.3 ps, aimed at the ranks' flops, since the west-edge clock entry leaves the east columns near 600 ps before any delay | flat timing of the top's whole run (f7016fa) |
+| Skew per domain | 80 ps | partition flat at SS 32.1 ps (core_clk) and 34.9 ps (dfi_clk); top flat at SS 37.4 ps (cfg_clk), 81.5 ps (host_clk), 99.3 ps (core_clk) and 91.7 to 130.2 ps (DFI): missed at the top | flat timing of the top's whole run (f7016fa) |
+| Skew across the hierarchy | 100 ps | 76.0 ps flat at SS | flat timing of the top's whole run (f7016fa) |
 | Hold buffers | 8% partition, 10% top | partition 2.02% (1,305 buffers); top 13.18% (5,692 buffers) on the final database of the run of f7016fa, which is not fit for sign-off (missed) | d99340e, f7016fa |
 | SLVT share | at most 35% | partition 12.11%; top 4.90% on the final database of the run of f7016fa | d99340e, f7016fa |
 | Utilization | 58% partition, 52% top | partition 57.39%; top 52.58% on the final database of the run of f7016fa | d99340e, f7016fa |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.16% (1.09 mV); top not run | partition run on 2ad070e |
-| DRC, LVS, antennas | clean | partition: DRC and LVS pass (LVS traced metal to cell pins; the kit has no deck), antennas not applicable (the kit has no antenna rules); top not run | partition run on 2ad070e |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.16% (1.09 mV); top 1.16% (8.09 mV), both fed over every pin shape of their rails | partition run on 2ad070e, top's whole run on the final database of the run of f7016fa |
+| DRC, LVS, antennas | clean | DRC and LVS pass at both levels (LVS traced metal to cell pins; the kit has no deck); antennas not applicable (the kit has no antenna rules) | partition run on 2ad070e, top's whole run on the final database of the run of f7016fa |
 
 The partition came out at about twice its cell estimate at 8 lanes
 (57,849 cells), so `REDUCE_LANES` is 4, the allowed value nearest the
