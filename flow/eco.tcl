@@ -41,10 +41,17 @@ foreach inst [$db_block getInsts] {
 }
 
 # Shift-mode hold
-# The wires of the first session's buffers are not routed yet, so the
-# repair works on placement estimates and the extracted report below
-# judges it.
-estimate_parasitics -placement
+# The repair reads the routed layout's extraction, as the functional
+# session does. The first session's new buffers and the nets that they
+# split keep their extracted or pin loads until the reroute below, and
+# the extracted report at the end judges the result. On placement
+# estimates the top's host_clk flops stood 72 ps later at FF than on the
+# extraction, so the repair saw host_ack_timer[2] 74.3 ps short where it
+# had 16.4 ps to spare, and its 456 buffers put the functional setup of
+# host_clk and of the rank-to-host maximum delay 150 ps short.
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/route.spef
+}
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]

@@ -2,12 +2,15 @@
 
 # Outline
 # The die keeps 1:1.6 and the core, inside a fixed margin, holds the grown
-# cell area at the planned utilization.
+# cell area at the planned utilization. Both sides are rounded down to the
+# placement grid, so the utilization lands at or just above the plan's
+# and the die inside the outline that the plan's utilization gives:
+# rounded up, the first routed partition's die came out 1.0% over it.
 set core_area [expr {($std_area * $area_growth + $macro_area) / $core_utilization}]
 set margin_sum [expr {2.0 * $core_margin * (1.0 + $aspect_ratio)}]
 set die_width [expr {($margin_sum + sqrt($margin_sum * $margin_sum - 4.0 * $aspect_ratio * (4.0 * $core_margin * $core_margin - $core_area))) / (2.0 * $aspect_ratio)}]
-set die_width [expr {0.432 * ceil($die_width / 0.432)}]
-set die_height [expr {0.54 * ceil($aspect_ratio * $die_width / 0.54)}]
+set die_width [expr {0.432 * floor($die_width / 0.432)}]
+set die_height [expr {0.54 * floor($aspect_ratio * $die_width / 0.54)}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

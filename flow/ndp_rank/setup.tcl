@@ -30,6 +30,9 @@ set scan_chain_limit 1000
 set place_density 0.68
 
 # Timing repair, margins in ps and the ceiling in percent of the core
-set setup_margin 0
+# Setup is repaired only at the tree stage, on placement estimates. The
+# first routed partition read core_clk +6.9 ps there, +3.2 ps on the flow's
+# final extraction and -1.8 ps at sign-off, so the tree stage keeps 20 ps.
+set setup_margin 20
 set hold_margin 10
 set max_utilization 66
