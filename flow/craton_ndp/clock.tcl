@@ -20,9 +20,11 @@ set memory_lead 35
 set leaf_window 20
 set leaf_delay_cell BUFx8_ASAP7_75t_L
 set leaf_rounds 8
-# Leaf drivers are weakened no further than BUFx4, which still drives 20
-# flops inside the slew limit
-set buffer_ladder {BUFx12 BUFx10 BUFx8 BUFx5 BUFx4}
+# Leaf drivers are weakened no further than BUFx8. A BUFx4 or BUFx5 still
+# drove 20 flops inside Liberty's slew limit, but sign-off holds clock pins
+# to 60 ps at TT, and the first whole run found 311 clock pins over it, at
+# up to 159.6 ps behind weakened leaf drivers.
+set buffer_ladder {BUFx12 BUFx10 BUFx8}
 
 # Hard clock pins
 # Each rank and memory clock pin hangs straight on the net of its clock's
@@ -193,7 +195,41 @@ proc build_trunk {net from iterms} {
 # muxes share; found through the scan_clk port's net, it was the port
 # buffer's input once ports were buffered at placement, so the host_clk
 # mux, 400 um away, hung on a bare wire that took 380 ps at FF and put
-# host_clk 330 ps behind the other trees in shift mode.
+# host_clk 330 ps behind the other trees in shift mode. The muxes' select
+# net, from test_mode, is shared too, and taken for a scan net it got the
+# repeaters and the scan-side delay of the DFI and cfg_clk muxes, where
+# case analysis holds a constant: flat timing in shift mode then found the
+# ranks' dfi_clk pins 260 ps ahead of their core_clk pins. A scan net must
+# therefore also lead back to the scan_clk port.
+proc reaches_port {net port} {
+  set nets [list $net]
+  set seen {}
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+          return 1
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
 set mux_net_count {}
 foreach mux $muxes {
   foreach iterm [$mux getITerms] {
@@ -204,7 +240,7 @@ foreach mux $muxes {
 }
 set scan_nets {}
 dict for {name count} $mux_net_count {
-  if {$count >= 2} {
+  if {$count >= 2 && [reaches_port [$db_block findNet $name] scan_clk]} {
     lappend scan_nets $name
   }
 }
