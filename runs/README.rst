@@ -230,3 +230,39 @@ otherwise.
      - SIGNOFF FAIL; 17 checks failed only on stale pending rows. IR
        1.16%, LVS traced clean, clock slew at TT over on 311 pins. Record:
        Top's first whole sign-off run.
+   * - Top's second whole sign-off run
+     - f7016fa (layout), configuration of f000095
+     - ``craton_ndp``
+     - signoff, whole, both modes, ``--record``
+     - -148.0 (func, SS)
+     - -12,960
+     - -29.4 at FF (func and shift)
+     - not read
+     - 0 (kit deck)
+     - 127,734.8 um2 die
+     - SIGNOFF OPEN: 25 checks pass; slack, clocks, electrical and levels
+       pending. Record: Top's first whole sign-off run.
+   * - Top tree trial with the scan net fixed
+     - b11de76 (trial before the commit)
+     - ``craton_ndp``
+     - cts
+     - -22.6 (host_clk)
+     - not read
+     - -9.4 at FF
+     - not run
+     - not run
+     - 25,209 cells
+     - Shift-mode trees within 14 ps of the latest; 43 leaf delay and
+       4,392 hold buffers. Record: Top's first whole sign-off run.
+   * - Partition on the new outline
+     - f000095
+     - ``ndp_rank``
+     - GDS and views
+     - +19.7 (core_clk, final extraction)
+     - 0
+     - -4.3 at FF (final extraction)
+     - 0 congested gcells
+     - 0 (router)
+     - 6,631.0 um2 after the ECO
+     - Die 11,791.4 um2 inside its goal; not yet judged by signoff.
+       Record: Top's first whole sign-off run.

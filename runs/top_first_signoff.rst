@@ -74,7 +74,11 @@ ranks take scheme ``other``, since each rank synchronizes ``own_req`` and
 partition's own run verifies them; the regfile entries were removed with a
 comment, since their words cross inside the macros. ``signoff run
 --only structure,crossings`` on the same database then failed only on the
-old pending rows. A second whole run with ``--record`` follows.
+old pending rows. A second whole run (``-j 7 --record``, 5,660 s for the
+longest check) on the same database with the configuration of f000095 said
+SIGNOFF OPEN: 25 checks pass, structure and crossings among them, and
+slack, clocks, electrical and levels fail only on their pending rows, with
+the figures above. Its 21 figures are in ``runs/signoff.csv``.
 
 Flat timing
 -----------
@@ -143,3 +147,31 @@ one each at 732.7 and 742.4 ps), and the leaf delay after the port budgets
 in ``flow/cts.tcl`` then brings every leaf up to the latest. Each leaf
 balancing pass takes the latest leaf as its target and only delays the
 others, so one late leaf sets the whole tree.
+
+Trial tree with the scan net fixed
+----------------------------------
+
+A second trial of the tree stage on the same placed database and
+partition views (``make top-cts``, 4 threads) took as scan net only a shared
+net that leads back to the scan_clk port, and stopped the leaf drivers'
+weakening at BUFx8. Every tree then reached its flops in shift mode within
+14 ps of the latest (1,098.4 to 1,118.9 ps against 1,112.3 ps; before, the
+DFI and cfg_clk trees stood at 975.6 to 1,010.2 ps and never moved).
+host_clk setup after the tree read -22.6 ps (-36.2 ps on f7016fa), hold
+-4.8 ps at SS and -9.4 ps at FF (-17.2 and -16.0), with 43 leaf delay
+buffers (153) and 4,392 hold buffers (4,256). The change is commit
+b11de76; the clock-pin slew at TT was not measured on the trial.
+
+Partition on the new outline
+----------------------------
+
+The partition was run from synthesis to its views with the changes of
+f000095 (``make rank-final rank-abstract``, 4 threads, routing and ECO at
+8): die 85.968 x 137.16 um, 11,791.4 um2 against the 11,820.5 um2 goal;
+core_clk setup +45.1 ps after the tree, +1.4 ps at global route, +11.3 ps
+after detailed route with 0 violations, and +19.7 ps on the final
+extraction; the functional ECO session added 28 hold buffers and the
+shift-mode session, now on the routed extraction, 17; hold on the final
+extraction +4.9 ps at SS and -4.3 ps at FF; utilization 58.6% after the
+ECO. Those are the flow's figures; no whole sign-off run has judged this
+partition, and the top has not been run on it.

@@ -28,7 +28,10 @@ core_clk setup at SS, 1.8 ps short on one endpoint, and the die-area goal,
 1.0% over.
 
 The top `craton_ndp` was judged on its final database of the run of
-f7016fa, on those partition views (`runs/top_first_signoff.rst`). It passes
+f7016fa, on those partition views (`runs/top_first_signoff.rst`). Its
+second whole run, with the configuration of commit f000095 and `--record`,
+says SIGNOFF OPEN: 25 checks pass and slack, clocks, electrical and levels
+stand in `signoff/pending`. It passes
 DRC (0 violations in the kit's deck), LVS (traced), IR (1.16% against 2%),
 routing, equivalence with the synthesized netlist, gate-level simulation of
 the final netlist, power, placement, grid and macros. It misses setup by
@@ -52,9 +55,29 @@ inputs), as well as each domain's skew at the top (81.5 to 130.2 ps
 against 80 ps) and both insertion caps. `make layout-targets` reads the top's
 utilization 52.58% and a hold-buffer share of 13.18% against 10%;
 `scripts/scan_shift.sh` passes through all 63 chains of the top's database
-with the partitions' routed netlists, and `make fourstate` passes. `make
-ci` passed on a fresh clone of commit f7016fa in 3,600 s, with an empty HOME
-and another run beside it. Figures below come from the commits named in
+with the partitions' routed netlists, and `make fourstate` passes.
+
+Since that run, the flow has three changes that no whole run has judged
+yet. The shift-mode ECO session reads the routed extraction (f000095). The
+partition's outline is rounded down to the grid and its tree stage keeps
+20 ps of setup (f000095): the partition built on them (flow's own final
+extraction, not sign-off) has a die of 85.968 x 137.16 um (11,791.4 um2,
+inside the 11,820.5 um2 goal), core_clk setup +19.7 ps, hold +4.9 ps at SS
+and -4.3 ps at FF, and 0 route violations (`runs/top_first_signoff.rst`).
+The top's tree stage takes as scan net only a shared net that leads back
+to the scan_clk port, and weakens leaf drivers no further than BUFx8
+(b11de76): on a trial of the tree stage every tree then
+reaches its flops in shift mode within 14 ps of the latest, where the DFI
+and cfg_clk trees had stood 95 to 130 ps early. The top has not been run
+on the new partition.
+
+`make ci` passed on a fresh clone of commit f7016fa in 3,600 s, with an
+empty HOME. On a fresh clone of f000095 it ran 11 of its 12 steps to a
+pass and failed one: the partition's coverage compile did not finish
+within its 60-minute time-out while the machine ran two whole sign-off
+runs and a partition route beside it (load about 22 on 15 cores); the RTL
+and the coverage setup are those of the passing run, but the step is
+counted as failed until it passes. Figures below come from the commits named in
 each row; timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5%
 OCV and the specification's uncertainty.
 
