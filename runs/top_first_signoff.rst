@@ -173,5 +173,8 @@ after detailed route with 0 violations, and +19.7 ps on the final
 extraction; the functional ECO session added 28 hold buffers and the
 shift-mode session, now on the routed extraction, 17; hold on the final
 extraction +4.9 ps at SS and -4.3 ps at FF; utilization 58.6% after the
-ECO. Those are the flow's figures; no whole sign-off run has judged this
-partition, and the top has not been run on it.
+ECO. Its whole sign-off run (``-j 12``) passed 25 checks, slack (setup
++31.0 ps at SS) and electrical among them, and met the die-area goal; it
+failed only on the two pending rows that it no longer needed and on
+record, whose figures moved (setup +31.0 ps against -1.8 ps, power
+10.34 mW against 9.99 mW). The top has not been run on it.

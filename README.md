@@ -69,7 +69,12 @@ to the scan_clk port, and weakens leaf drivers no further than BUFx8
 (b11de76): on a trial of the tree stage every tree then
 reaches its flops in shift mode within 14 ps of the latest, where the DFI
 and cfg_clk trees had stood 95 to 130 ps early. The top has not been run
-on the new partition.
+on the new partition. A whole `signoff` run of that partition passed 25
+checks, with core_clk setup +31.0 ps at SS and the die-area goal met, and
+failed only on its two old pending rows, now removed, and on `record`,
+whose figures moved (setup +31.0 ps against -1.8 ps, power 10.34 mW
+against 9.99 mW): a run with `--record` is still to be made before it can
+say SIGNOFF PASS.
 
 `make ci` passed on a fresh clone of commit f7016fa in 3,600 s, with an
 empty HOME. On a fresh clone of f000095 it ran 11 of its 12 steps to a
