@@ -264,5 +264,6 @@ otherwise.
      - 0 congested gcells
      - 0 (router)
      - 6,631.0 um2 after the ECO
-     - Die 11,791.4 um2 inside its goal; not yet judged by signoff.
-       Record: Top's first whole sign-off run.
+     - Die 11,791.4 um2 inside its goal. Whole run: 25 checks pass, setup
+       +31.0 ps; failed only on old pending rows and record. Record: Top's
+       first whole sign-off run.

@@ -23,9 +23,9 @@ freeze). Both levels are routed to GDS and have been judged whole by
 The partition `ndp_rank` (RTL 2ad070e, layout of the flow of d99340e) says
 SIGNOFF OPEN: 25 checks pass, DRC, LVS (traced; the kit has no deck), IR,
 power, equivalence, crossings, electrical, clocks, gatesim, bench, coverage
-and mutants among them, and the two that fail stand in `signoff/pending`:
-core_clk setup at SS, 1.8 ps short on one endpoint, and the die-area goal,
-1.0% over.
+and mutants among them, and two failed: core_clk setup at SS, 1.8 ps short
+on one endpoint, and the die-area goal, 1.0% over. Both are met by the
+partition of f000095 below, whose run left only `record` to make.
 
 The top `craton_ndp` was judged on its final database of the run of
 f7016fa, on those partition views (`runs/top_first_signoff.rst`). Its
