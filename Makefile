@@ -83,7 +83,7 @@ build/$(1)/$(2).stamp: $(4) $(5) FORCE
 
 build/$(1)/$(2).odb: build/$(1)/$(2).stamp
 	mkdir -p build/$(1)/logs
-	BLOCK=$(1) SDC=$$($(1)_SDC) SHIFT_SDC=$$($(1)_SHIFT_SDC) THREADS=$(or $(6),$$(THREADS)) $$(OPENROAD) -no_init -no_splash -threads $(or $(6),$$(THREADS)) -exit $(3) \
+	BLOCK=$(1) STAGE=$(2) FROM=$(basename $(notdir $(4))) SDC=$$($(1)_SDC) SHIFT_SDC=$$($(1)_SHIFT_SDC) THREADS=$(or $(6),$$(THREADS)) $$(OPENROAD) -no_init -no_splash -threads $(or $(6),$$(THREADS)) -exit $(3) \
 	  > build/$(1)/logs/$(2).log 2>&1 || { tail -n 20 build/$(1)/logs/$(2).log; exit 1; }
 endef
 
@@ -108,7 +108,21 @@ $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),eco,flow/
 build/%/route.spef: build/%/route.odb ;
 build/%/eco_func_changes.txt: build/%/eco_func.odb ;
 build/%/eco_shift_ff_changes.txt: build/%/eco_shift_ff.odb ;
-$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),final,flow/final.tcl,build/$(block)/eco.odb,flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
+# Closing rounds at the top, each from the database of the one before and
+# the extraction of the eco stage: functional mode at SS and FF, then shift
+# mode at FF and SS; the last session routes their changes
+ECO_CLOSE_INPUTS = build/$(1)/eco.spef flow/eco_round.tcl flow/summary.tcl flow/shift_mode.tcl $($(1)_CHILDREN) $(call SDC_INPUTS,$(1)) $($(1)_SHIFT_SDC)
+$(eval $(call stage_rules,craton_ndp,eco_close_func_ss,flow/eco_close.tcl,build/craton_ndp/eco.odb,$(call ECO_CLOSE_INPUTS,craton_ndp)))
+$(eval $(call stage_rules,craton_ndp,eco_close_func_ff,flow/eco_close.tcl,build/craton_ndp/eco_close_func_ss.odb,$(call ECO_CLOSE_INPUTS,craton_ndp)))
+$(eval $(call stage_rules,craton_ndp,eco_close_shift_ff,flow/eco_close.tcl,build/craton_ndp/eco_close_func_ff.odb,$(call ECO_CLOSE_INPUTS,craton_ndp)))
+$(eval $(call stage_rules,craton_ndp,eco_close_shift_ss,flow/eco_close.tcl,build/craton_ndp/eco_close_shift_ff.odb,$(call ECO_CLOSE_INPUTS,craton_ndp)))
+$(eval $(call stage_rules,craton_ndp,eco_close_route,flow/eco_close.tcl,build/craton_ndp/eco_close_shift_ss.odb,$(call ECO_CLOSE_INPUTS,craton_ndp),$(craton_ndp_ROUTE_THREADS)))
+build/%/eco.spef: build/%/eco.odb ;
+
+# The final stage takes the last repaired database of each level
+ndp_rank_LAST_ECO := eco
+craton_ndp_LAST_ECO := eco_close_route
+$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),final,flow/final.tcl,build/$(block)/$($(block)_LAST_ECO).odb,flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
 
 # GDS
 # KLayout finds the LEFs of its technology file relative to the DEF's folder,
@@ -180,9 +194,13 @@ include model.mk
 include targets.mk
 
 # Every level to GDS from a clean checkout, then the whole sign-off of each
-# and the project's own scripts
-.PHONY: signoff
-signoff: rank-final rank-abstract top-final
+# and the project's own scripts. With make -j2 signoff the partition's
+# sign-off runs beside the top's build; its verdict is read again at the end.
+.PHONY: signoff rank-signoff
+rank-signoff: rank-final rank-abstract
+	-scripts/signoff_all.sh partition
+
+signoff: rank-signoff top-final
 	scripts/signoff_all.sh
 
 include handoff.mk

@@ -2,7 +2,7 @@
 source flow/openroad.tcl
 source flow/summary.tcl
 set corners {SS FF}
-load_stage eco $corners
+load_stage $::env(FROM) $corners
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC)

@@ -17,14 +17,23 @@ set dbu [$db_block getDbUnitsPerMicron]
 # Settings
 # Lead of the memory clock pins on their writers at SS in ps
 set memory_lead 35
-# Leaf balancing: a BUFx8 adds nearly the same delay at any leaf load of up
-# to 20 flops, where a BUFx4 added up to 72 ps and overshot. Leaf drivers are
-# weakened no further than BUFx8, since weaker ones broke the 60-ps clock
-# pin slew at TT (311 pins in the first whole run).
+# Leaf balancing: the delay buffer drives the whole leaf that the tree
+# builder's BUFx24 drove, so it is the same cell. A BUFx8 there added the
+# same delay at any load of up to 20 flops, but left 88 flop clock pins at
+# 98 to 185 ps of slew at TT on the routed top of 5f93357, against 60 ps,
+# and a BUFx4 added up to 72 ps and overshot. Leaf drivers are weakened no
+# further than BUFx8, since weaker ones broke the clock pin slew at TT (311
+# pins in the first whole run).
 set leaf_window 20
-set leaf_delay_cell BUFx8_ASAP7_75t_L
+set leaf_delay_cell BUFx24_ASAP7_75t_SL
 set leaf_rounds 8
 set buffer_ladder {BUFx12 BUFx10 BUFx8}
+# Leaves whose flops lie far apart are split: 40 ps of estimated slew at SS
+# on M5 comes to about 60 ps at TT on the routed wires, which the router
+# puts mostly on M4 (runs of the lockup latches' and reset synchronizers'
+# leaves across 190 um read 210 ps at TT)
+set leaf_slew_limit 40.0
+set leaf_split_rounds 3
 # Trunk repeaters, and the delay buffers of the trunks, roots and scan side
 set trunk_cell BUFx24_ASAP7_75t_SL
 set trunk_spacing 100.0
@@ -333,6 +342,26 @@ foreach clock $tree_clocks {
 detailed_placement
 estimate_parasitics -placement
 
+# Long leaves split, then balanced again
+set split_buffers 0
+for {set round 1} {$round <= $leaf_split_rounds} {incr round} {
+  set added 0
+  foreach clock $tree_clocks {
+    incr added [split_long_leaves $clock $leaf_slew_limit $leaf_delay_cell]
+  }
+  if {!$added} {
+    break
+  }
+  incr split_buffers $added
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach clock $tree_clocks {
+  balance_leaves $clock $leaf_window $leaf_delay_cell $leaf_rounds
+}
+detailed_placement
+estimate_parasitics -placement
+
 # 8. Scan side delay
 # Equal repeater counts still left the host_clk mux 125 ps behind the
 # others at FF in shift mode. The flops of each tree are listed in the
@@ -392,8 +421,8 @@ dict for {clock figures} $trunk_figures {
 }
 puts $report "scan_clk repeaters to each test mux: [join $scan_figures {; }]"
 puts $report [format "shift-mode latest flop by tree at SS, before and after the scan side delay (target %.1f ps): %s" $shift_target [join $scan_figures_after {; }]]
-puts $report [format "%d trunk buffers, %d trunk delay buffers, %d root delay buffers, %d scan side delay buffers" \
-  $trunk_buffers $trunk_delay_buffers $chain_buffers $scan_delay_buffers]
+puts $report [format "%d trunk buffers, %d trunk delay buffers, %d root delay buffers, %d scan side delay buffers, %d leaf split buffers" \
+  $trunk_buffers $trunk_delay_buffers $chain_buffers $scan_delay_buffers $split_buffers]
 puts $report [format "%-60s %-9s %8s %8s %8s" "memory clock pin" clock writers pin lead]
 set flop_arrivals {}
 dict for {name figures} $memory_figures {

@@ -354,3 +354,58 @@ proc add_scan_delay {clock iterm count} {
 proc rank_pin_mean {clock} {
   return [mean [rank_pin_arrivals $clock]]
 }
+
+# Long leaves
+# A leaf whose estimated slew at SS passes limit at any of its flops is
+# split where its flops lie furthest apart, along the longer side of
+# their box: the group without the flop nearest the driver moves behind a
+# new buffer of master at that group's centre. Leaf balancing then brings
+# the rest level again. Returns the count of new buffers.
+proc split_long_leaves {clock limit master} {
+  global db_block
+  set added 0
+  dict for {net sinks} [leaf_arrivals $clock] {
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set worst 0.0
+    set points {}
+    foreach sink $sinks {
+      set pin [get_pins [lindex $sink 0]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lappend points [list $pin {*}[iterm_location [sta::sta_to_db_pin $pin]]]
+    }
+    if {$worst <= $limit} {
+      continue
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set cut 1
+    set widest -1.0
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+    lassign [iterm_location [[$db_block findNet $net] getFirstOutput]] dx dy
+    set nearest [lindex [lsort -real -index 3 [lmap point $sorted {
+      list {*}$point [expr {abs([lindex $point 1] - $dx) + abs([lindex $point 2] - $dy)}]
+    }]] 0 0]
+    set low [lrange $sorted 0 [expr {$cut - 1}]]
+    set high [lrange $sorted $cut end]
+    set far [expr {[lsearch -exact [lmap point $low {lindex $point 0}] $nearest] >= 0 ? $high : $low}]
+    set x [mean [lmap point $far {lindex $point 1}]]
+    set y [mean [lmap point $far {lindex $point 2}]]
+    incr added
+    insert_buffer -buffer_cell $master -load_pins [lmap point $far {lindex $point 0}] \
+      -location [list $x $y] -buffer_name clock_split_${clock}_$added -net_name clock_split_net_$clock
+    puts [format "split_long_leaves %s: %s at %.1f ps, %d of %d flops behind a buffer at (%.1f, %.1f)" \
+      $clock $net $worst [llength $far] [llength $sinks] $x $y]
+  }
+  return $added
+}

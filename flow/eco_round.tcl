@@ -1,0 +1,189 @@
+# Closing rounds on the routed database: repairs in one mode at one corner
+# a session, then the changed nets routed again in a session of their own
+# The rounds after flow/eco.tcl all read that stage's extraction, in which
+# the clock nets keep the wires that sign-off reads, so each round sees the
+# clock arrivals, and so the port delays' reference registers, that
+# sign-off sees. A round keeps every wire that its repairs leave alone,
+# takes off the wires of the nets that they change, and gives those nets new
+# global-route guides incrementally. The last session routes them in detail
+# (eco_round_route). A net changed in an earlier round reads as unannotated
+# in the later ones, which then count its pins' load alone.
+# Stage scripts: flow/eco_close.tcl.
+
+# Loads stage from at the corners, each corner a scene of its own, with
+# the extraction of stage spef read into each corner ahead of the constraints
+proc eco_round_load {from spef mode corners} {
+  global out_dir macro_libs child_blocks platform_dir dont_use_cells top_routing_layer
+  read_views
+  define_corners {*}$corners
+  source $platform_dir/liberty_suppressions.tcl
+  foreach corner $corners {
+    foreach lib [concat [std_cell_libs $corner] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+    foreach child $child_blocks {
+      read_liberty -corner $corner build/$child/${child}_$corner.lib
+    }
+  }
+  read_db $out_dir/$from.odb
+  foreach corner $corners {
+    read_spef -corner $corner $out_dir/$spef.spef
+  }
+  set ::clock_tree_built 1
+  if {$mode eq "shift"} {
+    source flow/shift_mode.tcl
+    set ::open_clock_gates 1
+    read_constraints $::env(SHIFT_SDC)
+    lassign [hold_test_mode_off_clock_gates] gates held
+    puts "eco_round: $gates clock gates open, test_mode held at $held other pins"
+  } else {
+    read_constraints $::env(SDC)
+  }
+  set_wire_estimates
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+}
+
+# Pins of every signal net, and master and place of every instance, to
+# find the nets that a round changed or whose pins moved
+proc eco_round_snapshot {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  set insts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return [list $nets $insts]
+}
+
+# Signal nets whose pins changed, and the nets of every instance that was
+# resized or moved
+proc eco_round_changed_nets {before} {
+  lassign $before nets_before insts_before
+  lassign [eco_round_snapshot] nets_after insts_after
+  set block [ord::get_db_block]
+  set changed [dict create]
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set changed $name [$block findNet $name]
+    }
+  }
+  dict for {name place} $insts_after {
+    if {[dict exists $insts_before $name] && [dict get $insts_before $name] ne $place} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set changed [$net getName] $net
+        }
+      }
+    }
+  }
+  return [dict values $changed]
+}
+
+# The round: repairs given as a script, then legal placement with only the
+# new and resized cells free, and new guides for the changed nets, whose
+# wires come off. Writes stage name and returns the count of changed nets.
+proc eco_round {name repairs} {
+  set db_block [ord::get_db_block]
+  set before [eco_round_snapshot]
+  global_route -start_incremental
+
+  # Cells are kept by name, since a repair may remove a buffer
+  set locked {}
+  foreach inst [$db_block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  uplevel #0 $repairs
+
+  # A resized cell may overlap its neighbours: it is freed to move, and
+  # the locked cells around it stay
+  set insts_before [lindex $before 1]
+  set kept {}
+  foreach inst_name $locked {
+    set inst [$db_block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    if {[lindex [dict get $insts_before $inst_name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    } else {
+      lappend kept $inst
+    }
+  }
+  detailed_placement
+  if {[catch {check_placement -verbose} message]} {
+    fail "placement is not legal after the $name repairs: $message"
+  }
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  set changed [eco_round_changed_nets $before]
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "$name: [llength $changed] nets changed"
+  global_route -end_incremental -allow_congestion
+  save_stage $name
+  return [llength $changed]
+}
+
+# Detailed route of every signal net that has guides but no wires, then the
+# extraction; returns the count of such nets and of the router's violations
+proc eco_round_route {name corners} {
+  global out_dir report_dir
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [$net getITermCount] + [$net getBTermCount] > 1} {
+      if {![llength [$net getGuides]]} {
+        fail "[$net getName] has neither wires nor guides"
+      }
+      incr unrouted
+    }
+  }
+  set drc_report $report_dir/${name}_drc.rpt
+  file delete $drc_report
+  if {$unrouted} {
+    detailed_route \
+      -output_drc $drc_report \
+      -droute_end_iter 64 \
+      -or_seed 1 \
+      -verbose 1
+  }
+  set route_violations 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set route_violations [regexp -all -line {^violation type:} [read $file]]
+    close $file
+  }
+  # The database goes out before extraction, which drops the router's patches
+  save_stage $name
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $out_dir/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $out_dir/$name.spef
+  }
+  return [list $unrouted $route_violations]
+}
