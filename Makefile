@@ -119,9 +119,20 @@ $(eval $(call stage_rules,craton_ndp,eco_close_shift_ss,flow/eco_close.tcl,build
 $(eval $(call stage_rules,craton_ndp,eco_close_route,flow/eco_close.tcl,build/craton_ndp/eco_close_shift_ss.odb,$(call ECO_CLOSE_INPUTS,craton_ndp),$(craton_ndp_ROUTE_THREADS)))
 build/%/eco.spef: build/%/eco.odb ;
 
+# Trim rounds at the top, on the routed closing rounds: the same four
+# rounds, each with the earlier rounds' changed nets out of the extraction
+# that it reads, and one more route
+ECO_TRIM_INPUTS = build/$(1)/eco_close_route.spef flow/eco_round.tcl flow/summary.tcl flow/shift_mode.tcl $($(1)_CHILDREN) $(call SDC_INPUTS,$(1)) $($(1)_SHIFT_SDC)
+$(eval $(call stage_rules,craton_ndp,eco_trim_func_ss,flow/eco_trim.tcl,build/craton_ndp/eco_close_route.odb,$(call ECO_TRIM_INPUTS,craton_ndp)))
+$(eval $(call stage_rules,craton_ndp,eco_trim_func_ff,flow/eco_trim.tcl,build/craton_ndp/eco_trim_func_ss.odb,$(call ECO_TRIM_INPUTS,craton_ndp)))
+$(eval $(call stage_rules,craton_ndp,eco_trim_shift_ff,flow/eco_trim.tcl,build/craton_ndp/eco_trim_func_ff.odb,$(call ECO_TRIM_INPUTS,craton_ndp)))
+$(eval $(call stage_rules,craton_ndp,eco_trim_shift_ss,flow/eco_trim.tcl,build/craton_ndp/eco_trim_shift_ff.odb,$(call ECO_TRIM_INPUTS,craton_ndp)))
+$(eval $(call stage_rules,craton_ndp,eco_trim_route,flow/eco_trim.tcl,build/craton_ndp/eco_trim_shift_ss.odb,$(call ECO_TRIM_INPUTS,craton_ndp),$(craton_ndp_ROUTE_THREADS)))
+build/%/eco_close_route.spef: build/%/eco_close_route.odb ;
+
 # The final stage takes the last repaired database of each level
 ndp_rank_LAST_ECO := eco
-craton_ndp_LAST_ECO := eco_close_route
+craton_ndp_LAST_ECO := eco_trim_route
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),final,flow/final.tcl,build/$(block)/$($(block)_LAST_ECO).odb,flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
 
 # GDS
