@@ -369,3 +369,44 @@ otherwise.
      - SIGNOFF PASS, figures in ``runs/signoff.csv`` (927d5ed). Hold
        buffers 1,022 (1.61%), power 9.61 mW. Record: Partition: shift-mode
        hold at FF and the clock gates.
+   * - Partition from a clean checkout
+     - 6d32f7c (partition stages built at fbeef09, whose partition inputs
+       are the same)
+     - ``ndp_rank``
+     - signoff, whole, both modes
+     - +10.1 (func, SS)
+     - 0
+     - +1.9 at FF (shift)
+     - not read
+     - 0 (kit deck)
+     - 6,420.5 um2
+     - SIGNOFF PASS, 27 checks (lock not applicable in that clone). Every
+       database, the netlist, DEF, LEF and the Liberty views are byte for
+       byte those of 5f93357's signed-off partition. Record: Top closing
+       rounds and leaf slew.
+   * - Top with closing rounds
+     - 6d32f7c
+     - ``craton_ndp``
+     - signoff, ``--only slack,clocks,electrical``
+     - +1.0 (func, SS)
+     - 0
+     - -9.6 at FF (2 SRAM write-data endpoints, both modes)
+     - 0 congested gcells
+     - 0 after the last route
+     - 12,439 buffers
+     - Clock-pin slew at TT on 1 pin (84.5 ps), Liberty slew on 23 pins
+       (472.5 ps). Record: Top closing rounds and leaf slew.
+   * - Top with closing and trim rounds
+     - e4d7979
+     - ``craton_ndp``
+     - signoff, whole, both modes
+     - +1.2 (func, SS)
+     - 0
+     - +10.0 at FF (shift)
+     - 0 congested gcells
+     - 0 (kit deck)
+     - 7,605 hold buffers (16.11%)
+     - SIGNOFF FAIL: every timing item passes; clock-pin slew on 1 pin,
+       Liberty slew on 20 pins, the stale pending row of slack, levels on a
+       rewritten partition GDS, record. Flat: insertion and cross-hierarchy
+       skew missed. Record: Top closing rounds and leaf slew.

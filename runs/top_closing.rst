@@ -81,3 +81,119 @@ furthest apart, the far group behind a new BUFx24 at its centre
 leaves are balanced again. At the tree stage of the new run: 53 leaves
 split in two rounds; a BUFx24 step measured 21.9 ps against 25 for the
 BUFx8.
+
+Closing rounds on the new tree (6d32f7c)
+----------------------------------------
+
+The top of 6d32f7c ran from its tree stage to GDS on the signed-off
+partition, with the new leaf delay cell and split, the three ECO sessions
+and the four closing rounds (the last routing 222 changed nets in one
+detailed route, with no violation left and no pin without access):
+
+=================== ============================================ ============
+Round               Repairs                                      Nets changed
+=================== ============================================ ============
+func at SS          36 slew misses: 37 buffers, 6 resized; setup 85
+                    on 12 endpoints to +1.3 ps (4 threshold-
+                    voltage swaps, 1 upsize); hold at SS on 1
+func at FF          hold -94.8 ps on 61 endpoints (``u_rank3``   112
+                    ``cfg_data[3]`` worst), 56 buffers
+shift at FF         hold -6.0 ps on 17 endpoints, 17 buffers     34
+shift at SS         hold -25.7 ps on 1 endpoint, 1 buffer        2
+=================== ============================================ ============
+
+``signoff run signoff/craton_ndp.toml --only slack,clocks,electrical -j 6``
+on that top (``--out build/signoff_quick/craton_ndp``, no verdict):
+
+* slack: setup passes in both modes at every corner (+1.0 ps at SS); hold
+  misses at FF in both modes on two SRAM write-data inputs,
+  ``g_column[1].odd_data[3]_reg/QN`` into ``u_odd_bank``'s ``wd_in[3]``
+  by 9.6 ps and its twin in column 0 by 5.4 ps. The cause is in
+  ``flow/eco_trim.tcl``'s header: the FF round read that flop's output with
+  the wire that the SS round had split (26.9 fF for 1.96 fF routed).
+* clocks: 26 of 28 items pass, port skew included; clock-pin slew at TT
+  misses on one pin of 4,766, ``g_lockup[49].u_latch.u_latch/CLK`` at
+  84.5 ps (was 101 pins and 210.8 ps). The split left that lockup latch
+  alone on the tree builder's leaf ``net6817``, whose driver stands 105 um
+  away, and leaf balancing then hung a BUFx24 delay buffer in front of it at
+  the driver's place.
+* electrical: 23 pins over Liberty's 320 ps at SS (was 64), worst
+  ``load_slew13702/A`` at 472.5 ps: a buffer that the SS round's slew
+  repair inserted. The repair reads no parasitics for the nets that it
+  makes (``EST-0027``, pin loads alone), so it placed buffers that their
+  routed wires then outrun.
+
+Trim rounds (e4d7979)
+---------------------
+
+The same four rounds once more on the closing rounds' routed extraction,
+each with the earlier rounds' changed nets left out of what it reads
+(``flow/eco_trim.tcl``), and one more route:
+
+=================== ============================================ ============
+Round               Repairs                                      Nets changed
+=================== ============================================ ============
+func at SS          14 slew misses: 14 buffers, 5 resized; no    28
+                    setup or hold miss
+func at FF          hold -9.6 ps on 5 endpoints (the SRAM write  10
+                    data), 5 buffers
+shift at FF         1 buffer (+4.2 ps, inside the margin)        2
+shift at SS         none                                         0
+=================== ============================================ ============
+
+Flow figures of the final database: setup +15.6 ps at SS (host_clk), hold
++34.7 ps at SS and +10.0 ps at FF in functional mode; the flow's own check
+still reads slew over 320 ps at SS on the buffers that the SS trim round
+inserted (``load_slew13809/A`` at 454.3 ps), for the reason above.
+``make layout-targets``: utilization 52.90%, hold-buffer share 16.11%
+(7,605 buffers, 775.8 um2) against 10% (18.25% on 5f93357).
+
+Whole sign-off of the top of e4d7979
+------------------------------------
+
+``signoff run signoff/craton_ndp.toml -j 8`` on the final database of
+e4d7979 with the signed-off partition (3,766 s beside other runs): SIGNOFF
+FAIL, 25 checks passed.
+
+* slack: every timing item passes in both modes at SS, TT and FF; worst
+  setup +1.2 ps (functional, SS), worst hold +10.0 ps (shift, FF), with
+  +10.4 ps (functional, FF) and +34.7 ps (functional, SS). The check failed
+  on its pending row alone, which is now removed.
+* clocks (open): clock-pin slew at TT 84.5 ps on ``g_lockup[49]`` alone;
+  port skew passes.
+* electrical (open): Liberty slew at SS on 20 pins, worst
+  ``load_slew13809/A`` at 454.3 ps.
+* levels (failed): the partition's GDS in this build folder had been
+  written again after the partition's own run (its final stage reran when
+  ``flow/final.tcl`` changed; only the header dates differ). With the GDS
+  that the clean checkout's whole run judged, ``signoff run --only levels``
+  passes.
+* record (failed): the top's recorded figures are those of d91606b; this
+  run's were not recorded.
+* DRC, LVS, IR, power, grid, routing, macros, crossings, constraints,
+  equivalence and the benches pass.
+
+``make flat-timing`` on the same top (reads the sign-off run's netlist and
+extraction of each level): per-domain skew met (top 12.0 to 69.4 ps, ranks
+15.9 to 35.4 ps); insertion missed at the top for core_clk (497.6 ps),
+host_clk (377.3 ps) and dfi_clk1 to 3 (354.4 to 394.9 ps), met for cfg_clk
+and dfi_clk0 and in the ranks (505.9 to 576.5 ps); skew across the
+hierarchy 279.8 ps against 100. Flat, the ranks' DFI inputs miss setup at SS
+(-217.0 ps, ``dfi3_rddata_valid`` through five HB4 cells) and hold (-134.4
+ps at SS), and shift-mode hold misses by 185.3 ps at SS: flat, the port
+delays reference a flop inside the ranks near 600 ps, while the top's own
+run references its registers near 330 ps.
+
+What is next
+------------
+
+* The rounds' slew repair should read placement estimates for the nets
+  that it makes: ``estimate_parasitics -placement`` ahead of ``read_spef``
+  keeps the extraction on every other net (tried in a scratch session, not
+  in the flow).
+* The leaf split should hang both groups of a far-flung leaf near their
+  flops, or leaf balancing should place its delay buffer at its flops'
+  centre, so that no clock pin stands 105 um from its buffer.
+* The first attempt at routing, which routed each round in its own
+  session, once stopped at a pin without access point (DRT-1231) where the
+  kept wires crowded a new buffer; the rounds' single route has not met it.

@@ -3,7 +3,8 @@
 #   scripts/signoff_all.sh partition   the partition's sign-off alone
 #   scripts/signoff_all.sh             the rest, once the partition's has run
 # make runs the first beside the top's build (make -j2 signoff). The second
-# runs the top's sign-off and the project's scripts side by side. Every step
+# runs the top's sign-off and the project's scripts side by side, then flat
+# timing on the top's run. Every step
 # runs even after a failure. The second fails unless each level says SIGNOFF
 # PASS and every script passes; a partition run that is missing or has no
 # verdict counts as a failure.
@@ -53,15 +54,16 @@ for name in "${names[@]}"; do
   rm -f "$out/$name.result"
 done
 
-# The top's levels check reads the partition's run from its default folder
+# The top's levels check reads the partition's run from its default folder.
+# Flat timing reads the top's run's netlist and extraction, so it follows it.
 step craton_ndp signoff run signoff/craton_ndp.toml -j "$jobs" &
 step layout-targets make layout-targets
-step flat-timing make flat-timing
 step targets-selftest make targets-selftest
 step scan-shift-ndp_rank scripts/scan_shift.sh ndp_rank --db build/ndp_rank/final.odb
 step scan-shift-craton_ndp scripts/scan_shift.sh craton_ndp --db build/craton_ndp/final.odb --child-db build/ndp_rank/final.odb
 step fourstate make fourstate
 wait
+step flat-timing make flat-timing
 
 failed=0
 : > "$out/summary.txt"

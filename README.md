@@ -9,57 +9,67 @@ placed four times, and a top level (`craton_ndp`) with 16 SRAMs.
 
 ![craton_ndp routed: the top with its four partitions and 16 memories](runs/craton_ndp_routed.png)
 
-The top as routed in the run of 5f93357, drawn from its GDS by
+The top as routed in the run of e4d7979, drawn from its GDS by
 `flow/gds_image.py`. The partition alone is in `runs/ndp_rank_routed.png`.
 
 ## Status
 
 **Not signed off.** The partition `ndp_rank` is signed off: its whole
 `signoff` run says SIGNOFF PASS on the layout of the flow of 5f93357
-(configuration of d59f01c, figures recorded in 927d5ed). The top
-`craton_ndp` is not: rebuilt on that partition with the same flow, it misses
-setup and hold, the clock-pin slew limit, Liberty's slew limit, both
-insertion caps and the hold-buffer budget. RTL is frozen at 2ad070e.
+(figures recorded in 927d5ed), and a clean checkout rebuilt that layout byte
+for byte and passed again (checkout of 6d32f7c). The top `craton_ndp`, built
+on that partition with the flow of e4d7979, passes every timing check of
+sign-off in both modes at SS, TT and FF (setup +1.2 ps, hold +10.0 ps) and
+DRC, LVS, IR, power and routing, but its whole run says SIGNOFF FAIL: clock-pin
+slew at TT misses on one pin and Liberty slew at SS on 20 pins; the timing
+check failed only on its own pending row, now gone, and the levels check on
+a partition GDS whose header dates were written again after the partition's
+run. Both insertion caps, the top's hold-buffer budget and flat timing are
+missed (flat, the ranks' DFI inputs miss setup and hold). RTL is frozen at
+2ad070e.
 
 | Target | Specification | Measured | Commit and run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | PASS, 26 checks | layout 5f93357, whole run with record (927d5ed) |
-| Sign-off, top | SIGNOFF PASS | OPEN: slack, clocks (clock-pin slew at TT, 101 pins) and electrical; power, grid, routing, IR and levels pass | top of 5f93357 on that partition, run without DRC and LVS; last whole run on the partition of b04a333 |
+| Sign-off, partition | SIGNOFF PASS | PASS, 26 checks; PASS again from a clean checkout | layout 5f93357, whole run with record (927d5ed); clean checkout of 6d32f7c |
+| Sign-off, top | SIGNOFF PASS | FAIL: open clocks (clock-pin slew at TT, 1 pin) and electrical (Liberty slew at SS, 20 pins); failed record (new figures, not recorded), slack (every timing item passes; only the stale pending row failed) and levels (the partition's GDS was written again after its run, header dates only; `--only levels` passes on the GDS that the clean checkout's run judged); 25 checks pass, DRC and LVS among them | top of e4d7979, whole run |
 | Setup, partition (func, SS) | no negative slack | +10.1 ps | partition run with record (927d5ed) |
 | Hold, partition (both modes, SS/TT/FF) | no negative slack | +1.9 ps (shift, FF) | partition run with record (927d5ed); `make hold-reports` agrees |
-| Setup, top (func, SS) | no negative slack | -94.7 ps, 60 endpoints (`host_res_ready` into the result-read clock gates) | top of 5f93357, sign-off run without DRC and LVS |
-| Hold, top | no negative slack | -40.7 ps in shift mode at SS (a scan input into `u_rank3`); -16.8 ps at FF (an SRAM address input) | top of 5f93357, sign-off run without DRC and LVS |
-| Insertion, partition sinks | at most 590 ps | 512 ps at the tree stage (pins 307 ps plus the views' 205 ps); not yet read flat | top of 5f93357, tree stage |
-| Insertion, top sinks | at most 350 ps | missed: top core_clk flops 503 ps at the tree stage (host_clk 365, cfg_clk 324, dfi_clk 321 to 347 ps) | top of 5f93357, tree stage (runs/clock_windows.rst) |
-| Skew per domain | 80 ps | partition: sign-off's clocks check passes; top: not read flat on the newest top (81.5 to 130.2 ps on f7016fa) | partition run 927d5ed; flat timing of f7016fa |
-| Skew across the hierarchy | 100 ps | missed at the tree stage: cfg_clk flops at 324 ps against the partitions' core_clk flops at 512 ps; not yet read flat | top of 5f93357, tree stage |
-| Hold buffers | 8% partition, 10% top | partition 1.61%; top 18.25% (missed; top to partition 4,139 of 8,133) | `make layout-targets` and hold-buffer report, 5f93357 |
-| Utilization | 58% partition, 52% top | partition 57.20%; top 52.68% | `make layout-targets`, 5f93357 |
-| Die area | 11,820.5 um2 partition, 128,816.3 um2 top | partition 11,791.4 um2; top 126,645.4 um2 | `make layout-targets`, 5f93357 |
-| Static IR drop | 1.0% partition, 2.0% top | met at both levels, fed over every pin shape of their rails, not bumps | partition run 927d5ed; top whole run on the partition of b04a333 |
-| DRC, LVS | clean | pass at both levels (LVS traced; the kit has no deck) | partition run 927d5ed; top whole run on the partition of b04a333 |
+| Setup, top (both modes, SS/TT/FF) | no negative slack | +1.2 ps (func, SS) | top of e4d7979, whole run |
+| Hold, top (both modes, SS/TT/FF) | no negative slack | +10.0 ps (shift, FF); func FF +10.4, func SS +34.7 | top of e4d7979, whole run |
+| Clock-pin slew at TT | 60 ps | partition met; top 84.5 ps on 1 of 4,766 pins (a lockup latch), was 210.8 ps on 101 | top of e4d7979, whole run |
+| Liberty slew | 320 ps | partition met; top 454.3 ps at SS on 20 pins (buffers of the last slew repair), was 64 pins | top of e4d7979, whole run |
+| Insertion, partition sinks | at most 590 ps | met flat at SS: 505.9 to 576.5 ps | `make flat-timing`, top of e4d7979 |
+| Insertion, top sinks | at most 350 ps | missed flat at SS: core_clk 497.6 ps, host_clk 377.3, dfi_clk1 to 3 354.4 to 394.9 (cfg_clk 300.6 and dfi_clk0 332.6 met) | `make flat-timing`, top of e4d7979 (runs/clock_windows.rst) |
+| Skew per domain, across the hierarchy | 80 ps, 100 ps | per domain met flat at SS: top 12.0 to 69.4 ps, ranks 15.9 to 35.4 ps; across the hierarchy missed: 279.8 ps | `make flat-timing`, top of e4d7979 |
+| Hold buffers | 8% partition, 10% top | partition 1.61%; top 16.11% (missed; 7,605 buffers, 775.8 um2) | `make layout-targets`, partition 5f93357, top e4d7979 |
+| Utilization | 58% partition, 52% top | partition 57.20%; top 52.90% | `make layout-targets`, 5f93357 and e4d7979 |
+| Die area | 11,820.5 um2 partition, 128,816.3 um2 top | partition 11,791.4 um2; top 126,645.4 um2 | `make layout-targets`, 5f93357 and e4d7979 |
+| Static IR drop | 1.0% partition, 2.0% top | met at both levels, fed over every pin shape of their rails, not bumps | partition run 927d5ed; top of e4d7979, whole run |
+| DRC, LVS | clean | pass at both levels (LVS traced; the kit has no deck) | partition run 927d5ed; top of e4d7979, whole run |
 | Bench, throughput | every run passes, 88% of lane rate | 16 of 16; 91.4% (114.3 per 1,000 cycles) | partition run 927d5ed |
 | Release acknowledge | within 12 host_clk cycles | 4.59 cycles at most | partition run 927d5ed |
 | Mutants, coverage | 26 of 30 and 14 of 20, 90% | 27 of 30 and 17 of 20; 99.2% line, 98.0% branch | 0a14fa9 |
 | `REDUCE_LANES` range | 4, 8 and 16 | 8 passes all 12 bench runs; 16 passes 10 of 12 (throughput goals, as the specification states) | `make lanes-check`, 13b1bbd |
 
-The partition's shift-mode hold at FF, which missed by 1.2 ps on the
-flow of 60ae4bc, was traced to the flow's own timing sessions: OpenSTA
-passes no clock through a clock gate whose SE pin is held, and in shift
-mode `test_mode` holds every gate's SE, so the flow never timed the gated
-registers and chose its port reference without them
-(`runs/partition_shift_hold.rst`). The flow's shift sessions and the hold
-report now leave the gates open and read the extraction first, and both
-agree with sign-off.
+The top's last misses came from its ECO sessions, which repaired against
+port-delay reference registers chosen on clock wires that their last
+session then routed again, and from BUFx8 leaf delay buffers driving whole
+leaves. Four closing rounds on the routed layout, one mode and corner a
+session, then four trim rounds on their routed extraction, took setup at SS
+from -94.7 to +1.2 ps and hold from -40.7 to +10.0 ps; a BUFx24 leaf delay
+cell and a split of far-flung leaves took clock-pin slew from 101 pins to
+one (`runs/top_closing.rst`). What remains: the trim round's slew repair
+reads no parasitics for the nets that it makes, and one lockup latch stands
+105 um from its leaf buffer.
 
 At the top, the insertion cap keeps the top's flops near 320 to 350 ps
 while the partitions' flops stand near 510 to 570 ps, because the trunk to
 the partition pins takes about 300 ps (its nets route mostly on M4). Every
-input into the partitions then takes hold delay at FF, which is half of the
-top's hold buffers, and the long delay chains on the DFI and host inputs
-break setup. `runs/clock_windows.rst` records the attempts on the trunk and
-what is next; `signoff/pending` lists every open check with its figure and
-cause, and `runs/status.rst` keeps the longer account of earlier runs.
+input into the partitions then takes hold delay at FF, which is most of the
+top's hold buffers. `runs/clock_windows.rst` records the attempts on the
+trunk and what is next; `signoff/pending` lists every open check with its
+figure and cause, and `runs/status.rst` keeps the longer account of earlier
+runs.
 
 `make ci` passed on a fresh clone of b48ab43 with an empty HOME: 12 of 12
 steps in 884 s (892 s wall), while the top's sign-off ran beside it.
