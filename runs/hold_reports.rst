@@ -118,3 +118,42 @@ Memory inputs, scan shift and partition-to-top paths take two thirds of the
 top's hold buffers, which the clock windows of the specification address by
 the memory lead and by bringing the partitions' sinks within 100 ps of the
 top's.
+
+Top of e4d7979
+--------------
+
+``make hold-reports-craton_ndp`` on the top's final database of e4d7979 with
+the extraction of its whole sign-off run, the partition of 5f93357 for the
+flat figures (scripts of cc665cc). The per-level figures pass; the flat
+figures and the hold-buffer share miss, so the target fails.
+
+==================== ========= ========= =========
+Hold WNS, ps         SS        TT        FF
+==================== ========= ========= =========
+func                 +34.7     +18.4     +10.0
+shift                +10.4     +13.9     +10.0
+==================== ========= ========= =========
+
+Sign-off read +10.4 ps in functional mode at FF and +11.1 ps in shift mode
+at SS on the same layout; the report times the ports without sign-off's
+port driver.
+
+Flat, the ranks' dfi_clk0 and dfi_clk1 miss hold in functional mode (-134.4
+ps at SS, -111.2 at TT, -105.6 at FF; dfi_clk2 -1.7 at FF) and scan_clk
+misses in shift mode (-185.3, -132.7 and -106.1 ps), for the reason given
+under flat_timing in ``signoff/pending``.
+
+=========================== ======== =========
+Hold buffers by class       Count    Area, um2
+=========================== ======== =========
+top to partition            3,882    396.2
+scan shift                  1,192    121.4
+memory input                1,138    116.1
+other                       647      66.0
+two-clock memory write      507      51.7
+partition to top            193      19.7
+synchronizer                46       4.7
+Total                       7,605    775.8
+=========================== ======== =========
+
+The share is 16.11% against 10% (18.25% on 5f93357).
