@@ -36,10 +36,12 @@ State of the levels:
   checkout's run judged), and the record check on figures not yet
   recorded. ``make flat-timing`` and the hold-buffer share miss
   (``signoff/pending``).
+* ``make hold-reports-craton_ndp`` and ``make handoff`` ran on cc665cc over
+  the top of e4d7979 and the partition of 5f93357; the top's per-level hold
+  passes, its flat hold and hold-buffer share miss (``runs/hold_reports.rst``).
 * Not run on one commit: ``make -j2 signoff`` from a clean checkout at both
-  levels (the top's build alone takes about three hours on 15 cores, more
-  than was left), ``make handoff``, and no ``--release`` run at either
-  level.
+  levels (the top's build alone took about three hours on 15 cores, more
+  than was left), and no ``--release`` run at either level.
 
 Open items: clock-pin slew on one lockup latch and Liberty slew on 20 pins
 at the top, both insertion caps and the skew across the hierarchy, the

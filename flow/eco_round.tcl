@@ -6,9 +6,11 @@
 # sign-off sees. A round keeps every wire that its repairs leave alone,
 # takes off the wires of the nets that they change, and gives those nets new
 # global-route guides incrementally. The last session routes them in detail
-# (eco_round_route). A net changed in an earlier round reads as unannotated
-# in the later ones, which then count its pins' load alone.
-# Stage scripts: flow/eco_close.tcl.
+# (eco_round_route). A net that an earlier round split keeps its old wire in
+# the extraction that the later rounds read, and a net that a round makes
+# has none, so its slew repair counts the pins' load alone; the trim rounds
+# (flow/eco_trim.tcl) leave the earlier rounds' nets out of what they read.
+# Stage scripts: flow/eco_close.tcl, flow/eco_trim.tcl.
 
 # Loads stage from at the corners, each corner a scene of its own, with
 # the extraction of stage spef read into each corner ahead of the constraints

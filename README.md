@@ -71,8 +71,8 @@ trunk and what is next; `signoff/pending` lists every open check with its
 figure and cause, and `runs/status.rst` keeps the longer account of earlier
 runs.
 
-`make ci` passed on a fresh clone of b48ab43 with an empty HOME: 12 of 12
-steps in 884 s (892 s wall), while the top's sign-off ran beside it.
+`make ci` passed on a fresh clone of cc665cc with an empty HOME: 12 of 12
+steps in 911 s (919 s wall), beside the top's hold reports and hand-off.
 
 ## Building
 
@@ -86,7 +86,7 @@ pytest and numpy, and the ASAP7 platform of OpenROAD-flow-scripts at
 |---|---|
 | `make ci` | the test command: bench and design checks at both levels, model tests, the partition through global placement with its floorplan and scan check, and the early constraint checks |
 | `make rank-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of one level |
-| `make rank-final`, `make top-final` | the level on through its clock tree, global and detailed route, the three ECO sessions (functional-mode hold on the extracted route, shift-mode hold at FF alone, then shift-mode hold at SS and FF and a full reroute), at the top four closing rounds on the routed layout (functional mode at SS and FF, shift mode at FF and SS, each routing only its changed nets), and fill to its GDS and routed picture; detailed routing and the ECO sessions that route run at 8 threads in the partition and 12 at the top |
+| `make rank-final`, `make top-final` | the level on through its clock tree, global and detailed route, the three ECO sessions (functional-mode hold on the extracted route, shift-mode hold at FF alone, then shift-mode hold at SS and FF and a full reroute), at the top four closing rounds on the routed layout (functional mode at SS and FF, shift mode at FF and SS, one session each, whose changed nets alone are routed again) and four trim rounds the same way on their routed extraction, and fill to its GDS and routed picture; detailed routing and the ECO sessions that route run at 8 threads in the partition and 12 at the top |
 | `make rank-abstract` | the partition's LEF and its Liberty views at SS, TT and FF, one OpenROAD session each, from the routed database |
 | `make -j2 signoff` | every level to GDS from a clean checkout, then `scripts/signoff_all.sh`: the whole `signoff` run of each level and the project's own scripts below; the partition's run goes beside the top's build, and the top's beside the scripts; the summary goes to `build/signoff/summary.txt` |
 | `make layout-targets`, `make flat-timing`, `make targets-selftest` | utilization, die outline, hold-buffer and SLVT shares on each level's final database; flat setup and hold of the whole hierarchy in sta at SS, TT and FF in both modes; each script run on its bad input (`doc/checks.rst`) |
