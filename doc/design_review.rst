@@ -249,9 +249,9 @@ sections of the specification). That change has not been reviewed yet.
        registers early and the top's late would leave margin; that is not
        done.
      - flat timing (``skew_hierarchy``), sign-off setup and hold
-     - open: the top of 5f93357 puts its cfg_clk flops at 323.7 ps and
-       the partitions' core_clk flops at 512.1 ps at the tree stage, 188 ps
-       apart (Top rebuilt on the signed-off partition); not yet read flat
+     - open: read flat on the top of e4d7979, the skew across the
+       hierarchy is 279.8 ps at SS against 100 (cfg_clk flops near 300 ps,
+       the ranks' flops up to 576.5 ps; Top closing rounds and leaf slew)
    * - DR-21
      - Memory clock pins scheduled 30 to 40 ps early stand at 280 ps, 140 ps
        before the latest partition sink and 70 ps (95 ps with OCV) before
@@ -270,9 +270,9 @@ sections of the specification). That change has not been reviewed yet.
      - Estimate revised to 1,100 to 1,700 cells, at most 140 um2, with the
        reset paths named. The top owns the cells.
      - hold-buffer report by class
-     - open: the top of 5f93357 has 4,139 top-to-partition hold buffers
-       (422.4 um2), since the gap is about 190 ps rather than 100 (Top
-       rebuilt on the signed-off partition)
+     - open: the top of e4d7979 has 3,882 top-to-partition hold buffers
+       (396.2 um2; 4,139 on 5f93357), since the gap is about 190 ps rather
+       than 100 (Hold reports, Top of e4d7979)
    * - DR-23
      - The specification said that only the partition's spread remains in
        shift mode. Every tree is scan_clk there, so the whole top-to-partition
