@@ -6,8 +6,8 @@
 # extraction, and route only what they change. Each mode and corner gets a
 # session of its own, since sign-off picks each corner's reference register
 # alone:
-#   eco_close_func_ss   functional mode at SS: Liberty slew and capacitance,
-#                       setup, hold
+#   eco_close_func_ss   functional mode at SS: clock wires, Liberty slew
+#                       and capacitance, setup, hold
 #   eco_close_func_ff   functional hold at FF
 #   eco_close_shift_ff  shift-mode hold at FF
 #   eco_close_shift_ss  shift-mode hold at SS
@@ -24,7 +24,8 @@ set hold_repair {
 }
 set rounds [dict create \
   eco_close_func_ss [list eco func SS "
-    repair_design -max_utilization \$max_utilization
+    repair_clock_wires \$clock_sink_slew \$clock_pin_slew \$clock_wire_cell
+    repair_design -slew_margin \$round_slew_margin -max_utilization \$max_utilization
     repair_timing -setup -setup_margin \$setup_margin -skip_pin_swap -skip_gate_cloning -max_utilization \$max_utilization
     $hold_repair"] \
   eco_close_func_ff [list eco_close_func_ss func FF $hold_repair] \

@@ -8,9 +8,24 @@
 # global-route guides incrementally. The last session routes them in detail
 # (eco_round_route). A net that an earlier round split keeps its old wire in
 # the extraction that the later rounds read, and a net that a round makes
-# has none, so its slew repair counts the pins' load alone; the trim rounds
+# has none and is read on placement estimates; the trim rounds
 # (flow/eco_trim.tcl) leave the earlier rounds' nets out of what they read.
 # Stage scripts: flow/eco_close.tcl, flow/eco_trim.tcl.
+
+# Settings of the rounds
+# The resizer's slew repair reads placement estimates, never the
+# extraction: on the closing rounds of the top of e4d7979 a 315-um net into
+# the four ranks read 226 ps estimated and 354 ps extracted at SS
+# (place2284/Y), against Liberty's 320 ps. A slew margin of 15% repaired
+# every such net there, with 75 buffers and resizes in place of 15.
+set round_slew_margin 15
+# Clock pins: the 60 ps of slew at TT on flop and latch clock pins is held
+# at SS, which reads above TT on each of them on that top (86.7 against
+# 84.5 ps at the worst, a wire-bound pin), less 10 ps; every other pin of
+# the clock network to Liberty's 320 ps less the slew margin
+set clock_sink_slew 50.0
+set clock_pin_slew 272.0
+set clock_wire_cell BUFx8_ASAP7_75t_SL
 
 # Loads stage from at the corners, each corner a scene of its own, with
 # the extraction of stage spef read into each corner ahead of the constraints
@@ -28,6 +43,11 @@ proc eco_round_load {from spef mode corners} {
     }
   }
   read_db $out_dir/$from.odb
+  # Estimates first, so that a net which the extraction lacks (one that a
+  # round makes, or that a trim round leaves out) has wires and not its
+  # pins' load alone; the extraction then replaces them on every net it has
+  set_wire_estimates
+  estimate_parasitics -placement
   foreach corner $corners {
     read_spef -corner $corner $out_dir/$spef.spef
   }
@@ -41,7 +61,6 @@ proc eco_round_load {from spef mode corners} {
   } else {
     read_constraints $::env(SDC)
   }
-  set_wire_estimates
   set_dont_use $dont_use_cells
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 }
@@ -188,4 +207,64 @@ proc eco_round_route {name corners} {
     read_spef -corner $corner $out_dir/$name.spef
   }
   return [list $unrouted $route_violations]
+}
+
+# Clock wires
+# A pin of the clock network whose slew on the extraction passes its limit
+# hangs too far out on its wire: it gets a repeater of master halfway
+# between the wire's driver and the pin, which takes that pin alone. Clock
+# pins of flops and latches are held to sink_limit, every other pin in the
+# clock network to pin_limit, both in ps at the round's corner. The
+# memories' clock pins take the pin limit: each hangs on a BUFx4 of its own,
+# so their slew follows that driver and reads about 1.5 times TT's at SS
+# (64.9 against 43.5 ps on the top of e4d7979). Returns the count of
+# repeaters.
+proc repair_clock_wires {sink_limit pin_limit master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set sinks [get_full_name $pin] 1
+  }
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {$driver_pin eq "NULL" || ![sta::is_clock $driver_pin]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set name [get_full_name $pin]
+      set sink [expr {[dict exists $sinks $name] && ![[[$iterm getInst] getMaster] isBlock]}]
+      set limit [expr {$sink ? $sink_limit : $pin_limit}]
+      set slew [get_property $pin slew_max]
+      if {$slew > $limit} {
+        lappend far [list $pin $name $slew $limit $driver $iterm]
+      }
+    }
+  }
+  set added 0
+  foreach entry $far {
+    lassign $entry pin name slew limit driver iterm
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [$iterm getAvgXY] found x1 y1
+    set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+    set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+    incr added
+    insert_buffer -buffer_cell $master -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name clock_wire_$added -net_name clock_wire_net
+    puts [format "repair_clock_wires: %s at %.1f ps (at most %.1f), repeater at (%.1f, %.1f), now %.1f ps" \
+      $name $slew $limit $x $y [get_property $pin slew_max]]
+  }
+  return $added
 }

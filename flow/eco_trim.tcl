@@ -6,9 +6,8 @@
 # 55.5 ps of hold at an SRAM's write data where the routed layout has
 # -9.6 ps. These rounds start from the routed and extracted closing rounds
 # and take the nets that each earlier round changed out of the extraction
-# that the next reads, so those nets count their pins' load alone, which
-# reads their data paths early and their hold short:
-#   eco_trim_func_ss   functional mode at SS: slew, setup, hold
+# that the next reads, so those nets are read on placement estimates:
+#   eco_trim_func_ss   functional mode at SS: clock wires, slew, setup, hold
 #   eco_trim_func_ff   functional hold at FF
 #   eco_trim_shift_ff  shift-mode hold at FF
 #   eco_trim_shift_ss  shift-mode hold at SS
@@ -26,7 +25,8 @@ set hold_repair {
 }
 set rounds [dict create \
   eco_trim_func_ss [list eco_close_route func SS "
-    repair_design -max_utilization \$max_utilization
+    repair_clock_wires \$clock_sink_slew \$clock_pin_slew \$clock_wire_cell
+    repair_design -slew_margin \$round_slew_margin -max_utilization \$max_utilization
     repair_timing -setup -setup_margin \$setup_margin -skip_pin_swap -skip_gate_cloning -max_utilization \$max_utilization
     $hold_repair"] \
   eco_trim_func_ff [list eco_trim_func_ss func FF $hold_repair] \

@@ -7,10 +7,16 @@
 # timing on the top's run. Every step
 # runs even after a failure. The second fails unless each level says SIGNOFF
 # PASS and every script passes; a partition run that is missing or has no
-# verdict counts as a failure.
+# verdict counts as a failure. With RECORD=1 each level's run also writes
+# its main figures into runs/signoff.csv (signoff's --record), to be
+# committed after a change that moves them.
 set -uo pipefail
 
 jobs=${SIGNOFF_JOBS:-8}
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
 out=build/signoff
 mkdir -p "$out"
 
@@ -43,7 +49,7 @@ step() {
 
 if [ "${1:-}" = partition ]; then
   rm -f "$out/ndp_rank.result"
-  step ndp_rank signoff run signoff/ndp_rank.toml -j "$jobs"
+  step ndp_rank signoff run signoff/ndp_rank.toml -j "$jobs" "${record[@]}"
   cat "$out/ndp_rank.result"
   grep -q ' SIGNOFF PASS ' "$out/ndp_rank.result"
   exit $?
@@ -56,7 +62,7 @@ done
 
 # The top's levels check reads the partition's run from its default folder.
 # Flat timing reads the top's run's netlist and extraction, so it follows it.
-step craton_ndp signoff run signoff/craton_ndp.toml -j "$jobs" &
+step craton_ndp signoff run signoff/craton_ndp.toml -j "$jobs" "${record[@]}" &
 step layout-targets make layout-targets
 step targets-selftest make targets-selftest
 step scan-shift-ndp_rank scripts/scan_shift.sh ndp_rank --db build/ndp_rank/final.odb
