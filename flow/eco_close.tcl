@@ -7,7 +7,7 @@
 # session of its own, since sign-off picks each corner's reference register
 # alone:
 #   eco_close_func_ss   functional mode at SS: clock wires, Liberty slew
-#                       and capacitance, setup, hold
+#                       and capacitance, setup, hold; writes the setup guard
 #   eco_close_func_ff   functional hold at FF
 #   eco_close_shift_ff  shift-mode hold at FF
 #   eco_close_shift_ss  shift-mode hold at SS
@@ -22,15 +22,23 @@ set hold_repair {
   repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
   set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 }
+# After the functional round at SS, hold repairs keep off the nets that
+# had little setup slack there (setup_guard in flow/eco_round.tcl)
+set guard_file \$out_dir/eco_close_setup_guard.txt
+set guarded_hold_repair "
+  set guard \[read_setup_guard $guard_file\]
+  $hold_repair
+  release_setup_guard \$guard"
 set rounds [dict create \
   eco_close_func_ss [list eco func SS "
     repair_clock_wires \$clock_sink_slew \$clock_pin_slew \$clock_wire_cell
     repair_design -slew_margin \$round_slew_margin -max_utilization \$max_utilization
     repair_timing -setup -setup_margin \$setup_margin -skip_pin_swap -skip_gate_cloning -max_utilization \$max_utilization
-    $hold_repair"] \
-  eco_close_func_ff [list eco_close_func_ss func FF $hold_repair] \
-  eco_close_shift_ff [list eco_close_func_ff shift FF $hold_repair] \
-  eco_close_shift_ss [list eco_close_shift_ff shift SS $hold_repair]]
+    $hold_repair
+    write_setup_guard $guard_file \$setup_guard"] \
+  eco_close_func_ff [list eco_close_func_ss func FF $guarded_hold_repair] \
+  eco_close_shift_ff [list eco_close_func_ff shift FF $guarded_hold_repair] \
+  eco_close_shift_ss [list eco_close_shift_ff shift SS $guarded_hold_repair]]
 
 set stage $::env(STAGE)
 if {$stage eq "eco_close_route"} {

@@ -27,6 +27,15 @@ set clock_sink_slew 50.0
 set clock_pin_slew 272.0
 set clock_wire_cell BUFx8_ASAP7_75t_SL
 
+# A hold repair sees setup only in its own mode and corner. On the top of
+# 55ba71d the shift-mode trim round at FF put an HB4 (118 ps at SS) on the
+# input host_res_ready, where functional setup at SS then missed by
+# 115 ps. The functional round at SS writes every net whose driver has less
+# setup slack there than the largest hold cell's delay at SS and a margin,
+# and the later rounds of its set hold those nets (set_dont_touch), so
+# that their hold repairs go off those paths.
+set setup_guard 130.0
+
 # Loads stage from at the corners, each corner a scene of its own, with
 # the extraction of stage spef read into each corner ahead of the constraints
 proc eco_round_load {from spef mode corners} {
@@ -267,4 +276,71 @@ proc repair_clock_wires {sink_limit pin_limit master} {
       $name $slew $limit $x $y [get_property $pin slew_max]]
   }
   return $added
+}
+
+# Setup guard
+# Writes to file every signal net whose driver has under guard ps of setup
+# slack in the session's mode and corner; returns their count
+proc write_setup_guard {file guard} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    } elseif {[$net getBTermCount]} {
+      set pin [sta::find_pin [[lindex [$net getBTerms] 0] getName]]
+    } else {
+      continue
+    }
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $guard} {
+      lappend names [$net getName]
+    }
+  }
+  set out [open $file.tmp w]
+  puts $out [join $names \n]
+  close $out
+  file rename -force $file.tmp $file
+  return [llength $names]
+}
+
+# Holds the nets that file names (dont_touch), skipping a net that a round
+# has split or removed since, and returns the held nets; release_setup_guard
+# frees them again before the database is written
+proc read_setup_guard {file} {
+  if {![file exists $file]} {
+    fail "no setup guard $file"
+  }
+  set in [open $file]
+  set names [split [string trim [read $in]] \n]
+  close $in
+  set block [ord::get_db_block]
+  set held {}
+  set missing 0
+  foreach name $names {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      incr missing
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  puts "setup guard: [llength $held] nets held from $file, $missing gone since"
+  return $held
+}
+
+proc release_setup_guard {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
 }
