@@ -184,16 +184,81 @@ ps at SS), and shift-mode hold misses by 185.3 ps at SS: flat, the port
 delays reference a flop inside the ranks near 600 ps, while the top's own
 run references its registers near 330 ps.
 
+Rounds of 55ba71d and 88b6d50
+-----------------------------
+
+Three causes read from the whole run of e4d7979 and from scratch sessions
+on its closing rounds' routed layout:
+
+* Liberty slew: the resizer's slew repair never reads the extraction. A net
+  that a round makes had no parasitics at all (``EST-0027``), and with
+  placement estimates a 315-um net into the four ranks read 226 ps at
+  ``place2284/Y`` where the extraction reads 354 ps. Every round now runs
+  ``estimate_parasitics -placement`` ahead of ``read_spef`` (the extraction
+  replaces the estimates on every net that it has), and the functional
+  rounds at SS repair slew with ``-slew_margin 15``: in the scratch session
+  that left one SS slew pin of 22, a clock net.
+* Clock-pin slew: the latch ``g_lockup[49]`` (86.7 ps at SS, 84.5 ps at TT)
+  and the memory clock buffer ``clock_memory_63`` (321.9 ps at its input at
+  SS) each hang over 100 um out on one wire. ``repair_clock_wires`` in the
+  functional rounds at SS puts a BUFx8 halfway along any clock wire whose
+  pin reads over 50 ps (flop and latch clock pins) or 272 ps (other clock
+  pins) on the extraction. In the main build folder it found those two
+  pins and no other; in the clean checkout below, only ``clock_memory_63``
+  (324.9 ps), since the latch's wire came out shorter there.
+* The first build with these (55ba71d, in the main build folder) ended with
+  functional setup at SS of -115.0 ps in the flow's own report: the
+  shift-mode trim round at FF had put an HB4 (118 ps at SS) on
+  ``host_res_ready``, where it can't see functional setup. The functional
+  round at SS of each set now writes every net with under 130 ps of setup
+  slack there (the setup guard), and the later rounds of the set hold those
+  nets while they repair hold (88b6d50). The same build then read setup
+  +1.2 ps and no slew miss in the flow's report.
+
+``RECORD=1 make -j2 signoff`` from a clean checkout of 88b6d50 (every top
+stage built in that folder; the partition's stages were up to date there
+from inputs of identical content):
+
+=========================== ====================================================
+Step                        Result
+=========================== ====================================================
+``ndp_rank`` sign-off        SIGNOFF PASS (1,477 s)
+``craton_ndp`` sign-off      SIGNOFF FAIL (4,073 s): clocks and electrical fail
+                             only because their pending rows stood with nothing
+                             failing under them; every other check passes or is
+                             N/A; figures recorded in ``runs/signoff.csv``
+layout-targets               FAIL: hold-buffer share 16.35% (7,774 buffers,
+                             792.8 um2) against 10%; utilization 52.92%
+flat-timing                  FAIL: the misses in ``signoff/pending``
+targets-selftest, scan       PASS
+shift (both levels),
+fourstate
+=========================== ====================================================
+
+Top figures of that run: setup +8.2 ps (functional, SS, into an index
+register file's write data), hold +10.1 ps (functional FF and shift FF),
++32.6 ps (functional SS), +13.4 ps (shift SS); clock-pin slew at TT 43.8 ps
+at the worst (``g_lockup[49]``, 84.5 ps before); Liberty slew at SS 304.7 ps
+at the worst, no pin over. The pending rows of both checks are removed; no
+whole run has judged the top since, and a ``signoff run --only
+electrical,clocks`` on that checkout was started and had not ended when
+these records were written.
+
+The top's place stage gave a database in the clean checkout that differs
+from the main build folder's, with the same input stamp (its global place
+is byte-identical); this was not traced, so the two builds' later figures
+differ by a few ps.
+
 What is next
 ------------
 
-* The rounds' slew repair should read placement estimates for the nets
-  that it makes: ``estimate_parasitics -placement`` ahead of ``read_spef``
-  keeps the extraction on every other net (tried in a scratch session, not
-  in the flow).
+* A whole run of the top without the two stale rows, for SIGNOFF PASS.
+* The hold-buffer share, flat timing and the insertion caps, each with
+  three attempts recorded (``runs/clock_windows.rst``).
 * The leaf split should hang both groups of a far-flung leaf near their
   flops, or leaf balancing should place its delay buffer at its flops'
-  centre, so that no clock pin stands 105 um from its buffer.
+  centre, so that the tree stage itself leaves no clock pin far out on its
+  wire; the rounds' repeaters mend it after routing.
 * The first attempt at routing, which routed each round in its own
   session, once stopped at a pin without access point (DRT-1231) where the
   kept wires crowded a new buffer; the rounds' single route has not met it.

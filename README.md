@@ -9,58 +9,55 @@ placed four times, and a top level (`craton_ndp`) with 16 SRAMs.
 
 ![craton_ndp routed: the top with its four partitions and 16 memories](runs/craton_ndp_routed.png)
 
-The top as routed in the run of e4d7979, drawn from its GDS by
+The top as routed from a clean checkout of 88b6d50, drawn from its GDS by
 `flow/gds_image.py`. The partition alone is in `runs/ndp_rank_routed.png`.
 
 ## Status
 
-**Not signed off.** The partition `ndp_rank` is signed off: its whole
-`signoff` run says SIGNOFF PASS on the layout of the flow of 5f93357
-(figures recorded in 927d5ed), and a clean checkout rebuilt that layout byte
-for byte and passed again (checkout of 6d32f7c). The top `craton_ndp`, built
-on that partition with the flow of e4d7979, passes every timing check of
-sign-off in both modes at SS, TT and FF (setup +1.2 ps, hold +10.0 ps) and
-DRC, LVS, IR, power and routing, but its whole run says SIGNOFF FAIL: clock-pin
-slew at TT misses on one pin and Liberty slew at SS on 20 pins; the timing
-check failed only on its own pending row, now gone, and the levels check on
-a partition GDS whose header dates were written again after the partition's
-run. Both insertion caps, the top's hold-buffer budget and flat timing are
-missed (flat, the ranks' DFI inputs miss setup and hold). RTL is frozen at
-2ad070e.
+**Not signed off.** `RECORD=1 make -j2 signoff` ran from a clean checkout
+of 88b6d50 (its partition stages built earlier in that folder from inputs
+of identical content; every top stage built there). The partition
+`ndp_rank` says SIGNOFF PASS again. The top `craton_ndp` passes every check
+of sign-off: every timing item in both modes at SS, TT and FF (setup
++8.2 ps, hold +10.1 ps), clock-pin slew (43.8 ps at TT), Liberty slew
+(304.7 ps at SS), DRC, LVS, IR, power, routing and levels, with its figures
+recorded. Its whole run still said SIGNOFF FAIL, only because the pending
+rows of the clocks and electrical checks were left in while nothing under
+them failed (signoff asks for their removal); the rows are removed, and no
+whole run has judged the top since. The project's own scripts fail on the
+hold-buffer share at the top (16.35% against 10%) and on flat timing and the
+insertion caps, each after three recorded attempts (`signoff/pending`).
+RTL is frozen at 2ad070e.
 
 | Target | Specification | Measured | Commit and run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | PASS, 26 checks; PASS again from a clean checkout | layout 5f93357, whole run with record (927d5ed); clean checkout of 6d32f7c |
-| Sign-off, top | SIGNOFF PASS | FAIL: open clocks (clock-pin slew at TT, 1 pin) and electrical (Liberty slew at SS, 20 pins); failed record (new figures, not recorded), slack (every timing item passes; only the stale pending row failed) and levels (the partition's GDS was written again after its run, header dates only; `--only levels` passes on the GDS that the clean checkout's run judged); 25 checks pass, DRC and LVS among them | top of e4d7979, whole run |
+| Sign-off, partition | SIGNOFF PASS | PASS, 26 checks; PASS again in `make -j2 signoff` from a clean checkout | layout 5f93357, whole run with record (927d5ed); clean checkout of 88b6d50 |
+| Sign-off, top | SIGNOFF PASS | FAIL on the pending rows of clocks and electrical alone, whose checks passed (rows now removed); 26 checks pass, record written | clean checkout of 88b6d50, whole run with `--record` |
 | Setup, partition (func, SS) | no negative slack | +10.1 ps | partition run with record (927d5ed) |
 | Hold, partition (both modes, SS/TT/FF) | no negative slack | +1.9 ps (shift, FF) | partition run with record (927d5ed); `make hold-reports` agrees |
-| Setup, top (both modes, SS/TT/FF) | no negative slack | +1.2 ps (func, SS) | top of e4d7979, whole run |
-| Hold, top (both modes, SS/TT/FF) | no negative slack | +10.0 ps (shift, FF); func FF +10.4, func SS +34.7 | top of e4d7979, whole run |
-| Clock-pin slew at TT | 60 ps | partition met; top 84.5 ps on 1 of 4,766 pins (a lockup latch), was 210.8 ps on 101 | top of e4d7979, whole run |
-| Liberty slew | 320 ps | partition met; top 454.3 ps at SS on 20 pins (buffers of the last slew repair), was 64 pins | top of e4d7979, whole run |
-| Insertion, partition sinks | at most 590 ps | met flat at SS: 505.9 to 576.5 ps | `make flat-timing`, top of e4d7979 |
-| Insertion, top sinks | at most 350 ps | missed flat at SS: core_clk 497.6 ps, host_clk 377.3, dfi_clk1 to 3 354.4 to 394.9 (cfg_clk 300.6 and dfi_clk0 332.6 met) | `make flat-timing`, top of e4d7979 (runs/clock_windows.rst) |
-| Skew per domain, across the hierarchy | 80 ps, 100 ps | per domain met flat at SS: top 12.0 to 69.4 ps, ranks 15.9 to 35.4 ps; across the hierarchy missed: 279.8 ps | `make flat-timing`, top of e4d7979 |
-| Hold buffers | 8% partition, 10% top | partition 1.61%; top 16.11% (missed; 7,605 buffers, 775.8 um2) | `make layout-targets`, partition 5f93357, top e4d7979 |
-| Utilization | 58% partition, 52% top | partition 57.20%; top 52.90% | `make layout-targets`, 5f93357 and e4d7979 |
-| Die area | 11,820.5 um2 partition, 128,816.3 um2 top | partition 11,791.4 um2; top 126,645.4 um2 | `make layout-targets`, 5f93357 and e4d7979 |
-| Static IR drop | 1.0% partition, 2.0% top | met at both levels, fed over every pin shape of their rails, not bumps | partition run 927d5ed; top of e4d7979, whole run |
-| DRC, LVS | clean | pass at both levels (LVS traced; the kit has no deck) | partition run 927d5ed; top of e4d7979, whole run |
+| Setup, top (both modes, SS/TT/FF) | no negative slack | +8.2 ps (func, SS) | clean checkout of 88b6d50, whole run |
+| Hold, top (both modes, SS/TT/FF) | no negative slack | +10.1 ps (func and shift, FF); func SS +32.6, shift SS +13.4 | clean checkout of 88b6d50, whole run |
+| Clock-pin slew at TT | 60 ps | partition met; top 43.8 ps (was 84.5 on e4d7979) | clean checkout of 88b6d50, whole run |
+| Liberty slew | 320 ps | partition met; top 304.7 ps at SS (was 454.3 on 20 pins on e4d7979) | clean checkout of 88b6d50, whole run |
+| Insertion, partition sinks | at most 590 ps | met flat at SS (505.9 to 576.5 ps on e4d7979) | `make flat-timing`, top of e4d7979 |
+| Insertion, top sinks | at most 350 ps | missed flat at SS: core_clk 490.6 ps, host_clk 386.5, dfi_clk1 to 3 359.9 to 383.9 (cfg_clk and dfi_clk0 met) | `make flat-timing` in `make signoff`, clean checkout of 88b6d50 (runs/clock_windows.rst) |
+| Skew per domain, across the hierarchy | 80 ps, 100 ps | per domain met flat at SS; across the hierarchy missed: 277.0 ps | `make flat-timing` in `make signoff`, clean checkout of 88b6d50 |
+| Hold buffers | 8% partition, 10% top | partition 1.61%; top 16.35% (missed; 7,774 buffers, 792.8 um2) | `make layout-targets`, partition 5f93357, top from the clean checkout of 88b6d50 |
+| Utilization | 58% partition, 52% top | partition 57.20%; top 52.92% | `make layout-targets`, 5f93357 and clean checkout of 88b6d50 |
+| Die area | 11,820.5 um2 partition, 128,816.3 um2 top | partition 11,791.4 um2; top 126,645.4 um2 | `make layout-targets`, 5f93357 and clean checkout of 88b6d50 |
+| Static IR drop | 1.0% partition, 2.0% top | met at both levels, fed over every pin shape of their rails, not bumps | partition run 927d5ed; clean checkout of 88b6d50, whole run |
+| DRC, LVS | clean | pass at both levels (LVS traced; the kit has no deck) | partition run 927d5ed; clean checkout of 88b6d50, whole run |
 | Bench, throughput | every run passes, 88% of lane rate | 16 of 16; 91.4% (114.3 per 1,000 cycles) | partition run 927d5ed |
 | Release acknowledge | within 12 host_clk cycles | 4.59 cycles at most | partition run 927d5ed |
 | Mutants, coverage | 26 of 30 and 14 of 20, 90% | 27 of 30 and 17 of 20; 99.2% line, 98.0% branch | 0a14fa9 |
 | `REDUCE_LANES` range | 4, 8 and 16 | 8 passes all 12 bench runs; 16 passes 10 of 12 (throughput goals, as the specification states) | `make lanes-check`, 13b1bbd |
 
-The top's last misses came from its ECO sessions, which repaired against
-port-delay reference registers chosen on clock wires that their last
-session then routed again, and from BUFx8 leaf delay buffers driving whole
-leaves. Four closing rounds on the routed layout, one mode and corner a
-session, then four trim rounds on their routed extraction, took setup at SS
-from -94.7 to +1.2 ps and hold from -40.7 to +10.0 ps; a BUFx24 leaf delay
-cell and a split of far-flung leaves took clock-pin slew from 101 pins to
-one (`runs/top_closing.rst`). What remains: the trim round's slew repair
-reads no parasitics for the nets that it makes, and one lockup latch stands
-105 um from its leaf buffer.
+The top's last slew misses came from the closing rounds' slew repair, which
+judged new nets on no parasitics and the rest on placement estimates, and
+from two clock pins hung far out on one wire. The rounds now estimate every
+net under the extraction, repair slew with a 15% margin, put a repeater
+halfway along such clock wires, and keep their hold repairs off nets short
+of setup at SS in the functional round (`runs/top_closing.rst`).
 
 At the top, the insertion cap keeps the top's flops near 320 to 350 ps
 while the partitions' flops stand near 510 to 570 ps, because the trunk to
@@ -98,7 +95,10 @@ pytest and numpy, and the ASAP7 platform of OpenROAD-flow-scripts at
 
 Every stage writes its database under `build/<block>/` and reruns only when
 the content of its inputs changes. `THREADS` (default 4) is passed to every
-tool, and runs repeat exactly at a fixed thread count.
+tool. The partition's stages repeat byte for byte at a fixed thread count;
+the top's placement stage did not (the same input stamp gave a different
+database in two build folders, not traced), so the top's later figures
+differ between builds by a few ps.
 
 ## Documents
 
