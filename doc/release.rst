@@ -24,29 +24,29 @@ State of the levels:
   are the same, and make reran none of them after the checkout moved).
   ``make hold-reports-ndp_rank`` passes in both modes at SS, TT and FF, with
   1.61% hold buffers.
-* ``craton_ndp``: built to GDS on that partition with the flow of e4d7979
-  (its stages ran in one build folder across 6d32f7c and e4d7979, each
-  rerun where its inputs changed). Its whole run says SIGNOFF FAIL: every
-  timing item passes in both modes at SS, TT and FF (setup +1.2 ps, hold
-  +10.0 ps) and so do DRC, LVS, IR, power and routing, but clock-pin slew
-  at TT misses on one pin and Liberty slew at SS on 20, the timing check
-  failed only on its own pending row (since removed), the levels check on
-  a partition GDS whose header dates were written again after the
-  partition's run (``--only levels`` passes on the GDS that the clean
-  checkout's run judged), and the record check on figures not yet
-  recorded. ``make flat-timing`` and the hold-buffer share miss
+* ``craton_ndp``: ``RECORD=1 make -j2 signoff`` ran from a clean checkout
+  of 88b6d50; every top stage was built in that folder, and the partition's
+  stages were up to date there from inputs of identical content. The
+  partition's run says SIGNOFF PASS again. The top's run says SIGNOFF FAIL
+  only on the pending rows of the clocks and electrical checks, under which
+  nothing failed: every timing item passes in both modes at SS, TT and FF
+  (setup +8.2 ps, hold +10.1 ps), and so do clock-pin slew (43.8 ps at TT),
+  Liberty slew (304.7 ps at SS), DRC, LVS, IR, power, routing and levels;
+  its figures are recorded in ``runs/signoff.csv``. The two rows are
+  removed; no whole run has judged the top since. ``make layout-targets``
+  (hold-buffer share 16.35%) and ``make flat-timing`` fail
   (``signoff/pending``).
 * ``make hold-reports-craton_ndp`` and ``make handoff`` ran on cc665cc over
-  the top of e4d7979 and the partition of 5f93357; the top's per-level hold
-  passes, its flat hold and hold-buffer share miss (``runs/hold_reports.rst``).
-* Not run on one commit: ``make -j2 signoff`` from a clean checkout at both
-  levels (the top's build alone took about three hours on 15 cores, more
-  than was left), and no ``--release`` run at either level.
+  the top of e4d7979 and the partition of 5f93357, not on the top of
+  88b6d50; the top's per-level hold passed there, its flat hold and
+  hold-buffer share missed (``runs/hold_reports.rst``).
+* No ``--release`` run at either level: release 1.0 is not made, since the
+  release bars allow nothing open and the top's hold-buffer share, flat
+  timing and insertion caps are.
 
-Open items: clock-pin slew on one lockup latch and Liberty slew on 20 pins
-at the top, both insertion caps and the skew across the hierarchy, the
-top's hold-buffer share (16.11% against 10%), and flat timing
-(``signoff/pending``).
+Open items: both insertion caps and the skew across the hierarchy, the
+top's hold-buffer share (16.35% against 10%), flat timing
+(``signoff/pending``), and a whole run of the top without the stale rows.
 
 Building a release
 ------------------

@@ -410,3 +410,18 @@ otherwise.
        Liberty slew on 20 pins, the stale pending row of slack, levels on a
        rewritten partition GDS, record. Flat: insertion and cross-hierarchy
        skew missed. Record: Top closing rounds and leaf slew.
+   * - Top, clean checkout, ``RECORD=1 make -j2 signoff``
+     - 88b6d50
+     - both
+     - signoff, whole, both levels, with record; the project's scripts
+     - +8.2 (func, SS)
+     - 0
+     - +10.1 at FF (func and shift)
+     - not read
+     - 0 (kit deck)
+     - 7,774 hold buffers (16.35%)
+     - ``ndp_rank`` SIGNOFF PASS. ``craton_ndp`` SIGNOFF FAIL only on the
+       pending rows of clocks and electrical, under which nothing failed
+       (rows since removed); clock-pin slew 43.8 ps at TT, Liberty slew
+       304.7 ps at SS. layout-targets and flat-timing fail. Record: Top
+       closing rounds and leaf slew (rounds of 55ba71d and 88b6d50).
