@@ -33,7 +33,8 @@ State of the levels:
   (setup +8.2 ps, hold +10.1 ps), and so do clock-pin slew (43.8 ps at TT),
   Liberty slew (304.7 ps at SS), DRC, LVS, IR, power, routing and levels;
   its figures are recorded in ``runs/signoff.csv``. The two rows are
-  removed; no whole run has judged the top since. ``make layout-targets``
+  removed, and ``signoff run --only electrical,clocks`` on the same layout
+  then passes both; no whole run has judged the top since. ``make layout-targets``
   (hold-buffer share 16.35%) and ``make flat-timing`` fail
   (``signoff/pending``).
 * ``make hold-reports-craton_ndp`` and ``make handoff`` ran on cc665cc over

@@ -240,9 +240,9 @@ register file's write data), hold +10.1 ps (functional FF and shift FF),
 +32.6 ps (functional SS), +13.4 ps (shift SS); clock-pin slew at TT 43.8 ps
 at the worst (``g_lockup[49]``, 84.5 ps before); Liberty slew at SS 304.7 ps
 at the worst, no pin over. The pending rows of both checks are removed; no
-whole run has judged the top since, and a ``signoff run --only
-electrical,clocks`` on that checkout was started and had not ended when
-these records were written.
+whole run has judged the top since. ``signoff run --only
+electrical,clocks`` on that checkout without the two rows passed both (13
+and 28 items; SIGNOFF PARTIAL, as every ``--only`` run says).
 
 The top's place stage gave a database in the clean checkout that differs
 from the main build folder's, with the same input stamp (its global place

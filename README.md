@@ -23,8 +23,10 @@ of sign-off: every timing item in both modes at SS, TT and FF (setup
 (304.7 ps at SS), DRC, LVS, IR, power, routing and levels, with its figures
 recorded. Its whole run still said SIGNOFF FAIL, only because the pending
 rows of the clocks and electrical checks were left in while nothing under
-them failed (signoff asks for their removal); the rows are removed, and no
-whole run has judged the top since. The project's own scripts fail on the
+them failed (signoff asks for their removal). With the rows removed,
+`signoff run --only electrical,clocks` on the same layout passes both (28
+and 13 items, SIGNOFF PARTIAL as any `--only` run); no whole run has judged
+the top since. The project's own scripts fail on the
 hold-buffer share at the top (16.35% against 10%) and on flat timing and the
 insertion caps, each after three recorded attempts (`signoff/pending`).
 RTL is frozen at 2ad070e.
