@@ -70,8 +70,8 @@ trunk and what is next; `signoff/pending` lists every open check with its
 figure and cause, and `runs/status.rst` keeps the longer account of earlier
 runs.
 
-`make ci` passed on a fresh clone of cc665cc with an empty HOME: 12 of 12
-steps in 911 s (919 s wall), beside the top's hold reports and hand-off.
+`make ci` passed on a fresh clone of a8aa0f0 with an empty HOME: 12 of 12
+steps in 978 s (989 s wall).
 
 ## Building
 
