@@ -143,9 +143,13 @@ foreach mux $muxes {
 
 # 3. Spine
 # The channel lies between the top of the partition row and the lowest
-# memory above it. Each spine gets a row of its own there, 2.16 um from the
-# next, so that the repeaters don't compete for places, and its repeaters
-# stand at fixed sites every spine_spacing from its mux to its last tap.
+# memory above it. Each spine gets a row of its own there, and its
+# repeaters stand at fixed sites every spine_spacing from its mux to its
+# last tap. The rows lie in the bands that the M6 power straps leave free,
+# two to a band: a repeater under a strap pair put its net's global-route
+# guide in a row of 0.57-um cells that the straps fill on M6, and the
+# detailed router then took 56.5 um of core_clk's spine to M4 and global
+# route the whole of one dfi_clk2 spine net (runs/clock_spine.rst).
 # The rank clocks' spines end at the farthest rank pin. core_clk has a
 # second spine for the memory columns' taps, since their loads on the rank
 # spine made its stages 55 ps instead of 40.
@@ -198,13 +202,22 @@ foreach {clock row} {core_clk 0 dfi_clk0 -2 dfi_clk1 2 dfi_clk2 -4 dfi_clk3 4} {
 }
 lappend spines [list core_clk_columns core_clk 1 [tcl::mathfunc::max {*}$column_taps]]
 
+# Rows in the strap-free bands nearest the channel's middle, given to the
+# spines in the order of their row numbers
+set spine_rows [spine_rows [llength $spines] $clock_wire_layer [expr {$channel_low + 2.0}] [expr {$channel_high - 0.5}] $channel_middle]
+set spine_y {}
+foreach spine [lsort -integer -index 2 $spines] y $spine_rows {
+  dict set spine_y [lindex $spine 0] $y
+}
+puts "spine: rows [join [lmap {name y} $spine_y {format "%s %.2f" $name $y}] {, }] um"
+
 set spine_nets {}
 set spine_cells {}
 foreach spine $spines {
   lassign $spine name clock row end
   set mux_net [lindex [mux_nets $clock] 0]
   set start [lindex [iterm_location [$mux_net getFirstOutput]] 0]
-  set y [expr {$channel_middle + 1.08 * $row}]
+  set y [dict get $spine_y $name]
   set segments [expr {max(1, int(ceil(($end - $start) / $spine_spacing)))}]
   set net $mux_net
   set sections {}

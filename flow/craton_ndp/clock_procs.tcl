@@ -561,3 +561,58 @@ proc latest_memory_below {net} {
   }
   return $latest
 }
+
+# Rows for count spines between low and high (um): the bands that the power
+# straps on layer leave free, at least 3 um wide, nearest middle first, two
+# rows to a band at a third and two thirds of its width; ascending
+proc spine_rows {count layer low high middle} {
+  global db_block dbu
+  set taken {}
+  foreach net [$db_block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+          continue
+        }
+        set y0 [expr {[$box yMin] / double($dbu)}]
+        set y1 [expr {[$box yMax] / double($dbu)}]
+        if {$y1 > $low && $y0 < $high && [$box xMax] - [$box xMin] > [$box yMax] - [$box yMin]} {
+          lappend taken [list $y0 $y1]
+        }
+      }
+    }
+  }
+  if {![llength $taken]} {
+    fail "no $layer strap found across the channel"
+  }
+  set bands {}
+  set cursor $low
+  foreach span [lsort -real -index 0 $taken] {
+    lassign $span y0 y1
+    if {$y0 - $cursor >= 3.0} {
+      lappend bands [list $cursor $y0]
+    }
+    set cursor [expr {max($cursor, $y1)}]
+  }
+  if {$high - $cursor >= 3.0} {
+    lappend bands [list $cursor $high]
+  }
+  set bands [lsort -command [list apply {{middle a b} {
+    expr {abs(([lindex $a 0] + [lindex $a 1]) / 2.0 - $middle) < abs(([lindex $b 0] + [lindex $b 1]) / 2.0 - $middle) ? -1 : 1}
+  }} $middle] $bands]
+  set rows {}
+  foreach band $bands {
+    lassign $band y0 y1
+    lappend rows [expr {$y0 + ($y1 - $y0) / 3.0}] [expr {$y0 + 2.0 * ($y1 - $y0) / 3.0}]
+    if {[llength $rows] >= $count} {
+      break
+    }
+  }
+  if {[llength $rows] < $count} {
+    fail "only [llength $rows] spine rows free of $layer straps for $count spines"
+  }
+  return [lsort -real [lrange $rows 0 [expr {$count - 1}]]]
+}
