@@ -33,6 +33,7 @@ set rounds [dict create \
   eco_close_func_ss [list eco func SS "
     repair_clock_wires \$clock_sink_slew \$clock_pin_slew \$clock_wire_cell
     repair_design -slew_margin \$round_slew_margin -max_utilization \$max_utilization
+    repair_signal_wires \$signal_pin_slew \$signal_wire_cell
     repair_timing -setup -setup_margin \$setup_margin -skip_pin_swap -skip_gate_cloning -max_utilization \$max_utilization
     $hold_repair
     write_setup_guard $guard_file \$setup_guard"] \

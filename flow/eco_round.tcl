@@ -27,6 +27,10 @@ set round_slew_margin 15
 set clock_sink_slew 50.0
 set clock_pin_slew 272.0
 set clock_wire_cell BUFx8_ASAP7_75t_SL
+# Signal pins: the same 272 ps on the extraction, for what the resizer's
+# estimate misses (repair_signal_wires)
+set signal_pin_slew 272.0
+set signal_wire_cell BUFx8_ASAP7_75t_R
 
 # A hold repair sees setup only in its own mode and corner. On the top of
 # 55ba71d the shift-mode trim round at FF put an HB4 (118 ps at SS) on the
@@ -269,6 +273,102 @@ proc repair_clock_wires {sink_limit pin_limit master} {
       -buffer_name clock_wire_$added -net_name clock_wire_net
     puts [format "repair_clock_wires: %s at %.1f ps (at most %.1f), repeater at (%.1f, %.1f), now %.1f ps" \
       $name $slew $limit $x $y [get_property $pin slew_max]]
+  }
+  return $added
+}
+
+# Signal wires
+# The resizer's slew repair reads placement estimates. A signal net whose
+# slew on the extraction still passes limit ps at some of its input pins
+# gets repeaters of master on the line from its driver to the middle of
+# those pins, which the last repeater then drives alone: one repeater
+# halfway for every limit ps of the worst slew beyond the first, at most
+# three, evenly spaced. On the top of d0420ba a 173-um net on M2 and M3
+# with 28 loads read 371 ps at SS after the closing and trim rounds, where
+# the estimate had kept it under the repair's margin; a buffer at the
+# loads alone left the long wire in front of it (396 ps at its input).
+# Nets that a port drives start from the port. Returns the count of
+# repeaters.
+proc repair_signal_wires {limit master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far [dict create]
+  set origin [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set driver_pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      lassign [$driver getAvgXY] found x0 y0
+    } elseif {[$net getBTermCount] == 1} {
+      set bterm [lindex [$net getBTerms] 0]
+      if {[$bterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set driver_pin [sta::find_pin [$bterm getName]]
+      set box [$bterm getBBox]
+      set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      continue
+    }
+    if {$driver_pin eq "NULL" || [sta::is_clock $driver_pin]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $limit} {
+        dict lappend far [$net getName] [list $pin $iterm $slew]
+        dict set origin [$net getName] [list $x0 $y0]
+      }
+    }
+  }
+  set added 0
+  dict for {name entries} $far {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    set worst 0.0
+    foreach entry $entries {
+      lassign $entry pin iterm slew
+      lappend pins $pin
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      set worst [expr {max($worst, $slew)}]
+    }
+    lassign [dict get $origin $name] x0 y0
+    set x1 [expr {$sum_x / [llength $pins]}]
+    set y1 [expr {$sum_y / [llength $pins]}]
+    set count [expr {min(3, max(1, int(ceil($worst / $limit)) - 1))}]
+    # From the far end back: each repeater drives the one after it
+    # insert_buffer appends a number to the names it is given, so each
+    # repeater is found as the driver of the loads that it took
+    set loads $pins
+    set load_iterm [lindex $entries 0 1]
+    set places {}
+    for {set i $count} {$i >= 1} {incr i -1} {
+      set x [expr {($x0 + ($x1 - $x0) * $i / ($count + 1.0)) / $dbu}]
+      set y [expr {($y0 + ($y1 - $y0) * $i / ($count + 1.0)) / $dbu}]
+      incr added
+      insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] \
+        -buffer_name signal_wire_$added -net_name signal_wire_net
+      set repeater [[[$load_iterm getNet] getFirstOutput] getInst]
+      set load_iterm [$repeater findITerm A]
+      set loads [list [sta::find_pin [$repeater getName]/A]]
+      lappend places [format "(%.1f, %.1f)" $x $y]
+    }
+    puts [format "repair_signal_wires: %s, %d pins up to %.1f ps (at most %.1f), %d repeaters at %s" \
+      $name [llength $pins] $worst $limit $count [join $places " "]]
   }
   return $added
 }
