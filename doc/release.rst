@@ -5,6 +5,113 @@ A release of Craton-NDP is one commit whose checkout rebuilds both levels
 and signs them off, with the hand-off views and the hold reports that chip
 integration takes (``doc/integration.rst``).
 
+Release 1.1, not cut: the rebuild of fef13e8
+--------------------------------------------
+
+Release 1.1 was to be cut from fef13e8 (the clock spine with trees from
+the sinks up, the partition's -60 ps DFI minimum and the port-skew
+session). A clean checkout of fef13e8, with ``build/`` a link to an empty
+scratch folder and the locked limits beside it, ran ``RECORD=1 make -j2
+signoff``. The partition rebuilt from RTL and signed off, its ``--release``
+run passed, but the top's whole sign-off run said **SIGNOFF FAIL** on its
+electrical check, so release 1.1 was not cut and release 1.0 stays the last
+release. The failing net and the repair that answers it are below and in
+``runs/clock_spine.rst``.
+
+================================================= ============================
+Run (clean checkout of fef13e8, empty build/)     Verdict
+================================================= ============================
+Partition, whole sign-off run (``--record``)      SIGNOFF PASS, 27 checks,
+                                                  1,336 s; setup +63.2 ps,
+                                                  hold +2.2 ps, power
+                                                  10.12 mW, lock check passed
+``signoff run signoff/ndp_rank.toml --release``   SIGNOFF PASS, 28 checks,
+(own ``--out``, 4 jobs)                           2,458 s
+Top, whole sign-off run (``--record``)            **SIGNOFF FAIL**, 28 passed,
+                                                  electrical failed; setup
+                                                  +3.5 ps, hold +10.0 ps,
+                                                  power 143.9 mW; 3,254 s
+``make layout-targets``                           PASS: top hold-buffer share
+                                                  8.44% (3,544 buffers),
+                                                  partition 3.00%
+``make targets-selftest``, scan shift at both     PASS
+levels (14 and 63 chains), ``make fourstate``
+``make flat-timing``                              FAIL: see below
+``make hold-reports``, partition                  PASS (hold in both modes
+                                                  at SS, TT and FF, hold-
+                                                  buffer share), 171 s
+``make handoff``, partition                       manifest written, 86 s
+Top: ``make hold-reports``, ``make handoff``,     not run: the top failed
+``--release``                                     its sign-off (the
+                                                  ``--release`` run was
+                                                  started and stopped)
+================================================= ============================
+
+The electrical check failed on slew: 14 pins at SS and TT and 17 at FF
+over the 320-ps limit, the worst 349.4 ps at FF, all on one net that a
+port buffer (``wire5008``) drives to the SE pins of the flush-capture
+clock gate copies of memory column 1. The closing rounds' slew repair
+reads placement estimates with a 15% margin, and that net read under it.
+The development build of c95065e, whose top came from other partition
+views, had passed the same check; the rebuild shows that the margin does
+not hold every net. The ECO rounds now add an extracted slew pass
+(``repair_signal_wires`` in ``flow/eco_round.tcl``).
+
+Flat timing on the rebuild's sign-off extraction (``make flat-timing``):
+setup met in both modes; insertion at SS core_clk up to 356.2 ps,
+dfi_clk0, dfi_clk1 and dfi_clk3 up to 367.8, 371.5 and 350.2 ps (cap 350);
+skew per domain met (dfi_clk3 79.0 ps); skew across the hierarchy
+134.6 ps (100); functional hold at FF -7.8 ps (core_clk) and -15.4 ps
+(dfi_clk0); shift-mode hold at SS -12.8 ps, at TT -23.3 ps and at FF -29.7 ps. The
+``make -j2 signoff`` run was stopped during this, its last step, by a
+command meant for another run; ``make flat-timing`` itself went on to its
+end, so its figures stand, but the run's summary file was not written.
+
+The partition repeated exactly: its detailed-route report from the empty
+folder equals that of the development folder, byte for byte, and its
+sign-off figures equal the development build's (release 1.0's review,
+item 4, for the partition). The top's placement could not be compared the
+same way, since its partition views came from a different ECO route
+repair; the top's tree stage, global route and detailed route did repeat
+exactly between two folders on one placement, and detailed route gave the
+same result at 6 and at 12 threads (``runs/clock_spine.rst``).
+
+Wall times of the rebuild, from the stages' log files, with development
+builds of the top running beside it (load average 10 to 19 on 15 cores):
+
+=============================== ============== ===========================
+Stage                           Wall time      Note
+=============================== ============== ===========================
+Synthesis, both levels          1.5 min
+Partition, floorplan to         7 min
+placement
+Partition, tree stage, global   3.5 min
+route
+Partition, detailed route       17.5 min       14 threads
+Partition, ECO sessions 1, 2    1.6 min
+Partition, ECO session 3        59.6 min       its route of the changed
+                                               nets stopped at DRT-1231,
+                                               the retry at DRT-0206, and
+                                               every wire was routed again
+Partition, final stage, views   2 min
+Partition, whole sign-off run   22.3 min       beside the top's build
+Top, floorplan to placement     5.6 min
+Top, tree stage, global route   5.6 min
+Top, detailed route             10.5 min       12 threads
+Top, ECO sessions               6.9 min
+Top, closing rounds             25 min         route of their nets 22.9
+Top, trim rounds                8.4 min
+Top, port session, final stage, 2.7 min
+GDS
+Top, whole sign-off run         54.2 min       8 jobs
+Flat timing                     13 min         ``make flat-timing``
+=============================== ============== ===========================
+
+From the start to the end of flat timing: 3 h 46 min, against about
+8 h 45 min for release 1.0's flow. The partition's ECO route decides most
+of the rest: when its route of the changed nets goes through, the stage
+takes 7 to 20 minutes instead of 60.
+
 Release 1.0
 -----------
 
@@ -94,15 +201,15 @@ and trees read the partition's abstract LEF and its Liberty views at SS, TT
 and FF, each written in an OpenROAD session of its own from the routed
 partition. Each stage saves its database under ``build/<level>/`` and runs
 again only when the content of its inputs changes; ``THREADS`` (default 4)
-and the routing stages' own counts (8 in the partition, 12 at the top) are
+and the routing stages' own counts (14 in the partition, 12 at the top) are
 fixed, and a run repeats exactly at those counts. The partition's whole
 sign-off then runs beside the top's build, and the top's beside the
 project's scripts; flat timing follows the top's run, whose netlist and
-extraction it reads. On 15 cores shared with other runs, the partition took
-about two hours from RTL to its views, and the top 2 h 40 min from its
-placement to GDS through the ECO sessions and the closing and trim rounds
-(build of 88b6d50). In the release run the partition's sign-off took
-21 minutes, the top's 67 and flat timing 17.
+extraction it reads. In the rebuild of fef13e8 from an empty folder, on
+15 cores shared with development runs, the partition took 93 minutes from
+RTL to its views, the top 66 minutes from its floorplan to GDS, the top's
+sign-off 54 and flat timing 13: 3 h 46 min in all (the section on the
+rebuild of fef13e8 above).
 
 What each result comes from:
 
@@ -126,11 +233,11 @@ Bench, checks and model tests  ``make ci``
 The README's table of targets is taken from one such run, and names its
 commit.
 
-Toward release 1.1
-------------------
+Run time of the development builds
+----------------------------------
 
-Release 1.1 is to be built from an empty ``build/`` folder in one commit,
-so the whole rebuild has to fit in a working session of about five hours on
+A release is built from an empty ``build/`` folder in one commit, so the
+whole rebuild has to fit in a working session of about five hours on
 a 15-core machine. A rebuild of release 1.0's flow from empty took about
 8 h 45 min: the partition 3 h 11 min to its views (detailed route 82 min at
 8 threads, and 80 min for the ECO stage, which routed every wire again),

@@ -511,3 +511,90 @@ folder) with the row removed said SIGNOFF PASS, 29 checks: setup
 ``make hold-reports`` on this database: hold met in both modes at SS, TT
 and FF at the top (shift FF +9.0 ps), the hold-buffer share 7.87%, and
 the flat figures as above.
+
+Spine rows off the power straps (d0420ba)
+-----------------------------------------
+
+The spine's repeaters stood on rows at the channel's middle plus a fixed
+offset of 1.08 um a step. The top's M6 straps come in pairs (VSS and VDD,
+0.288 um wide, 0.672 um for the pair) every 4.32 um, and three of the six
+rows fell under a pair: core_clk's at 154.6 um (pair 154.30 to 154.97),
+dfi_clk2's at 150.3 and dfi_clk3's at 158.9. The global router's cells are
+0.57 um tall, so a row under a pair has almost no M6 capacity: global route
+put the whole of dfi_clk2's first net on M4, and the detailed router, held
+to a guide whose M6 was strap, ran core_clk's second net in short pieces on
+M4 between M6 stretches on the tracks next to the pair (28.7 um of the
+first net and 56.5 um of the second on M4).
+
+d0420ba reads the straps on the clock wire layer across the channel and
+puts the rows in the bands that they leave free, two to a band at a third
+and two thirds of its width, in the bands nearest the channel's middle
+(``spine_rows`` in ``flow/craton_ndp/clock_procs.tcl``): 151.86, 153.08,
+156.18, 157.40, 160.49 and 161.69 um, each at least 1.2 um from a strap.
+The top was built again from its tree stage on the same placement and the
+same partition views (development build), first in a scratch folder at 6
+routing threads and then in the development folder at the flow's 12; the
+tree stage, global route and detailed route came out identical in both.
+
+=================================== ================ =====================
+Spine                               c95065e          d0420ba
+=================================== ================ =====================
+Spine nets on M4, global route      one net, 89.5 um none
+Spine nets on M4, detailed route    five nets,       at most 0.5 um a net
+                                    200.2 um in all
+Stage core_clk_3, routed            75.4 ps          45.8 ps
+Mean per 100 um, routed (9 stages)  45.7 ps          41.3 ps (final stage)
+=================================== ================ =====================
+
+Flat timing at global route (``make flat-timing-dev``, partition at its
+ECO stage) reads much as c95065e's did at global route: the top's core_clk
+sinks 315.5 to 379.9 ps, dfi_clk0 to 3 up to 392.3 ps, the skew across
+the hierarchy 116.4 ps (106.6 before), with the rank pins 200.9 to
+227.1 ps on the estimate. It also read functional setup at SS -85.1 ps on
+``scan_in[41]`` into rank 2: global route had put that port's 302-um net
+from the west edge to rank 2's south edge on M2 (on M6 before), and the
+partition's hold buffer behind it took 708.8 ps for the slow edge. The
+routed build's ECO sessions repair it with the rest (the top's final
+stage: setup +5.1 ps, hold +10.0 ps in the flow's own report), and flat
+functional setup passes on the routed extraction (below).
+
+The whole sign-off of the top on this build (``scripts/signoff_all.sh``,
+no record) said SIGNOFF FAIL on one check, electrical: 19 input pins of
+one net over the 320-ps slew limit, up to 371.1 ps at SS (net2768, a
+BUFx5 driving 28 loads over 173 um of M2 and M3, where the closing rounds'
+slew repair, which reads placement estimates with a 15% margin, had seen
+it under the margin). Every other check passed, 29 in all: setup
++27.3 ps, hold +10.0 ps, power 144.8 mW; port skew and the clock checks
+passed. Layout targets passed. Flat timing on that run's extraction:
+
+=================================== ================ =====================
+Flat, on the sign-off extraction    c95065e          d0420ba
+=================================== ================ =====================
+Rank pins, SS                       195.9 to 253.6   196.0 to 220.0 ps
+                                    ps
+Rank 3, core_clk less dfi_clk pin   57.7 ps          21.6 ps
+Top core_clk sinks                  292.6 to 353.6   296.8 to 358.8 ps
+Top dfi_clk0 to 3 sinks, latest     393.5 ps         392.7 ps
+Rank sinks, latest                  428.3 ps         414.2 ps
+Skew per domain, top                dfi_clk1 82.5,   dfi_clk3 83.7 ps
+                                    dfi_clk3 84.2 ps (others at most 72.5)
+Skew across the hierarchy           135.7 ps         **95.8 ps** (met)
+Setup, both modes                   met              met
+Hold, functional, FF                -8.9 ps          **met** (TT and FF)
+Hold, shift, SS, TT, FF             -34.8, -41.6,    -21.9, -22.2,
+                                    -46.4 ps         -30.3 ps
+=================================== ================ =====================
+
+The shift-mode misses are now inside rank 2, the other way round: from
+core_clk flops into dfi_clk flops (``core_ref_limit[3]_reg`` into
+``ref_limit[3]_reg``). In shift mode the two pins of a rank stand apart by
+the difference of their clocks' scan sides: the tree stage delays each
+mux's scan input until the latest flop of each of the top's trees meets
+one target (624.4 ps at SS), so dfi_clk2's scan side took five delay
+buffers and a pad where core_clk's took four, and rank 2's dfi_clk pin
+reads 301.0 ps against its core_clk pin's 251.6 at FF. The partition meets
+hold in shift mode with both pins at the same time (its own sign-off), and
+the top can repair nothing inside it. The scan side delays should bring
+each rank's pins together in shift mode, as the tree stage already does
+in the functional mode, and leave the top's own trees' shift-mode skew to
+the top's hold repair; that is not built yet.
