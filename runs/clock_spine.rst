@@ -598,3 +598,35 @@ the top can repair nothing inside it. The scan side delays should bring
 each rank's pins together in shift mode, as the tree stage already does
 in the functional mode, and leave the top's own trees' shift-mode skew to
 the top's hold repair; that is not built yet.
+
+The same build with the extracted slew repair (516fd8f)
+-------------------------------------------------------
+
+516fd8f adds an extracted slew pass to the functional round at SS of the
+closing and the trim rounds (``repair_signal_wires``), after the clean
+rebuild of fef13e8 and the build above each failed sign-off on one net's
+slew. The top was built again from its closing rounds on the same
+databases: the closing round placed 124 repeaters on 83 nets, most of them
+long nets into rank pins that read 380 to 1,100 ps at the pin, and the
+trim round 11 more; the final stage's own slew report is empty (setup
++7.3 ps, hold +10.0 ps). ``RECORD=1 scripts/signoff_all.sh`` then said
+SIGNOFF PASS for the top, 29 checks: setup +30.1 ps, hold +9.8 ps, power
+144.8 mW, written to ``runs/signoff.csv``; layout targets passed with the
+top's hold-buffer share at 7.66% (3,282 buffers). Flat timing on that
+run's extraction:
+
+=================================== =====================================
+Flat, on the sign-off extraction    516fd8f
+=================================== =====================================
+Rank pins, SS                       196.0 to 220.0 ps
+Top core_clk sinks                  296.8 to 358.9 ps
+Top dfi_clk0 to 3 sinks, latest     392.0, 374.2, 379.4, 331.1 ps
+Skew per domain, top                at most 79.1 ps (dfi_clk2), met
+Skew across the hierarchy           92.6 ps, met
+Setup, both modes                   met
+Hold, functional, SS, TT, FF        met
+Hold, shift, SS, TT, FF             -22.9, -26.6, -34.6 ps
+=================================== =====================================
+
+The insertion cap and shift-mode hold inside the ranks stay open, with the
+causes given above.

@@ -9,49 +9,56 @@ placed four times, and a top level (`craton_ndp`) with 16 SRAMs.
 
 ![craton_ndp routed: the top with its four partitions and 16 memories](runs/craton_ndp_routed.png)
 
-The top as routed in the development build of c7d95e1 (clock spine, trees
-from the sinks up), drawn from its GDS by `flow/gds_image.py`. The
+The top as routed in the development build of 516fd8f (clock spine on
+rows off the power straps), drawn from its GDS by `flow/gds_image.py`. The
 partition of the same build is in `runs/ndp_rank_routed.png`, and both
 levels' placements in `runs/craton_ndp_placed.png` and
 `runs/ndp_rank_placed.png`. Release 1.0's pictures are in its tag.
 
 ## Status
 
-**Development build, not a release.** The last full build is release 1.0
-(tag `v1.0`, records at 07c581e). Since then the clock distribution was
-redesigned as a spine with trees built from the sinks up (the Clock tree
-windows and Clock spine sections of `doc/plan.rst`, `runs/clock_spine.rst`),
-and the partition takes a -60 ps minimum on its DFI inputs. Both levels were
-built to GDS with it in a development build (stages carried over within the
-session, not from empty) and signed off with `RECORD=1
-scripts/signoff_all.sh` and a second whole run of the top. Figures come from
-that build, whose top database is that of c95065e's flow, unless a row names
+**Development build, not a release.** Release 1.0 (tag `v1.0`, records at
+07c581e) is the last release. Release 1.1 was to be cut from fef13e8: its
+clean checkout, built from an empty `build/` with `RECORD=1 make -j2
+signoff`, rebuilt the partition exactly and signed it off (SIGNOFF PASS,
+and `--release` PASS), but the top's whole sign-off run said SIGNOFF FAIL
+on slew (14 to 17 pins of one test-control net, up to 349.4 ps against
+320), so no release was cut (`doc/release.rst`, with each stage's wall
+time: 3 h 46 min from an empty folder to the end of flat timing).
+
+Since fef13e8 the spine's rows lie in the bands that the M6 power straps
+leave free (d0420ba), so that the detailed router keeps the spine on M6,
+and the ECO rounds repair slew on the extraction as well as on estimates
+(516fd8f). The top was built again from its tree stage with both, on
+the partition views of the development build (the partition's flow is
+unchanged since it signed off), and signed off with
+`scripts/signoff_all.sh`. Figures come from that build unless a row names
 another run:
 
 | Item | Target | Figure | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | **PASS**, 28 checks; setup +63.2 ps, hold +2.2 ps, power 10.12 mW; its rows of `runs/signoff.csv` | stages to the second ECO session with faf7622's flow, ECO, final stage and views with 368cb36's (they differ only in the ECO routes' repair procedures) |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; setup +17.6 ps, hold +8.3 ps, power 144.8 mW; its rows of `runs/signoff.csv` | whole run with `--record` on c95065e's database; on c7d95e1's database the run had failed core_clk's port skew at SS alone (63.3 ps against 62.5), which the port-skew session of c95065e brought to 42.2 ps |
-| Hold buffers | 8% partition, 10% top | **met**: partition 3.00% (1,953, DFI class 518), top 7.87% (3,358; release 1.0: 16.35%) | `make layout-targets` (c7d95e1's database) |
-| Hold, partition (both modes, SS/TT/FF) | no negative slack | met, +2.2 ps (shift, FF) | `make hold-reports` |
+| Sign-off, partition | SIGNOFF PASS | **PASS**, 28 checks; setup +63.2 ps, hold +2.2 ps, power 10.12 mW (the same figures from an empty folder in the rebuild of fef13e8, whose `--release` run also passed) | partition's whole run |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; setup +30.1 ps, hold +9.8 ps, power 144.8 mW, slew met; its rows of `runs/signoff.csv` | whole run with `--record` on 516fd8f's database; the rebuild of fef13e8 failed here on slew |
+| Hold buffers | 8% partition, 10% top | **met**: partition 3.00% (1,953), top 7.66% (3,282; release 1.0: 16.35%) | `make layout-targets` |
 | Flat setup | no negative slack | **met** in both modes (release 1.0: -219.2 ps) | `make flat-timing` |
-| Flat hold | no negative slack | **missed**: func FF -8.9 ps (core_clk's five lockup latches that the port-skew session moved, into `scan_out`) and -1.6 ps (dfi_clk0); shift -34.8 ps SS, -41.6 TT, -46.4 FF, inside rank 3, whose core_clk and dfi_clk pins stand 58 ps apart after routing (release 1.0: -137.1 and -188.3 ps) | `make flat-timing` |
-| Insertion, top sinks | at most 350 ps | **missed**: core_clk 292.6 to 353.6 ps, dfi_clk0 to 3 up to 393.5 ps; host_clk and cfg_clk met (release 1.0: core_clk 490.6 ps) | `make flat-timing` |
-| Skew per domain, across the hierarchy | 80 ps, 100 ps | **missed**: top dfi_clk1 82.5, dfi_clk3 84.2 ps (core_clk 61.0 met); across the hierarchy 135.7 ps (release 1.0: 277.0; at global route 106.6) | `make flat-timing` |
+| Flat hold | no negative slack | functional **met** at SS, TT and FF; shift **missed**: -22.9 ps SS, -26.6 TT, -34.6 FF, inside the ranks (release 1.0: -137.1 and -188.3 ps) | `make flat-timing` |
+| Insertion, top sinks | at most 350 ps | **missed**: core_clk 296.8 to 358.9 ps, dfi_clk0 to 2 up to 392.0 ps; dfi_clk3, host_clk, cfg_clk met (release 1.0: core_clk 490.6 ps) | `make flat-timing` |
+| Skew per domain, across the hierarchy | 80 ps, 100 ps | **met**: at most 79.1 ps (dfi_clk2); across the hierarchy 92.6 ps (release 1.0: 277.0) | `make flat-timing` |
+| Spine | about 40 ps per 100 um, on M6 | 41.3 ps per 100 um on the routed extraction, at most 0.5 um of any spine net off M6 and M7 | final stage's spine report |
 | Scan shift, four-state reset, scripts' self-test | pass | pass (14 and 63 chains) | `scripts/signoff_all.sh` |
 
-The spine took the skew across the hierarchy from 277.0 to 135.7 ps, the
-top's hold-buffer share from 16.35% to 7.87%, the DFI hold class from
-1,084 buffers to 4 and the top's build from floorplan to GDS to about 49
-minutes (`doc/release.rst`). What is still open: the insertion caps and
-per-domain skews on the routed extraction, flat hold, and the spine's
-nets, which the detailed router partly moved onto M4, so that rank 3's two
-clock pins stand 58 ps apart. Each stays in `signoff/pending` with its
-figure and cause. A release needs a clean build from empty in one commit,
-which has not been run with this flow. RTL is frozen at 2ad070e.
+The spine took the skew across the hierarchy from 277.0 ps (release 1.0)
+to 135.7 ps (c95065e) and now 92.6 ps, and the top's
+hold-buffer share from 16.35% to 7.66%. What is still open: the top's
+insertion cap (350 ps) and flat shift-mode
+hold inside the ranks, whose cause is read from the paths: in shift mode a
+rank's core_clk and dfi_clk pins stand apart by the difference of their
+clocks' scan-side delays, which the tree stage sets for the top's own
+trees (`runs/clock_spine.rst`). Each stays in `signoff/pending` with its
+figure and cause. RTL is frozen at 2ad070e.
 
-`make ci` passed on a fresh clone of 23336c0 with an empty HOME: 12 of 12
-steps (935 s wall).
+`make ci` passed on a fresh clone of 516fd8f with an empty HOME: 12 of 12
+steps (1,233 s wall, with sign-off runs beside it).
 
 ### Release 1.0
 
@@ -142,7 +149,10 @@ place and tree stages did not repeat between build folders until
 `optimize_mirroring`, which visits nets of equal length in memory-address
 order, was replaced by the flow's own `mirror_cells`
 (`runs/place_repeatability.rst`); both levels then repeated through the
-tree stage. Global and detailed route were not tested for repeatability.
+tree stage. The partition's detailed route repeated byte for byte from an
+empty folder (the rebuild of fef13e8), and the top's tree stage, global
+route and detailed route repeated between two folders on one placement,
+the detailed route at 6 and at 12 threads alike (`runs/clock_spine.rst`).
 
 ## Documents
 
@@ -153,5 +163,5 @@ tree stage. Global and detailed route were not tested for repeatability.
 - `doc/verification.rst`: the testbench and its runs
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `doc/integration.rst`: notes for chip integration
-- `doc/release.rst`: how a release is built and the state of release 1.0
+- `doc/release.rst`: how a release is built, release 1.0, and the rebuild of fef13e8 that was to be release 1.1
 - `runs/`: the run table and a record of each run that decided something
