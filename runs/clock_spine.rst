@@ -618,6 +618,8 @@ run's extraction:
 =================================== =====================================
 Flat, on the sign-off extraction    516fd8f
 =================================== =====================================
+Spine (final stage's report)        40.7 ps per 100 um, at most 0.5 um
+                                    of M4 on any spine net
 Rank pins, SS                       196.0 to 220.0 ps
 Top core_clk sinks                  296.8 to 358.9 ps
 Top dfi_clk0 to 3 sinks, latest     392.0, 374.2, 379.4, 331.1 ps

@@ -44,7 +44,7 @@ another run:
 | Flat hold | no negative slack | functional **met** at SS, TT and FF; shift **missed**: -22.9 ps SS, -26.6 TT, -34.6 FF, inside the ranks (release 1.0: -137.1 and -188.3 ps) | `make flat-timing` |
 | Insertion, top sinks | at most 350 ps | **missed**: core_clk 296.8 to 358.9 ps, dfi_clk0 to 2 up to 392.0 ps; dfi_clk3, host_clk, cfg_clk met (release 1.0: core_clk 490.6 ps) | `make flat-timing` |
 | Skew per domain, across the hierarchy | 80 ps, 100 ps | **met**: at most 79.1 ps (dfi_clk2); across the hierarchy 92.6 ps (release 1.0: 277.0) | `make flat-timing` |
-| Spine | about 40 ps per 100 um, on M6 | 41.3 ps per 100 um on the routed extraction, at most 0.5 um of any spine net off M6 and M7 | final stage's spine report |
+| Spine | about 40 ps per 100 um, on M6 | 40.7 ps per 100 um on the routed extraction; no spine net has more than 0.5 um on M4 (c95065e: 200.2 um on five nets) | final stage's spine report |
 | Scan shift, four-state reset, scripts' self-test | pass | pass (14 and 63 chains) | `scripts/signoff_all.sh` |
 
 The spine took the skew across the hierarchy from 277.0 ps (release 1.0)
