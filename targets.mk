@@ -113,12 +113,13 @@ hold-buffers-dev:
 # Each script must fail on its bad input, with the miss that the input holds
 # and no other cause. The first flat case has a flop in each rank behind a
 # clock gate whose SE is test_mode, which shift mode must time. In the
-# second the ranks' core_clk sinks stand 148 ps after the top's, and every
-# clock figure must be reported.
+# second the ranks' core_clk sinks stand 148 ps after the top's and the
+# top's dfi_clk3 flop about 190 ps after rank 3's, and every clock figure
+# must be reported.
 SELFTEST := $(TARGETS_OUT)/selftest
 FLAT_CASE := tests/cases/flat_timing_gated_hold
 CLOCK_CASE := tests/cases/flat_timing_clock_windows
-CLOCK_CASE_LINES := 'FAIL skew_hierarchy 1[0-9.]+ 100' 'FIGURE rank_pin_arrival_ps_core_clk_u_rank[0-3] [0-9.]+' \
+CLOCK_CASE_LINES := 'FAIL skew_hierarchy_core_clk 1[0-9.]+ 100' 'PASS skew_hierarchy_dfi_clk[0-2]' 'FAIL skew_hierarchy_dfi_clk3 1[0-9.]+ 100' 'FIGURE skew_hierarchy_ps_dfi_clk3 [0-9.]+' 'FIGURE rank_pin_arrival_ps_core_clk_u_rank[0-3] [0-9.]+' \
 	'FIGURE rank_pin_arrival_ps_dfi_clk3_u_rank3 [0-9.]+' 'PLAN rank_pin_arrival_max_core_clk missed [0-9.]+ 205..215' \
 	'FIGURE rank_pin_spread_ps_core_clk 0.0' 'FIGURE rank_pin_to_sink_max_ps_core_clk [0-9.]+' \
 	'FIGURE insertion_rank_(min|max)_ps_core_clk [0-9.]+' 'FIGURE insertion_top_(min|max)_ps_core_clk [0-9.]+' \
@@ -150,7 +151,7 @@ targets-selftest:
 	  echo "flat_timing passed ranks clocked 148 ps after the top"; exit 1; \
 	fi
 	@grep -E '^FAIL ' $(SELFTEST)/clock.log
-	@test $$(grep -c '^FAIL ' $(SELFTEST)/clock.log) -eq 1 || { echo "flat_timing failed for another reason, see $(SELFTEST)/clock.log"; exit 1; }
+	@test $$(grep -c '^FAIL ' $(SELFTEST)/clock.log) -eq 2 || { echo "flat_timing failed for another reason, see $(SELFTEST)/clock.log"; exit 1; }
 	@for line in $(CLOCK_CASE_LINES); do \
 	  grep -Eqx "$$line" $(SELFTEST)/clock.log || { echo "no line $$line in $(SELFTEST)/clock.log"; exit 1; }; \
 	done

@@ -423,17 +423,20 @@ input holds and no other.
   SS with propagated clocks. The ranks' core_clk pins hang on four buffers
   at the top, and inside each rank three buffers lead to its core_clk flop
   and one to its dfi_clk flop. The top has one flop two buffers from the
-  port and a regfile clocked at the port. The ranks' sinks stand 148 ps
-  after the top's, and the input delays give every flop hold margin, so the
-  skew across the hierarchy must be the only ``FAIL``. The target also
+  core_clk port, a regfile clocked at that port, and a flop one buffer from
+  each dfi_clkN port, dfi_clk3's on a 60 fF net. The ranks' core_clk sinks
+  stand 148 ps after the top's and the top's dfi_clk3 flop 193 ps after
+  rank 3's, and the input delays give every flop hold margin, so the skew
+  across the hierarchy of core_clk and of dfi_clk3 must be the only two
+  ``FAIL`` lines, with dfi_clk0 to dfi_clk2 passing. The target also
   expects every clock figure, from the pin arrival of each rank to the
   insertion and skew of both levels, and the ``PLAN`` misses of the top's
   sink window and of the rank pins' window.
 
 The SPEF files of both flat cases, one per level, are written by hand: a
-0.5 fF node on every net, joined to each pin by 10 ohm. The flat lines of the
-output below are the rank flop's hold and the hierarchy skew, with the
-worst hold endpoint between them.
+0.5 fF node on every net but dfi_clk3's top flop clock, joined to each pin
+by 10 ohm. The flat lines of the output below are the rank flop's hold and
+the two hierarchy skews, with the worst hold endpoint between them.
 
 .. code-block:: text
 
@@ -441,7 +444,8 @@ worst hold endpoint between them.
    FAIL slvt_share 41.67 35.0
    FAIL hold_shift_SS_scan_clk -36.8 0.0
    u_rank0/gated_flop
-   FAIL skew_hierarchy 147.9 100
+   FAIL skew_hierarchy_core_clk 147.9 100
+   FAIL skew_hierarchy_dfi_clk3 192.7 100
    targets self-test: both scripts fail on their bad inputs
 
 .. list-table::

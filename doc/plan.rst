@@ -226,11 +226,13 @@ Clock tree windows
 
 The specification caps insertion at SS to 350 ps at the top's sinks and
 590 ps at the partitions' sinks, counted from the block's clock ports. Skew
-is limited to 80 ps within a domain and 100 ps across the hierarchy, which
-compares the top's core_clk and cfg_clk sinks with the partitions' core_clk
-sinks, because those paths are timed synchronously. We judge all of these
-on the functional clocks, with each sink's arrival taken midway between its
-early and late arrival at SS, as the flat timing script measures them.
+is limited to 80 ps within a domain and 100 ps across the hierarchy. Across
+the hierarchy the top's core_clk and cfg_clk sinks are compared with the
+partitions' core_clk sinks, and the top's dfi_clkN sinks (reset
+synchronizer and lockup latches) with rank N's dfi_clk sinks. We judge all
+of these on the functional clocks, with each sink's arrival taken midway
+between its early and late arrival at SS, as the flat timing script measures
+them.
 
 The top's sinks can't be delayed past 350 ps, so the hierarchy limit decides
 where the partitions' sinks stand. We put the top's core_clk, cfg_clk and

@@ -295,9 +295,7 @@ proc range_of {values} {
 }
 
 # Insertion and skew within each level of each domain
-# The hierarchy limit compares the top's core_clk and cfg_clk sinks with the
-# ranks' core_clk sinks, since those paths are timed synchronously. The
-# windows leave 5 ps under the top's cap for the slower scan_clk driver,
+# The windows leave 5 ps under the top's cap for the slower scan_clk driver,
 # and host_clk has no lower bound, since no partition sink meets it.
 set insertion_cap {top 350 rank 590}
 set sink_window {top {320 345} rank {0 410}}
@@ -340,29 +338,40 @@ dict for {clock entries} $sinks {
   }
 }
 
-set top_sinks {}
-set rank_sinks {}
-foreach clock {core_clk cfg_clk} {
-  if {![dict exists $sinks $clock]} {
-    continue
-  }
-  foreach entry [dict get $sinks $clock] {
-    lassign $entry level latency
-    if {$level eq "top"} {
-      lappend top_sinks $latency
-    } elseif {$clock eq "core_clk"} {
-      lappend rank_sinks $latency
+# Skew across the hierarchy, for each group of synchronously timed sinks:
+# the top's core_clk and cfg_clk sinks against the ranks' core_clk sinks, and
+# the top's dfi_clkN sinks (reset synchronizer, lockup latches) against rank
+# N's dfi_clk sinks
+set hierarchy_groups [list core_clk [list {core_clk cfg_clk} core_clk {}]]
+foreach index {0 1 2 3} {
+  lappend hierarchy_groups dfi_clk$index [list dfi_clk$index dfi_clk$index u_rank$index]
+}
+foreach {name group} $hierarchy_groups {
+  lassign $group top_clocks rank_clock rank_level
+  set top_sinks {}
+  set rank_sinks {}
+  foreach clock $top_clocks {
+    if {![dict exists $sinks $clock]} {
+      continue
+    }
+    foreach entry [dict get $sinks $clock] {
+      lassign $entry level latency
+      if {$level eq "top"} {
+        lappend top_sinks $latency
+      } elseif {$clock eq $rank_clock && ($rank_level eq "" || $level eq $rank_level)} {
+        lappend rank_sinks $latency
+      }
     }
   }
+  if {![llength $top_sinks] || ![llength $rank_sinks]} {
+    stop "$name has no sinks at one of the levels"
+  }
+  lassign [range_of $top_sinks] top_low top_high
+  lassign [range_of $rank_sinks] rank_low rank_high
+  set skew [format %.1f [expr {max($top_high - $rank_low, $rank_high - $top_low)}]]
+  figure skew_hierarchy_ps_$name $skew
+  judge skew_hierarchy_$name $skew 100
 }
-if {![llength $top_sinks] || ![llength $rank_sinks]} {
-  stop "core_clk or cfg_clk has no sinks at one of the levels"
-}
-lassign [range_of $top_sinks] top_low top_high
-lassign [range_of $rank_sinks] rank_low rank_high
-set hierarchy_skew [format %.1f [expr {max($top_high - $rank_low, $rank_high - $top_low)}]]
-figure skew_hierarchy_ps $hierarchy_skew
-judge skew_hierarchy $hierarchy_skew 100
 
 # Arrival at each rank's clock pins, taken at the first cells inside
 # Each pin reads the earliest of those cells, midway between early and late

@@ -16,5 +16,5 @@ set_input_delay -clock core_clk -max 400 [get_ports {data_in rank_data}]
 set_input_delay -clock core_clk -min 300 [get_ports {data_in rank_data}]
 foreach rank {0 1 2 3} {
   set_input_delay -clock dfi_clk$rank -max 820 [get_ports dfi${rank}_rddata]
-  set_input_delay -clock dfi_clk$rank -min 300 [get_ports dfi${rank}_rddata]
+  set_input_delay -clock dfi_clk$rank -min 500 [get_ports dfi${rank}_rddata]
 }

@@ -1,5 +1,6 @@
-// A top flop two buffers from core_clk, a regfile on the port itself, and a
-// four-buffer spine to the ranks' core_clk pins
+// A top flop two buffers from core_clk, a regfile on the port itself, a
+// four-buffer spine to the ranks' core_clk pins, and a top flop one buffer
+// from each dfi_clkN, dfi_clk3's on a heavy net
 module craton_ndp (core_clk,
     dfi_clk0,
     dfi_clk1,
@@ -38,6 +39,14 @@ module craton_ndp (core_clk,
   wire spine_3;
   wire spine_4;
   wire top_q;
+  wire top_dfi_clock_0;
+  wire top_dfi_q_0;
+  wire top_dfi_clock_1;
+  wire top_dfi_q_1;
+  wire top_dfi_clock_2;
+  wire top_dfi_q_2;
+  wire top_dfi_clock_3;
+  wire top_dfi_q_3;
 
   BUFx2_ASAP7_75t_R top_clock_buffer_1 (.A(core_clk),
     .Y(top_clock_1));
@@ -57,6 +66,26 @@ module craton_ndp (core_clk,
     .Y(spine_3));
   BUFx2_ASAP7_75t_R spine_buffer_4 (.A(spine_3),
     .Y(spine_4));
+  BUFx2_ASAP7_75t_R top_dfi_buffer_0 (.A(dfi_clk0),
+    .Y(top_dfi_clock_0));
+  DFFHQNx1_ASAP7_75t_R top_dfi_flop_0 (.CLK(top_dfi_clock_0),
+    .D(dfi0_rddata),
+    .QN(top_dfi_q_0));
+  BUFx2_ASAP7_75t_R top_dfi_buffer_1 (.A(dfi_clk1),
+    .Y(top_dfi_clock_1));
+  DFFHQNx1_ASAP7_75t_R top_dfi_flop_1 (.CLK(top_dfi_clock_1),
+    .D(dfi1_rddata),
+    .QN(top_dfi_q_1));
+  BUFx2_ASAP7_75t_R top_dfi_buffer_2 (.A(dfi_clk2),
+    .Y(top_dfi_clock_2));
+  DFFHQNx1_ASAP7_75t_R top_dfi_flop_2 (.CLK(top_dfi_clock_2),
+    .D(dfi2_rddata),
+    .QN(top_dfi_q_2));
+  BUFx2_ASAP7_75t_R top_dfi_buffer_3 (.A(dfi_clk3),
+    .Y(top_dfi_clock_3));
+  DFFHQNx1_ASAP7_75t_R top_dfi_flop_3 (.CLK(top_dfi_clock_3),
+    .D(dfi3_rddata),
+    .QN(top_dfi_q_3));
   ndp_rank u_rank0 (.core_clk(spine_4),
     .dfi_clk(dfi_clk0),
     .core_data(rank_data),
