@@ -77,7 +77,8 @@ All host port signals are sampled and driven on the rising edge of host_clk.
    * - ``host_res_valid``
      - out
      - 1
-     - A result beat is offered
+     - A result beat is offered. Once high, it and the beat hold until the
+       host takes the beat, except that an abort withdraws it.
    * - ``host_res_ready``
      - in
      - 1
@@ -127,8 +128,9 @@ All host port signals are sampled and driven on the rising edge of host_clk.
    * - ``host_ack_timer``
      - out
      - 12
-     - dfi_clk cycles until the rank's next refresh falls due, already
-       shortened by the crossing time
+     - dfi_clk cycles until the rank's next refresh falls due, counted
+       from the host_clk cycle after the acknowledge, already shortened by
+       the crossing time
    * - ``host_ack_postponed``
      - out
      - 4
@@ -237,11 +239,12 @@ Commands
 Commands use the DDR5 encoding. A two-cycle command has ``cs_n`` low on its
 first cycle and high on its second, which is the next phase (phase 0 of the
 next dfi_clk cycle after phase 3). The engine issues only the commands
-below. Within a command, bits not listed are driven high and CID bits are
-zero. A phase that carries no command half drives its idle pattern, which
-inverts the bits that ACT fixes on phases 0 and 1 and that RD fixes on
-phases 2 and 3: 0x3803 on phase 0, 0x3000 on phase 1, 0x3802 on phase 2
-and 0x0103 on phase 3. The DRAM ignores CA while ``cs_n`` is high outside a
+below. Within a command, bits not listed are driven high and CID0 to CID2
+are zero. CID3 (CA13 of a two-cycle command's second cycle) is 0 in ACT and
+1 in RD, and a device without a die stack ignores it. A phase that carries
+no command half drives its idle pattern, which inverts the bits that ACT
+fixes on phases 0 and 1 and that RD fixes on phases 2 and 3: 0x3803 on
+phase 0, 0x3000 on phase 1, 0x3802 on phase 2 and 0x0103 on phase 3. The DRAM ignores CA while ``cs_n`` is high outside a
 command's second cycle. In reset every ``cs_n`` bit is high and CA holds
 the idle patterns.
 
@@ -375,7 +378,8 @@ the cfg domain's reset unless the table says otherwise.
      - RO
      - 0 (core reset)
      - IDLE: the index queue, every rank's ingress, lookahead and lanes
-       and the result path are empty
+       and the result path (result store, readout and readout FIFO) are
+       empty, so IDLE stays low until the host has taken every result beat
    * -
      -
      - 2
@@ -398,7 +402,9 @@ the cfg domain's reset unless the table says otherwise.
      - 11:8
      - W1C
      - 0
-     - LOST: rank r was handed back with its refresh state lost
+     - LOST: rank r was handed back with its refresh state lost. A
+       lost-state acknowledge while the cfg domain is in reset is not
+       recorded.
    * - 0x10 + 4t
      - TABLE_BASE0 to 7
      - 26:0
@@ -592,9 +598,13 @@ Resets section of the Craton-NDP specification.
        write that lands after the replay is sent to the ranks after it, so
        the ranks keep the written value.
    * - AXI4-Lite write and read of one register in one cfg_clk cycle
-     - The read returns the value before the write. For STATUS this means the
-       read shows the W1C bits before they are cleared. A read waits one
-       cycle while a configuration write is being sent to the ranks.
+     - The read's AR handshake and the write's last AW or W handshake fall
+       on one edge, with no earlier response waiting. The read returns the
+       value before the write. For STATUS this means the read shows the W1C
+       bits before they are cleared. Otherwise a read accepted before the
+       write response may return either value, and one accepted after it
+       returns the new value. A read waits one cycle while a configuration
+       write is being sent to the ranks.
    * - An abort or a lost-state acknowledge in the cycle of a clearing write
        to STATUS
      - The set wins. ABORT stays set for as long as the abort lasts

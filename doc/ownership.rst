@@ -101,7 +101,8 @@ issuing ACT and RD. It refreshes first if the count is at REF_LIMIT, then
 issues the closing PREab once tRAS, tRTP and tRFC allow, even if every bank is
 already closed. ``release_done`` is high in the cycle at whose end the PREab
 is launched on ``dfi_ca``. On that edge the rank loads ``own_ack_timer`` and
-``own_ack_postponed`` with its state shortened by the acknowledge allowance
+``own_ack_postponed`` with the state that the PREab's launch edge leaves,
+shortened by the acknowledge allowance
 A = 6 cycles, with the same carry rule as a grant. One cycle later
 ``own_owned`` falls.
 
@@ -109,8 +110,8 @@ The bridge sends the acknowledge when it sees ``own_owned`` low for a rank
 that it has seen taken. ``host_ack_timer`` and ``host_ack_postponed`` are read
 from the held bus in that cycle. Acknowledges that fall in one cycle are sent
 one per cycle, lowest rank first. The host waits TRP cycles after the
-acknowledge before its first command, and from the acknowledge cycle on it
-counts the timer it was given.
+acknowledge before its first command, and counts the timer it was given
+(Interface, ``host_ack_timer``).
 
 Crossing allowances
 -------------------
@@ -173,8 +174,8 @@ so G = 7.
 
 The acknowledge therefore reaches the host port at most 10 host_clk cycles
 after the closing PREab, within the specification's 12. With one rank
-acknowledging, the bound is 7 cycles. The host starts counting one cycle after
-the acknowledge, which gives 10.0 ns or 5.5 dfi_clk cycles, so A = 6.
+acknowledging, the bound is 7 cycles. The host's count starts one cycle
+later, which gives 10.0 ns or 5.5 dfi_clk cycles, so A = 6.
 
 Note that the bound rests on ``release_done`` coming in the cycle before the
 PREab is launched. If the scheduler raised it in the PREab's own cycle, the
@@ -254,8 +255,8 @@ Host rules
    * - Grant with a timer of at most TREFI and a count of at most REF_LIMIT.
        With the count at REF_LIMIT the timer must be at least TRP + 30.
      - G, the rank's wait for a host reset and tRP pass before the engine can
-       refresh. The scheduler must issue the urgent REFab within 8 cycles of
-       ``owned``.
+       refresh. The scheduler must issue the urgent REFab within TRP + 15
+       dfi_clk cycles of the host_clk edge that samples the grant.
    * - After host_rst_n is released, wait 24 host_clk cycles before the
        first grant or release.
      - The ranks act on no request for up to 3 + HOLD dfi_clk cycles (18

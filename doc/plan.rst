@@ -576,14 +576,17 @@ The result store holds 64 bags per rank. With bags of 16 lookups or more that
 covers the whole queue's drift, and with shorter bags a rank that runs 64 bags
 ahead of the readout stalls on ``fl_ready`` until the slowest rank catches up.
 The readout reads one word per rank and cycle from a pair (each SRAM every
-other cycle), so a bag takes 8 core_clk cycles, and the host takes a bag in 16
-host_clk cycles (14.5 ns). The readout FIFO's loop across the two clocks is
+other cycle). Each of the readout FIFO's four 64x64 regfiles takes one 64-bit
+write per core_clk cycle, so the FIFO takes one 256-bit beat a cycle, a bag
+of 16 beats takes 16 core_clk cycles (20 ns), and the readout, not the host
+port, sets the result rate. The host takes a bag in 16 host_clk cycles
+(14.5 ns). The readout FIFO's loop across the two clocks is
 about 6 ns, or 7 beats. Its 64 entries (4 bags) cover that many times over,
 and ``fakeregfile_64x64`` is the smallest regfile of the macro set.
 
-A bag shorter than the flush drain (8 core_clk cycles) stalls the lanes. At
-4 lanes one slice already takes 8 cycles, so one-lookup bags keep up with the
-drain. At 8 lanes they would run at one bag every 8 cycles and not every 4.
+One-lookup bags leave at the readout's rate of one every 16 core_clk
+cycles, at 4 lanes as at 8, although the flush drains a bag in 8 cycles and
+a slice takes 8 cycles at 4 lanes and 4 at 8.
 
 Scan chains
 ~~~~~~~~~~~
@@ -621,13 +624,16 @@ Throughput
 At the built 4 lanes the lane rate is one slice every 8 core_clk cycles
 (10 ns), 125 lookups per rank per 1,000 cycles and 500 for the engine. The
 goal is 88% of the lane rate (110 per rank per 1,000 cycles) on the sustained
-bank-spread workload with refresh running. With the register reset values
-the DRAM limits are as follows.
+bank-spread workload with refresh running. Its lookups step through the 32
+banks in order, each to a random row, so every lookup opens its own row with
+one ACT and closes it with one PREpb. It runs on the register reset values
+with tFAW = 8 (DDR5-4400 at 16 Gb), which give these DRAM limits.
 
 * Column reads: one every tCCD_S = 2 dfi_clk cycles, 344 per 1,000 core_clk
   cycles.
-* Activates: four per tFAW = 10 dfi_clk cycles, 275 per 1,000 core_clk cycles.
-  A bank-spread workload needs one ACT per lookup, so this is its DRAM bound.
+* Activates: four per tFAW = 8 dfi_clk cycles, also 344 per 1,000 core_clk
+  cycles, and the workload needs one per lookup. The reset value tFAW = 10
+  would allow 275.
 * Refresh: once per tREFI (2,145 dfi_clk cycles, 3.9 us) the rank stops for
   tRTP + tRP + tRFC + tRCD + RD_LATENCY + PHY latency = 5 + 9 + 163 + 9 + 9 +
   2 = 197 dfi_clk cycles (358 ns).
@@ -640,11 +646,11 @@ of the lane rate, or 116 per 1,000 cycles, which leaves about 4.6% for bank
 conflicts and scheduler gaps under the goal.
 
 At the planned 8 lanes the FIFO covers 60 ns of a refresh, the lanes lose
-7.6%, and the DRAM's 275 is still enough to refill the FIFO against the
+7.6%, and the DRAM's 344 is still enough to refill the FIFO against the
 lanes' 250, so the bound is about 92% of 250. At 16 lanes the lane rate of
-500 is above both DRAM limits, and the bank-spread workload is held to the
-tFAW bound less refresh, about 250 or 50% of the lane rate, so the goal
-cannot be met there.
+500 is above both DRAM limits, and the bank-spread workload is held to 344
+less the 9.2% that refresh stops the DRAM (358 ns in 3.9 us), about 312 or
+62% of the lane rate, so the goal cannot be met there.
 
 ``make lanes-check`` builds the bench at 8 and 16 lanes from a copy of the
 partition with only its default changed (run of commit 9e78890). At 8 lanes
@@ -652,10 +658,10 @@ lint, elaboration and all 12 bench runs pass, the workload at 227.9 per
 1,000 cycles against its goal of 220. At 16 lanes lint and elaboration pass
 and 10 of the 12 runs pass. The workload run (310.6 against 440) and the
 row-hit run (343.5 against 490) fail on their lane-scaled goals, as stated
-above. Both stand at the column-read limit of one read every two dfi_clk
-cycles (about 344 per 1,000 core_clk cycles), so the workload came out above
-the 250 estimated from tFAW. ``REDUCE_LANES`` of 16 therefore builds and
-works, but its throughput goals are not met.
+above. The workload stands at its bound of about 312, and the row-hit run,
+which opens no rows, at the column-read limit of one read every two dfi_clk
+cycles (about 344 per 1,000 core_clk cycles). ``REDUCE_LANES`` of 16
+therefore builds and works, but its throughput goals are not met.
 
 A uniform random-row workload is DRAM-bound by bank conflicts at 8 lanes,
 because reads stay in index order and a conflict costs up to tRC. DR-4 puts

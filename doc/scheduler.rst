@@ -58,9 +58,8 @@ Commands and slots
 ------------------
 
 A dfi_clk cycle carries four DRAM clocks. We split it into two command
-slots: phases 0 and 1 carry ACT, PREpb, PREab or REFab, and phases 2 and 3
-carry a RD. A one-cycle command sits on the even phase with ``cs_n`` high on
-the odd one. Every cycle can therefore issue one bank command and one RD. A
+slots. Phases 0 and 1 carry an ACT or a PREpb (on phase 1), and phases 2
+and 3 a RD or a PREab or REFab (on phase 3). Every cycle can therefore issue one bank command and one RD. A
 bank-spread stream needs one ACT, one PRE and one RD per lookup, and
 ``tCCD_S`` of 2 allows one RD every two cycles, so the bank slot is the
 busier one and keeps up exactly.
