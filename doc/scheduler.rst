@@ -79,7 +79,8 @@ may go when all the timers it depends on are zero.
      - Issued when
    * - RD
      - Lookahead slot 0 is a row hit, ``tRCD`` has passed, ``tCCD_S`` and the
-       group's ``tCCD_L`` are zero, and the read-data FIFO has space
+       group's ``tCCD_L`` are zero, and the read-data FIFO has space. During
+       a refresh, only while ``close_wait`` runs.
    * - ACT
      - The entry is the oldest of its bank in the window, its bank is closed,
        ``tRC``, ``tRP``, ``tRRD_S``, the group's ``tRRD_L``, ``tFAW`` and
@@ -89,7 +90,7 @@ may go when all the timers it depends on are zero.
        row, ``tRAS`` and ``tRTP`` allow
    * - PREab
      - Refresh with a bank open, or release; ``tRAS``, ``tRTP`` and ``tRFC``
-       allow for every bank
+       allow for every bank. A refresh also waits for ``close_wait``.
    * - REFab
      - Refresh with every bank closed; ``tRP`` and ``tRC`` of every bank and
        ``tRFC`` allow
@@ -139,10 +140,69 @@ Refresh and release
 ``ndp_ownership`` keeps the refresh timer and the postponed count. The
 scheduler starts a refresh when ``refresh_urgent`` is high, or when
 ``refresh_due`` is high and the lookahead and fetch stage are empty. It then
-stops ACT and RD, issues a PREab if any bank is open, and a REFab once every
-bank is closed and the timers allow. The refresh request is cleared in the
-cycle after each REFab, so it is taken again from the updated count and a
-single urgent request never gives two REFabs.
+stops ACT, issues a PREab if any bank is open, and a REFab once every bank is
+closed and the timers allow. The refresh request is cleared in the cycle after
+each REFab, so it is taken again from the updated count and a single urgent
+request never gives two REFabs.
+
+The bank slot opens rows for the entries behind slot 0 right up to the cycle
+in which a refresh starts, so a refresh usually finds rows that are open but
+not yet read. We read them instead of closing them. A rank-wide counter,
+``close_wait``, is loaded with max(tRAS, tRCD + 1) less one by every ACT.
+While it runs, a refresh still lets slot 0 read an open row under the usual
+RD conditions, and the refresh's PREab waits until it has run out. With tRCD
+below tRAS, as in every DDR5 part, the counter ends with the last ACT's tRAS,
+so the PREab comes no later than the ACTs already allow, apart from tRTP
+after each of these reads. With tRCD at or above tRAS it holds the rank open
+until the last ACT's row can be read. A RD never meets the PREab, because one
+needs the counter running and the other needs it stopped.
+
+These reads are what keeps the rank making progress when TREFI is close to
+its minimum. Without them, the ACTs issued just before the refresh delay the
+PREab by tRAS, the REFab and its tRFC move into the next interval, and the
+time left before the following refresh can stay shorter than tRCD in every
+interval, so no lookup is ever read.
+
+Let U be the cycle in which ``refresh_urgent`` rises. No ACT is issued from
+U on, so the last one is at U - 1 at the latest. The last RD comes at most
+max(tRAS, tRCD + 1) - 1 cycles after that ACT, the PREab tRTP after that RD,
+and the REFab tRP after the PREab. The REFab also waits for tRC after the
+last ACT, and for tRFC after an earlier REFab, which matters when the
+refresh turns urgent within tRFC of that REFab. The REFab therefore comes at
+most D - 1 cycles after U, with
+
+* D = max(D\ :sub:`ACT`, tRFC), where
+* D\ :sub:`ACT` = max(max(tRAS, tRCD + 1) + tRTP + tRP - 1, tRC).
+
+.. list-table:: Refresh delay from ``refresh_urgent``
+   :header-rows: 1
+
+   * - Timing set (dfi_clk cycles)
+     - D\ :sub:`ACT`
+     - Longest delay to the REFab
+   * - Reset values (tRCD 9, tRAS 18, tRTP 5, tRP 10, tRC 27, tRFC 164)
+     - 32
+     - 163 if urgent within tRFC of a REFab, else 31
+   * - tRCD 20, tRAS 55, tRTP 1, tRP 39, tRC 30, tRFC 470
+     - 94
+     - 469 if urgent within tRFC of a REFab, else 93
+
+After the REFab the rank may issue an ACT again from tRFC later, which is at
+most D\ :sub:`ACT` - 1 + tRFC cycles after U. The next refresh turns urgent
+one TREFI after U, so with TREFI at least tRFC + D\ :sub:`ACT` the rank always
+gets an ACT in between. Slot 0 holds the oldest lookup, so it is the first
+candidate and gets that ACT. Its RD is due tRCD later, which is still within
+``close_wait`` of the last ACT, so it is issued even if the next refresh has
+started in the meantime. While lookups wait and the read-data FIFO has room,
+at least one lookup is therefore read between any two REFabs. The TREFI rule
+of the Rank ownership document (Refresh while owned) meets this condition.
+
+Two cases put REFabs tRFC apart with no read between them. A grant at the
+limit with a short timer, or a second refresh that was started while the
+lookahead was empty, can put the next urgent refresh inside tRFC. Each such
+interval moves the REFab closer to its own U by TREFI - tRFC, at least
+D\ :sub:`ACT`, so the rank is back to the case above within a few
+intervals.
 
 On ``release_req`` the scheduler stops ACT and RD and issues one PREab as
 soon as ``tRAS``, ``tRTP`` and ``tRFC`` allow, with ``release_done`` in the
@@ -233,14 +293,70 @@ is seen when ``cfg_toggle`` differs from its sample of the previous cycle.
 The sample follows ``cfg_toggle`` in reset, so a reset never looks like a
 write.
 
-A timing write (``cfg_addr`` 8 to 21) flips an update toggle. The dfi side
-loads the whole timing set from the core copy when its synchronized copy of
-that toggle differs from the last one it loaded, but only while the rank is
-not owned (neither ``own_owned`` nor ``owned``) and the core side is not
-flushing. An update that arrives while owned stays pending and is loaded
-after the release. Writes are at least two cfg_clk cycles apart, and the
-toggle passes two synchronizer flops, so the bus has been stable for at
-least one dfi_clk cycle when it is loaded.
+A timing write (``cfg_addr`` 8 to 21) lands in the core copy at once, but the
+dfi side never reads that copy, because writes can come every 5 ns. It reads
+a held copy instead. In a send slot we reload the held copy from the core
+copy, and two core_clk cycles later we flip ``update_toggle``. A slot opens
+when a write has changed the core copy since the last send, and in every
+slot while ``dfi_down`` is seen high. Slots are at least 10 core_clk cycles
+(12.5 ns) apart, so a burst of writes, such as the replay, leaves fewer
+sends, and the last one always carries the final values.
+
+The dfi side captures the held copy into a shadow on every change of its
+synchronized toggle. Every flip is seen, because flips are further apart than
+two dfi_clk cycles. A capture of a whole set (below) marks the shadow
+pending, and the active set takes the shadow while the rank is not owned
+(neither ``own_owned`` nor ``owned``) and ``reads_pending`` is low. A RD decodes its ``rddata_en`` from
+``rd_history`` with the current RD_LATENCY, so the set must not change while
+one is in flight. Updates that arrive while the rank is owned all land at
+the release, with their last values.
+
+The table gives the held copy's timing, from the flip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time (ns)
+   * - Held copy reloaded
+     - -2.5
+   * - Held copy stable at the shadow, at the latest (crossing bound 1.25 ns)
+     - -1.25
+   * - Earliest capture, two dfi_clk edges
+     - 3.6
+   * - Latest capture: crossing, first stage one cycle late and metastable
+       for one more, second stage, capture
+     - 1.25 + 4 x 1.818 = 8.5
+   * - Next reload of the held copy
+     - 10.0
+
+The held copy is therefore still for at least 4.9 ns (2.7 dfi_clk cycles)
+before any capture and for 1.5 ns after the latest one.
+
+After a core reset the core copy holds reset values. We send again only once
+every timing field has been written since the reset, which the replay does
+last with REF_LIMIT, so until then the dfi copy keeps the programmed set. The
+held copy has no reset and carries a flag, ``set_valid``, that is low from a
+core reset until the first whole send. A slot taken while the core copy is
+incomplete only flips the toggle, and a capture with ``set_valid`` low marks
+nothing pending. The flag can fall in a core reset while it is being
+captured, so the dfi side uses it one cycle after the capture. A core reset
+also returns the toggle to 0, which may flip it. The dfi side then captures
+the unchanged held copy with ``set_valid`` low, or misses that flip together
+with one just before it. Either way the replay sends the set again.
+
+A dfi reset returns the dfi copy to its reset values, and the rank then takes
+no grant until ``ready`` is high. ``ready`` needs no pending set and either a
+capture since the reset or RELOAD_CYCLES = 16 dfi_clk cycles since it. The
+last flip that the reset can swallow comes at least 3.6 ns before the reset
+ends, so the next flip follows within 8.9 ns, its capture within 8.5 ns
+more, and the pending mark and the load take three cycles. A running core
+side therefore answers and the copy is loaded within 22.9 ns (12.6 dfi_clk
+cycles) of the reset's end. If the core side has had no whole set since a
+core reset, its answer has ``set_valid`` low and the rank keeps its reset
+values. The 16 cycles only run out while the core side is in reset. The
+grant waits at most 16 cycles after the reset, and the rank counts the wait
+into the grant allowance as it does for a host reset.
 
 Resets and abort
 ----------------
@@ -382,6 +498,8 @@ depend on them beyond the bench cases below.
   also respects ``tRC`` after a recent ACT.
 * A refresh starts at the limit, or earlier when the lookahead is empty,
   and is requested again only after the count has been updated.
+* A refresh reads rows that are already open until ``close_wait`` runs out,
+  and its PREab waits for that.
 * A release is served before a refresh that has not issued its REFab.
 * A lookup is not inserted into a window slot that a RD frees in the same
   cycle. This costs one cycle only when all 16 slots are full.

@@ -83,9 +83,9 @@ reason = "read-data FIFO words are read only behind the synchronized write point
 
 [[crossing]]
 scheme = "qualified"
-from = ["core_t*_reg", "core_rd_latency*_reg", "core_ref_limit*_reg"]
+from = ["core_t*_reg", "core_rd_latency*_reg", "core_ref_limit*_reg", "core_set_valid_reg"]
 gated_by = ["u_cfg_copy.update_toggle_reg"]
-reason = "the core-side timing copy is a held bus, loaded into the dfi side on the synchronized update toggle"
+reason = "the core side's held timing copy and its valid flag are a held bus: they move two core_clk cycles before an update toggle flip and not again until eight cycles after it, and the dfi side captures them on the synchronized toggle. The valid flag also falls in a core reset, so the dfi side passes it through a second flop before using it"
 
 # Ownership port, asynchronous from host_clk at the top
 [[crossing]]

@@ -17,6 +17,7 @@ module ndp_ownership (
   input  logic [11:0] trefi,
   input  logic [3:0]  ref_limit,
   input  logic [5:0]  trp,
+  input  logic        timing_ready,
   output logic        owned,
   output logic        release_req,
   input  logic        release_done,
@@ -85,12 +86,14 @@ module ndp_ownership (
 
   assign host_active = host_ok && (hold == 3'd0);
 
-  // A request held off by a host reset is counted, and the wait comes off the
-  // granted timer. One reset holds a request off for at most 14 cycles.
+  // A request held off by a host reset or by the timing reload is counted,
+  // and the wait comes off the granted timer. A host reset holds a request
+  // off for at most 14 cycles and the reload after a dfi reset for at most
+  // 14, so 31 covers one of each.
   always_ff @(posedge clk) begin
     if (!rst_n || state != IDLE || !request || take) begin
       waited <= 5'd0;
-    end else if (!host_active && waited != 5'd31) begin
+    end else if (waited != 5'd31) begin
       waited <= waited + 5'd1;
     end
   end
@@ -101,7 +104,7 @@ module ndp_ownership (
   assign timer_next = expire ? trefi : refresh_timer - 12'd1;
   assign postponed_next = postponed + {3'd0, expire} - {3'd0, refresh_issued};
 
-  assign take = (state == IDLE) && request && host_active;
+  assign take = (state == IDLE) && request && host_active && timing_ready;
   assign grant_allowance = GRANT_CROSS + {7'd0, waited};
   assign grant_wraps = own_grant_timer <= grant_allowance;
   assign ack_wraps = timer_next <= ACK_CROSS;

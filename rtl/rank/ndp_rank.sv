@@ -117,6 +117,7 @@ module ndp_rank #(
   logic [11:0]  core_trefi;
   logic [3:0]   core_rd_latency;
   logic [3:0]   core_ref_limit;
+  logic         core_set_valid;
   logic         update_toggle;
 
   ndp_cfg_copy u_cfg_copy (
@@ -125,6 +126,7 @@ module ndp_rank #(
     .cfg_toggle    (cfg_toggle),
     .cfg_addr      (cfg_addr),
     .cfg_data      (cfg_data),
+    .reload        (dfi_down_synced),
     .table_base    (table_base),
     .trcd          (core_trcd),
     .trp           (core_trp),
@@ -140,6 +142,7 @@ module ndp_rank #(
     .trefi         (core_trefi),
     .rd_latency    (core_rd_latency),
     .ref_limit     (core_ref_limit),
+    .set_valid     (core_set_valid),
     .update_toggle (update_toggle)
   );
 
@@ -241,12 +244,17 @@ module ndp_rank #(
   logic        refresh_due;
   logic        refresh_urgent;
   logic        refresh_issued;
+  logic        reads_pending;
+  logic        timing_ready;
 
+  // The set may change only while neither side owns the rank and no read
+  // still decodes its rddata_en with the old RD_LATENCY
   ndp_timing_copy u_timing_copy (
     .clk             (dfi_clk),
     .rst_n           (dfi_rst_n),
     .update_toggle   (update_toggle),
-    .allow           (!own_owned && !owned && !flush_synced),
+    .set_valid       (core_set_valid),
+    .allow           (!own_owned && !owned && !reads_pending),
     .core_trcd       (core_trcd),
     .core_trp        (core_trp),
     .core_tras       (core_tras),
@@ -274,7 +282,8 @@ module ndp_rank #(
     .trfc            (trfc),
     .trefi           (trefi),
     .rd_latency      (rd_latency),
-    .ref_limit       (ref_limit)
+    .ref_limit       (ref_limit),
+    .ready           (timing_ready)
   );
 
   ndp_ownership u_ownership (
@@ -290,6 +299,7 @@ module ndp_rank #(
     .trefi               (trefi),
     .ref_limit           (ref_limit),
     .trp                 (trp),
+    .timing_ready        (timing_ready),
     .owned               (owned),
     .release_req         (release_req),
     .release_done        (release_done),
@@ -334,7 +344,8 @@ module ndp_rank #(
     .dfi_cs_n       (dfi_cs_n),
     .dfi_ca         (dfi_ca),
     .dfi_rddata_en  (dfi_rddata_en),
-    .busy           (scheduler_busy)
+    .busy           (scheduler_busy),
+    .reads_pending  (reads_pending)
   );
 
   // Read data back to core_clk

@@ -3,7 +3,8 @@
 // Column reads leave in index order from lookahead slot 0 only. ACT and PRE
 // go to the oldest window entry that can use one, and only the oldest entry
 // of a bank may open or close it, so a row that an older entry still needs
-// is never closed. Refresh and release close the rank with PREab first.
+// is never closed. Refresh and release close the rank with PREab first, and
+// a refresh still reads the rows opened before it until the PREab is due.
 module ndp_scheduler (
   input  logic         clk,
   input  logic         rst_n,
@@ -40,7 +41,8 @@ module ndp_scheduler (
   output logic [3:0]   dfi_cs_n,
   output logic [55:0]  dfi_ca,
   output logic         dfi_rddata_en,
-  output logic         busy
+  output logic         busy,
+  output logic         reads_pending
 );
 
   // Counter loads: a command at cycle t allows the next one at t + value
@@ -81,6 +83,12 @@ module ndp_scheduler (
 
   assign act_load     = (trc_m1 > trcd_m1) ? trc_m1 : trcd_m1;
   assign rd_threshold = act_load - trcd_m1;
+
+  // A refresh closes the rank no earlier than tRAS, or tRCD + 1, after the
+  // last ACT, so the row of that ACT can still be read
+  logic [5:0] close_load;
+
+  assign close_load = (tras_m1 > trcd_m1) ? tras_m1 : trcd_m1 + 6'd1;
 
   // Lookahead and bank table
   logic        act;
@@ -167,6 +175,7 @@ module ndp_scheduler (
   logic [3:0] ccd_l_wait [8];
   logic [8:0] rfc_wait;
   logic [5:0] preab_wait;
+  logic [5:0] close_wait;
   logic [7:0] rrd_l_ok;
   logic [7:0] ccd_l_ok;
 
@@ -220,6 +229,7 @@ module ndp_scheduler (
       ccd_s_wait <= '0;
       rfc_wait   <= '0;
       preab_wait <= '0;
+      close_wait <= '0;
     end else begin
       if (act) begin
         rrd_s_wait <= trrd_s_m1;
@@ -244,6 +254,12 @@ module ndp_scheduler (
       end else if (preab_wait != 6'd0) begin
         preab_wait <= preab_wait - 6'd1;
       end
+
+      if (act) begin
+        close_wait <= close_load;
+      end else if (close_wait != 6'd0) begin
+        close_wait <= close_wait - 6'd1;
+      end
     end
   end
 
@@ -257,6 +273,7 @@ module ndp_scheduler (
   logic release_sent;
   logic stream;
   logic refresh_now;
+  logic refresh_read;
 
   assign rfc_ok      = rfc_wait == 9'd0;
   assign all_pre_ok  = rfc_ok && (&pre_ok);
@@ -269,6 +286,12 @@ module ndp_scheduler (
   // the postponed limit
   assign refresh_now = refreshing || refresh_urgent;
   assign stream      = owned && !release_req && !refresh_now && !hold;
+  // A refresh issues no ACT, but slot 0 may still read an open row until
+  // close_wait runs out. Without this, rows opened just before the refresh
+  // turns urgent are closed unread, and with TREFI near its minimum every
+  // interval can end that way.
+  assign refresh_read = owned && !release_req && refresh_now && !hold &&
+                        close_wait != 6'd0;
 
   // ACT and PRE candidates, oldest first
   logic [15:0] act_candidate;
@@ -317,7 +340,7 @@ module ndp_scheduler (
       end
     end else if (owned && refresh_now) begin
       if (any_open) begin
-        preab = all_pre_ok;
+        preab = all_pre_ok && close_wait == 6'd0;
       end else begin
         refab = all_act_ok;
       end
@@ -328,8 +351,9 @@ module ndp_scheduler (
   end
 
   // Slot 1: RD for the oldest entry only
-  assign rd = stream && valid[0] && entry_hit[0] && rd_ok[bank[0]] &&
-              ccd_s_wait == 4'd0 && ccd_l_ok[bank[0][4:2]] && space_ok;
+  assign rd = (stream || refresh_read) && valid[0] && entry_hit[0] &&
+              rd_ok[bank[0]] && ccd_s_wait == 4'd0 &&
+              ccd_l_ok[bank[0][4:2]] && space_ok;
 
   assign reserve        = rd;
   assign reserve_last   = head_last;
@@ -366,7 +390,8 @@ module ndp_scheduler (
 
   // Each phase starts its own kind of command: ACT on phase 0, PREpb on
   // phase 1, RD on phase 2, PREab and REFab on phase 3. PREab and REFab never
-  // meet a RD, since the stream is stopped while they are due. Idle phases
+  // meet a RD, because a refresh reads only while close_wait runs and its
+  // PREab waits for close_wait to end. Release stops RDs at once. Idle phases
   // drive the inverse of the commands' fixed bits, so every CA and cs_n flop
   // toggles and no port is a constant that the rank's timing model would
   // leave without an arc.
@@ -432,5 +457,10 @@ module ndp_scheduler (
   end
 
   assign busy = fifo_read || fetch_valid || (|valid);
+
+  // A RD stays in rd_history for 11 cycles, longer than its rddata_en at
+  // any latency. A new RD_LATENCY must wait until the history is empty,
+  // since a longer latency would decode an older RD a second time.
+  assign reads_pending = |rd_history;
 
 endmodule
