@@ -247,7 +247,8 @@ section of the Rank ownership document.
   Wait tRP after the acknowledge and take over the refresh state handed
   back with it.
 * After an acknowledge with ``host_ack_lost`` high, precharge all banks and
-  issue REF_LIMIT + 2 REFab before anything else, then restart its timer at
+  issue the returned count (``host_ack_postponed``) + 2 REFab before
+  anything else, then restart its timer at
   TREFI with a count of 0.
 * After ``host_rst_n`` is released, wait 24 host_clk cycles before the first
   grant or release, and read STATUS.OWNED. A granted rank shown owned is

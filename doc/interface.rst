@@ -402,9 +402,11 @@ the cfg domain's reset unless the table says otherwise.
      - 11:8
      - W1C
      - 0
-     - LOST: rank r was handed back with its refresh state lost. A
-       lost-state acknowledge while the cfg domain is in reset is not
-       recorded.
+     - LOST: rank r was handed back with its refresh state lost. Set by
+       every lost-state acknowledge, also one followed at once by a host
+       reset, and never by a reset. One that leaves the port while the cfg
+       domain is in reset, or within 5 cfg_clk and then 4 host_clk cycles
+       (16.1 ns) after that domain leaves reset, may or may not set it.
    * - 0x10 + 4t
      - TABLE_BASE0 to 7
      - 26:0
@@ -497,7 +499,14 @@ the cfg domain's reset unless the table says otherwise.
      - RW
      - 4
      - Postponed-refresh limit. Values 1 to 8 only; any other value returns
-       SLVERR and changes nothing.
+       SLVERR and changes nothing. A lost-state acknowledge carries a new
+       value if its ``host_ack_valid`` rises 4 cfg_clk cycles and then 7
+       host_clk cycles (16.4 ns) or more after the cfg_clk edge that raises
+       the write's ``axil_bvalid``. After a cfg reset it carries the reset
+       value from 7 host_clk cycles after the eighth cfg_clk rising edge that
+       follows the rise of ``cfg_rst_n`` (26.4 ns). An acknowledge raised
+       earlier carries the old or the new value. A smaller value also waits
+       for a cycle in which no rank is owned (Colliding requests).
 
 Each rank keeps its own copy of the table bases and the timing set. A
 timing write reaches a rank's scheduler only while that rank is not owned,
@@ -571,8 +580,9 @@ Resets section of the Craton-NDP specification.
    * - Grant of a rank whose dfi domain is in reset or has just left it
      - If the bridge still sees the rank in reset, the grant is acknowledged
        at once with ``host_ack_lost`` high. Otherwise the rank takes it after
-       its hold-off, as in the Dfi reset section of the Rank ownership
-       document.
+       its hold-off and once its timing set is reloaded, at most 16 dfi_clk
+       cycles after its reset ends, as in the Dfi reset section of the Rank
+       ownership document.
    * - Grants or releases of different ranks in one cycle
      - Each rank's request is taken independently.
    * - Link fetchers of several ranks waiting for the index queue's read port
@@ -622,13 +632,18 @@ Resets section of the Craton-NDP specification.
        set once the rank is no longer owned. Several writes while owned leave
        only their last values.
    * - Timing write while a rank is not owned
-     - The rank's scheduler loads the whole set within a few dfi_clk cycles of
-       the write reaching the rank. During an abort it loads the set once the
-       rank's core side has finished its flush.
+     - The rank's scheduler loads the whole set within about 30 ns (16
+       dfi_clk cycles) of the write reaching the rank, and not before its
+       last read has ended. After a core reset it loads nothing until the
+       replay has written every timing field again.
    * - REF_LIMIT write while a rank is owned
-     - A lost-state acknowledge reports the register's current value. The
-       rank's own refresh limit changes at its release, as for every timing
-       field.
+     - A lost-state acknowledge reports a larger value after the delay given
+       under REF_LIMIT, and a smaller one only after a host_clk cycle in which
+       no rank is owned (STATUS.OWNED clear, as the host port sees it),
+       because an owned rank keeps the limit it was granted under until its
+       release. The rank's own refresh limit changes at its release, as for
+       every timing field. The reset value after a cfg reset is taken the
+       same way.
 
 Scan and test
 -------------

@@ -53,7 +53,8 @@ command to the rank.
 
 The bridge registers the port. On the next edge it loads the held bus and
 marks the rank as the engine's, and one cycle later it raises ``own_req``. The
-rank sees the request after its synchronizer and takes it on the next edge. It
+rank sees the request after its synchronizer and takes it on the next edge,
+once its timing set is loaded (Rank scheduler, Configuration). It
 loads the timer shortened by the grant allowance G = 7 cycles, waits TRP
 cycles and then asserts ``owned`` to the scheduler. ``own_owned`` rises in the
 cycle the grant is taken. STATUS.OWNED shows the bridge's ``owned`` output,
@@ -78,15 +79,17 @@ Refresh while owned
 
 While the rank is owned, ``refresh_due`` is high whenever the count is above
 zero and ``refresh_urgent`` whenever it has reached REF_LIMIT. An urgent
-refresh comes before anything else. The scheduler then issues no ACT or RD,
-closes the open banks and issues REFab as soon as tRAS, tRTP, tRP and tRFC
-allow.
+refresh comes before anything else. The scheduler then issues no ACT, still
+reads rows that are already open while the PREab waits for their tRAS (Rank
+scheduler, Refresh and release), closes the open banks and issues REFab as
+soon as tRAS, tRTP, tRP and tRFC allow.
 The scheduler enforces those timings. ``ndp_ownership`` only counts.
 
 Because an urgent refresh must be reached before the timer runs out again,
-TREFI must exceed the longest way to a REFab (tRAS + tRTP + tRP + tRFC plus a
-few cycles). The register values are far from that limit (2145 against about
-200 cycles).
+and the rank must still read a lookup in between, TREFI must be at least
+tRFC + max(tRC, max(tRAS, tRCD + 1) + tRTP + tRP). For DDR5 timing, where
+tRCD is below tRAS and tRC is tRAS + tRP, this is tRAS + tRTP + tRP + tRFC.
+The register values are far from that limit (2145 against 197 cycles).
 
 Release
 -------
@@ -220,13 +223,16 @@ Dfi reset
 A dfi reset of a rank clears its ownership and its refresh state. The bridge
 sees the reset through ``dfi_rst_n``, lowers ``own_req`` at once and sends the
 acknowledge with ``host_ack_lost`` high, ``host_ack_timer`` 0 and
-``host_ack_postponed`` equal to REF_LIMIT. ``lost_toggle`` flips for that rank
-and sets STATUS.LOST. ``own_owned`` falls one cycle after the rest of the
-rank's reset, so the bridge always sees the reset before it sees the rank go
-and never reads a stale hand-back bus.
+``host_ack_postponed`` equal to REF_LIMIT, or to a larger earlier value while
+a rank may still run under it (Colliding requests section of the Interface
+document). The bridge holds ``lost_req`` high for that rank until the
+registers take it, which sets STATUS.LOST. ``own_owned`` falls one cycle
+after the rest of the rank's reset, so the bridge always sees the reset
+before it sees the rank go and never reads a stale hand-back bus.
 
-On a lost acknowledge the host precharges all banks, issues REF_LIMIT + 2
-REFab before anything else and restarts its timer at TREFI with a count of 0.
+On a lost acknowledge the host precharges all banks, issues the returned
+count + 2 REFab before anything else and restarts its timer at TREFI with a
+count of 0.
 That is one refresh more than the returned count for a refresh that may have
 come due while the state was lost, and one more because the phase of the
 DRAM's refresh interval is no longer known.
@@ -240,6 +246,12 @@ After its own reset, the rank acts on no request for HOLD cycles. By then the
 bridge's lowering of ``own_req`` has crossed, so a request left over from
 before the reset is never taken. A grant that the bridge registers while it
 still sees the rank in reset is acknowledged at once as lost.
+
+The rank also takes no grant until its timing copy has reloaded, at most 16
+cycles after its reset. A new request is seen at least 3 cycles after the
+reset (the bridge's synchronizer, its ``own_req`` register and the rank's
+synchronizer), so the wait adds at most 14 cycles to the grant allowance, and
+with a host reset on top the total stays within the wait counter's 31.
 
 Host rules
 ----------
@@ -427,7 +439,8 @@ decided the design as described above.
    * - After a lost acknowledge the host refreshed REF_LIMIT + 1 times and
        restarted its timer, and the DRAM's next refresh fell due before the
        host's.
-     - The host issues REF_LIMIT + 2 refreshes after a lost acknowledge.
+     - The host issues the returned count + 2 refreshes after a lost
+       acknowledge.
    * - Repeated short host resets held a request off without bound.
      - Left out of the model. Each reset adds at most 14 cycles, which the
        rank counts, and the wait counter saturates at 31.

@@ -193,7 +193,9 @@ Peer in reset, lookup and read FIFOs  core and dfi      level in ``ndp_sync`` bo
 Domain resets into the abort          host, dfi to core level in ``ndp_sync``
 controller
 Dfi reset state into the bridge       dfi to host       level in ``ndp_sync``
-STATUS.OWNED, STATUS.LOST             host to cfg       level and toggle in
+STATUS.OWNED, STATUS.LOST request     host to cfg       levels in ``ndp_sync``
+STATUS.LOST taken (``lost_taken``)    cfg to host       level in ``ndp_sync``
+REF_LIMIT into the bridge             cfg to host       held bus, ``limit_valid`` in
                                                         ``ndp_sync``
 STATUS.ABORT into the host port       cfg to host       level in ``ndp_sync``
 ``cfg_`` port into the ranks          cfg to core       timed synchronous path
@@ -207,11 +209,15 @@ on every core_clk edge and writes when it differs from the previous sample.
 Writes are at least two cfg_clk cycles apart. During a core reset the previous
 sample follows ``cfg_toggle``, so leaving reset never causes a write.
 
-A timing write (``cfg_addr`` 8 to 21) also flips the update toggle of the
-rank's core-side copy. When the synchronized toggle changes, the dfi side
-loads the whole timing set from that copy, which is held by then, but only
-while the rank is not owned and its core side is not in reset. An update seen
-while the rank is owned is applied at the release.
+A timing write (``cfg_addr`` 8 to 21) lands in the rank's core-side copy.
+The held bus is a second copy, which the core side reloads from the first and
+announces by flipping the update toggle two core_clk cycles later. It moves
+again no sooner than eight cycles after the flip, by when the dfi side has
+captured it. The dfi side captures the bus into a shadow on every change of
+the synchronized toggle and loads its active set from the shadow while the
+rank is not owned and no read is in flight. Every update seen while the rank
+is owned is therefore applied at the release. The timing is derived in the
+Configuration section of the Rank scheduler document.
 
 A refresh timer stops counting while it crosses, so the receiving side
 shortens the loaded value by the worst-case crossing time, rounded up to whole
@@ -220,6 +226,41 @@ in the Crossing allowances section of the Rank ownership document. An early
 refresh costs a little bandwidth and never data, so the engine neither counts
 nor limits refreshes pulled in this way. What is checked is that no more than
 REF_LIMIT refreshes are ever postponed.
+
+A lost-state acknowledge reaches STATUS.LOST as a request and an
+acknowledge, both levels. The bridge raises ``lost_req`` for the rank with
+the acknowledge and holds it until it sees ``lost_taken``, and the registers
+set LOST[r] on the rise of the synchronized request and return it as
+``lost_taken``. No reset raises a request, so no reset can set LOST. The host
+reset leaves ``lost_req`` alone, so an acknowledge that has left the port is
+recorded even if the host domain is reset at once. The registers hold
+``lost_taken`` high through their own reset, which clears any request and
+gives ``lost_req`` its value at power-up. One exchange takes about 30 ns, and
+the host rules put the returned count + 2 refreshes between two lost-state
+acknowledges of one rank.
+
+The count of a lost-state acknowledge comes from the bridge's copy of
+REF_LIMIT. The registers keep their own copy, ``limit_held``, and mark it with
+the level ``limit_valid``. When REF_LIMIT changes, or after a cfg reset, they
+lower ``limit_valid``, load the copy two cycles later and raise
+``limit_valid`` one cycle after that. A cfg reset lowers ``limit_valid`` and
+leaves the copy alone. The bridge loads its copy in every host_clk cycle in
+which its synchronized ``limit_valid`` is high. It can still load for three
+host_clk cycles (2.7 ns) after ``limit_valid`` falls, one for the path, which
+is bounded like every crossing into host_clk, and two for the synchronizer,
+so the two cycles (5 ns) keep the copy stable whenever it may be loaded.
+
+An acknowledge raised 4 cfg_clk and 7 host_clk cycles after the write's
+response, or later, carries the new value. The registers take one cycle to
+see the change and three more to hand it over. The bridge needs at most one
+cycle for the path, one for a sampling edge that misses, two for the
+synchronizer, one to load its copy, one to take it as the reported limit and
+one to register the acknowledge. The bridge takes a larger value at once and a smaller one only
+in a cycle in which no rank is owned. A rank runs under the REF_LIMIT of its
+dfi copy until its release. Say REF_LIMIT is written from 8 to 3 while rank 2
+is owned. Rank 2 may then have postponed 8 refreshes, and its lost-state
+acknowledge must still report 8. A value that is too large only costs the
+host a few refreshes.
 
 Clock tree windows
 ~~~~~~~~~~~~~~~~~~
@@ -954,11 +995,11 @@ core         ``host_idx_ready`` and Index queue, result  Partition copies   An o
              until ABORT is         every rank's core    after the abort.   refreshing. No
              cleared, no credits on side (credit buffer, Dfi timing copies  acknowledge.
              ``lk_``. AXI4-Lite     lookup and read FIFO kept, because the
-             stays open.            core ends, lanes,    dfi side ignores
-                                    flush). The dfi      toggles while the
-                                    sides drop their     core side is in
-                                    lookahead and late   reset.
-                                    read data.
+             stays open.            core ends, lanes,    core side sends no
+                                    flush). The dfi      set until the
+                                    sides drop their     replay has
+                                    lookahead and late   rewritten every
+                                    read data.           timing field.
 cfg          AXI4-Lite ready and    Stream aborted as    Registers return   An owned rank stays
              valid outputs low.     for core.            to reset values    owned. Timing reset
              Host index and result                       (ABORT reads 1),   values reach its dfi
@@ -976,12 +1017,12 @@ host         Every host port valid  Index queue and      Replayed           The 
                                                                             owned and can be
                                                                             released as usual.
 dfi (rank r) ``dfiN_cs_n`` high, so The rank's dfi side  Rank r's dfi       An owned rank is
-             no command. The        (lookahead, bank     timing copy lost   acknowledged at once
-             rank's lookup and read table, read-data     and reloaded by    with
-             FIFOs closed on both   FIFO write side).    the replay.        ``host_ack_lost``
-             sides.                 Read data discarded                     high, timer 0 and
-                                    for 24 dfi_clk                          postponed count
-                                    cycles. Stream                          equal to REF_LIMIT,
+             no command. The        (lookahead, bank     timing copy        acknowledged at once
+             rank's lookup and read table, read-data     returns to reset   with
+             FIFOs closed on both   FIFO write side).    values and reloads ``host_ack_lost``
+             sides.                 Read data discarded  from its core copy high, timer 0 and
+                                    for 24 dfi_clk       before the rank    postponed count
+                                    cycles. Stream       takes a grant.     equal to REF_LIMIT,
                                     aborted on all four                     and STATUS.LOST[r]
                                     ranks.                                  is set. Other ranks
                                                                             keep their state.
@@ -995,8 +1036,20 @@ returns its last word at most 1 + 10 + 6 + 2 = 19 cycles later (RD register,
 largest RD_LATENCY, PHY latency, two words), and the window adds margin for
 the two cycles that reset assertion takes through the synchronizer. ``lk_idle`` stays low while either
 domain of a rank is in reset or dropping. After a lost-state acknowledge the
-host precharges all banks and issues REF_LIMIT + 2 REFab before anything
-else.
+host precharges all banks and issues the returned count + 2 REFab before
+anything else.
+
+A dfi reset also returns the rank's dfi timing copy to its reset values. The
+core copy is kept, and the core side sends it in every slot while it sees the
+dfi side down. The rank takes no grant until it has loaded one of these sends
+or 16 dfi_clk cycles have passed since its reset ended. A running core side
+is loaded within 13 cycles (Rank scheduler, Configuration), so the limit only
+acts when a core reset overlaps the dfi reset. The core copy then holds no
+whole set until the replay has ended, and the rank takes grants with its
+reset values and loads the replayed set at its next release. At power-up the
+registers hold their reset values too, so nothing is lost. After a later
+reset of both domains, software that has programmed other values grants the
+rank only after the abort sequence has ended.
 
 All CA and chip-select flops of a DFI slice enter reset on the same dfi_clk
 edge. In the DDR5 encoding a read and a write differ only in CA4, so a reset

@@ -56,11 +56,12 @@ scheme = "synchroniser"
 from = ["u_index_write.u_free_sync.g_bit*.u_sync.d_reg", "u_index_read.u_write_sync.g_bit*.u_sync.d_reg", "u_readout.u_read_sync.g_bit*.u_sync.d_reg", "u_result_read.u_write_sync.g_bit*.u_sync.d_reg"]
 reason = "Gray pointers, each bit through ndp_sync"
 
-# Single levels and toggles
+# Single levels
+# lost_req and lost_taken are named after the synchronizer input that each drives.
 [[crossing]]
 scheme = "synchroniser"
-from = ["hold_reg", "u_registers.g_rank*.u_owned_sync.d_reg", "u_registers.g_rank*.u_lost_sync.d_reg", "u_rank*/own_owned"]
-reason = "single levels and toggles, each through ndp_sync in the receiving domain"
+from = ["hold_reg", "u_registers.g_rank*.u_owned_sync.d_reg", "u_registers.g_rank*.u_lost_sync.d_reg", "u_own_bridge.g_rank*.u_taken_sync.d_reg", "limit_valid_reg", "u_rank*/own_owned"]
+reason = "single levels, each through ndp_sync in the receiving domain"
 
 # Into the ranks
 # The ranks are hardened, so the check doesn't see past their pins. Each
@@ -93,9 +94,10 @@ gated_by = ["u_rank*/own_owned"]
 reason = "held from before own_owned falls and loaded on its synchronized edge"
 
 [[crossing]]
-scheme = "static"
-from = ["ref_limit*_reg"]
-reason = "REF_LIMIT is written only while no rank is owned and read by the bridge only on a lost-state acknowledge"
+scheme = "qualified"
+from = ["limit_held[*]_reg"]
+gated_by = ["limit_valid_reg"]
+reason = "REF_LIMIT copy held on cfg_clk, loaded on host_clk only while the synchronized limit_valid is high; the copy changes only after limit_valid has been low for two cfg_clk cycles"
 
 # Resets
 [[crossing]]

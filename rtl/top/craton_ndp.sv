@@ -98,9 +98,11 @@ module craton_ndp (
   logic         replay_ack;
   logic         status_abort;
   logic         idle;
-  logic [3:0]   ref_limit;
   logic [3:0]   owned_host;
-  logic [3:0]   lost_toggle;
+  logic [3:0]   lost_req;
+  logic [3:0]   lost_taken;
+  logic         limit_valid;
+  logic [3:0]   limit_held;
   logic         cfg_toggle;
   logic [4:0]   cfg_addr;
   logic [26:0]  cfg_data;
@@ -312,14 +314,16 @@ module craton_ndp (
     .idle           (idle),
     .replay_req     (replay_req),
     .owned          (owned_host),
-    .lost_toggle    (lost_toggle),
+    .lost_req       (lost_req),
     .replay_running (replay_running),
     .replay_ack     (replay_ack),
     .status_abort   (status_abort),
     .cfg_toggle     (cfg_toggle),
     .cfg_addr       (cfg_addr),
     .cfg_data       (cfg_data),
-    .ref_limit      (ref_limit)
+    .lost_taken     (lost_taken),
+    .limit_valid    (limit_valid),
+    .limit_held     (limit_held)
   );
 
   // Ownership
@@ -344,9 +348,11 @@ module craton_ndp (
     .own_ack_timer        (own_ack_timer),
     .own_ack_postponed    (own_ack_postponed),
     .dfi_rst_n            (dfi_reset_n),
-    .ref_limit            (ref_limit),
+    .limit_valid          (limit_valid),
+    .limit_held           (limit_held),
+    .lost_taken           (lost_taken),
     .owned                (owned_host),
-    .lost_toggle          (lost_toggle)
+    .lost_req             (lost_req)
   );
 
   // Index queue

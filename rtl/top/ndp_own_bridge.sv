@@ -1,7 +1,8 @@
 // Host side of rank ownership: grant and release requests out, acknowledges back.
 // Each rank gets a level own_req with its refresh state on a held bus. The
 // acknowledge is sent when the synchronized own_owned of a taken rank falls,
-// or at once with the lost flag when the rank's dfi domain is seen in reset.
+// or at once with the lost flag when the rank's dfi domain is seen in reset,
+// and a lost one is held on lost_req until the registers have taken it.
 // In a host reset we hold every rank as it is at first and then keep only
 // what the ranks hold, so an owned rank stays owned.
 module ndp_own_bridge (
@@ -25,9 +26,11 @@ module ndp_own_bridge (
   input  logic [47:0] own_ack_timer,
   input  logic [15:0] own_ack_postponed,
   input  logic [3:0]  dfi_rst_n,
-  input  logic [3:0]  ref_limit,
+  input  logic        limit_valid,
+  input  logic [3:0]  limit_held,
+  input  logic [3:0]  lost_taken,
   output logic [3:0]  owned,
-  output logic [3:0]  lost_toggle
+  output logic [3:0]  lost_req
 );
 
   // Host reset cycles before we follow the ranks. By then every rank has seen
@@ -55,6 +58,11 @@ module ndp_own_bridge (
   logic [3:0]             want_ack;
   logic [3:0]             serve;
   logic [3:0]             drop;
+  logic [3:0]             serve_lost;
+  logic [3:0]             taken_sync;
+  logic                   limit_enable;
+  logic [3:0]             limit_host;
+  logic [3:0]             lost_limit;
 
   // Port registers
   always_ff @(posedge clk) begin
@@ -94,7 +102,19 @@ module ndp_own_bridge (
       .d   (dfi_rst_n[rank]),
       .q   (dfi_ok[rank])
     );
+
+    ndp_sync u_taken_sync (
+      .clk (clk),
+      .d   (lost_taken[rank]),
+      .q   (taken_sync[rank])
+    );
   end
+
+  ndp_sync u_limit_sync (
+    .clk (clk),
+    .d   (limit_valid),
+    .q   (limit_enable)
+  );
 
   always_ff @(posedge clk) begin
     owned_prev <= rank_owned;
@@ -189,15 +209,47 @@ module ndp_own_bridge (
   end
 
   // Acknowledge
+  assign serve_lost = serve & (lost_seen | ~dfi_ok);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_ack_valid <= 1'b0;
       host_ack_lost <= 1'b0;
-      lost_toggle <= 4'd0;
     end else begin
       host_ack_valid <= serve != 4'd0;
-      host_ack_lost <= (serve & (lost_seen | ~dfi_ok)) != 4'd0;
-      lost_toggle <= lost_toggle ^ (serve & (lost_seen | ~dfi_ok));
+      host_ack_lost <= serve_lost != 4'd0;
+    end
+  end
+
+  // Lost acknowledge to STATUS.LOST
+  // lost_req has no host reset, so an acknowledge that has left the port is
+  // recorded even if a host reset follows. The registers hold lost_taken high
+  // in their own reset, which clears the request and gives it its value at
+  // power-up.
+  for (genvar rank = 0; rank < 4; rank++) begin : g_lost
+    always_ff @(posedge clk) begin
+      if (rst_n && serve_lost[rank]) begin
+        lost_req[rank] <= 1'b1;
+      end else if (taken_sync[rank]) begin
+        lost_req[rank] <= 1'b0;
+      end
+    end
+  end
+
+  // Postponed limit of a lost acknowledge
+  // Neither register has a reset. The registers hand REF_LIMIT over again
+  // after a cfg reset, and a host reset changes no rank's limit. An owned
+  // rank keeps the limit it was granted under until its release, so a
+  // smaller one is taken only while no rank is owned.
+  always_ff @(posedge clk) begin
+    if (limit_enable) begin
+      limit_host <= limit_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine == 4'd0 || limit_host >= lost_limit) begin
+      lost_limit <= limit_host;
     end
   end
 
@@ -212,7 +264,7 @@ module ndp_own_bridge (
           host_ack_rank <= rank[1:0];
           if (lost_seen[rank] || !dfi_ok[rank]) begin
             host_ack_timer <= 12'd0;
-            host_ack_postponed <= ref_limit;
+            host_ack_postponed <= lost_limit;
           end else begin
             host_ack_timer <= own_ack_timer[12*rank+:12];
             host_ack_postponed <= own_ack_postponed[4*rank+:4];

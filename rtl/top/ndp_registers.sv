@@ -26,14 +26,16 @@ module ndp_registers (
   input  logic        idle,
   input  logic        replay_req,
   input  logic [3:0]  owned,
-  input  logic [3:0]  lost_toggle,
+  input  logic [3:0]  lost_req,
   output logic        replay_running,
   output logic        replay_ack,
   output logic        status_abort,
   output logic        cfg_toggle,
   output logic [4:0]  cfg_addr,
   output logic [26:0] cfg_data,
-  output logic [3:0]  ref_limit
+  output logic [3:0]  lost_taken,
+  output logic        limit_valid,
+  output logic [3:0]  limit_held
 );
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -84,8 +86,9 @@ module ndp_registers (
   logic [26:0] table_base [8];
   logic [11:0] timing [14];
   logic [3:0]  lost;
-  logic [3:0]  lost_seen;
   logic [3:0]  lost_sync;
+  logic [3:0]  ref_limit;
+  logic [1:0]  limit_quiet;
   logic [3:0]  owned_sync;
   logic [11:0] status;
 
@@ -132,7 +135,7 @@ module ndp_registers (
 
     ndp_sync u_lost_sync (
       .clk (clk),
-      .d   (lost_toggle[rank]),
+      .d   (lost_req[rank]),
       .q   (lost_sync[rank])
     );
   end
@@ -238,22 +241,51 @@ module ndp_registers (
 
   assign ref_limit = timing[13][3:0];
 
+  // REF_LIMIT to the bridge
+  // limit_held changes only after limit_valid has been low for two cycles,
+  // which covers the bridge's synchronizer and the bound on the path, and
+  // limit_valid rises a cycle after it. A change of the register or a reset
+  // starts the sequence again, and the reset leaves limit_held alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limit_valid <= 1'b0;
+      limit_quiet <= '0;
+    end else if (limit_valid) begin
+      if (limit_held != ref_limit) begin
+        limit_valid <= 1'b0;
+        limit_quiet <= '0;
+      end
+    end else begin
+      limit_quiet <= limit_quiet + 2'd1;
+      if (limit_quiet == 2'd2) begin
+        limit_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!limit_valid && limit_quiet == 2'd1) begin
+      limit_held <= ref_limit;
+    end
+  end
+
   // Status bits. An abort in progress keeps ABORT set against a clear, and a
   // LOST event in the cycle of a clear of the same bit leaves it set.
+  // lost_taken is held high in reset, so the bridge drops any request then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_abort <= 1'b1;
       lost <= '0;
-      lost_seen <= lost_sync;
+      lost_taken <= '1;
     end else begin
       if (abort_active) begin
         status_abort <= 1'b1;
       end else if (perform && write_ok && write_status && w_data[0]) begin
         status_abort <= 1'b0;
       end
-      lost_seen <= lost_sync;
+      lost_taken <= lost_sync;
       for (int rank = 0; rank < 4; rank++) begin
-        if (lost_sync[rank] != lost_seen[rank]) begin
+        if (lost_sync[rank] && !lost_taken[rank]) begin
           lost[rank] <= 1'b1;
         end else if (perform && write_ok && write_status && w_data[8+rank]) begin
           lost[rank] <= 1'b0;
