@@ -63,7 +63,16 @@ set liberty_args {}
 foreach lib [std_cell_libs SS] {
   lappend liberty_args -liberty $lib
 }
-abc -script flow/abc.script {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D $synth_period_ps
+# Yosys fills in {D}, the delay target of upsize and dnsize, only in its
+# own scripts, so the block's copy gets the period written in
+set script_in [open flow/abc.script]
+set script_text [string map [list {{D}} $synth_period_ps] [read $script_in]]
+close $script_in
+set script_file $out_dir/abc.script
+set script_out [open $script_file w]
+puts -nonewline $script_out $script_text
+close $script_out
+abc -script $script_file {*}$liberty_args {*}$dont_use_args -constr $constraint_file
 
 # Netlist clean-up
 splitnets

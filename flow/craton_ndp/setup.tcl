@@ -6,7 +6,8 @@ set child_blocks {ndp_rank}
 # Synthesis
 set synth_blackboxes {ndp_rank}
 set synth_keep_modules {}
-set synth_period_ps 1250
+# Delay target: the top's fastest clock, host_clk
+set synth_period_ps 909
 
 # Floorplan
 set core_utilization 0.52
