@@ -166,10 +166,11 @@ DDR5-4400 and 16-Gb x8 devices. A value in tCK is rounded up, and so is its
 conversion to dfi_clk cycles, except tREFI, which is rounded down. tRP and
 tRFC get one cycle more, because a PREab or REFab on phase 3 can be followed
 by an ACT on phase 0, which is 3 tCK closer than the cycle count. The bench
-refuses to program a set below these minimums, with one exception in the
-cases run (tCCD of 1, below). The conservative set of the reset runs is tRCD
-11, tRP 10, tRAS 20, tRC 31, tRRD_S 3, tRRD_L 4, tFAW 12, tCCD_S 3, tCCD_L 4,
-tRTP 6, tRFC 170, tREFI 2,000, RD_LATENCY 7 and REF_LIMIT 3.
+refuses to program a set below these minimums, with two exceptions in the
+cases run (tCCD of 1 and tRTP of 1, below). The conservative set of the
+reset runs is tRCD 11, tRP 10, tRAS 20, tRC 31, tRRD_S 3, tRRD_L 4, tFAW 12,
+tCCD_S 3, tCCD_L 4, tRTP 6, tRFC 170, tREFI 2,000, RD_LATENCY 7 and
+REF_LIMIT 3.
 
 The checks are these:
 
@@ -245,9 +246,23 @@ Integration notes. It waits tRP after an acknowledge, closes every bank,
 refreshes whenever its count is above zero, and grants again only with tRP and
 its own tRFC passed. After a lost-state acknowledge it keeps the rank's true
 state. A dfi reset of an owned rank must bring a lost-state acknowledge
-within 40 ns with timer 0 and the count at REF_LIMIT, unless a host reset
-overlaps it, because the bridge sends nothing while the host domain is in
-reset.
+within 40 ns with timer 0, unless a host reset overlaps it, because the
+bridge sends nothing while the host domain is in reset.
+
+The count of a lost-state acknowledge must be the REF_LIMIT that the
+Interface document's REF_LIMIT row gives for the host_clk edge that raises
+it. The bench takes the cfg_clk edge that raises ``axil_bvalid`` for each
+REF_LIMIT write and counts 4 cfg_clk and then 7 host_clk rising edges from
+it. An acknowledge raised before that edge may still carry the previous
+value. After a cfg reset the count starts at the eighth cfg_clk edge after
+``cfg_rst_n`` rises, and the reset value is 4. A smaller value is not
+accepted until a host_clk cycle in which no rank is owned, and only the
+previous value is accepted before it. From that cycle, or from the counted
+edge if it comes later, only the new value is accepted. The bench counts a
+rank as owned from its grant pulse until its model has seen the
+acknowledge. It applies a write's value when the write response arrives, so
+a lost-state acknowledge between ``axil_bvalid`` and the response is held to
+the previous value alone. No run puts one there.
 
 A host reset can end an ownership with no acknowledge, so after each one the
 bench waits the 24 host_clk cycles of the host rules, lets the abort
@@ -255,10 +270,12 @@ sequence finish and reads STATUS. A rank that STATUS.OWNED shows as owned
 must still be owned in the model. A rank that the model holds as owned and
 STATUS shows as not owned is taken back by the host as lost state, and from
 then on any command from the engine on that rank fails the run. A
-lost-state acknowledge must have set STATUS.LOST, and ranks that the case
-does not touch must show no change. A release that a host reset may have
-cancelled gets 3 us from the end of the reset instead of 2 us from the
-request.
+lost-state acknowledge must have set STATUS.LOST, unless it left the port
+between the fall of ``cfg_rst_n`` and the fourth host_clk edge after the
+tenth cfg_clk edge after its rise, where the Interface document allows
+either. Ranks that the case does not touch must show no change. A release
+that a host reset may have cancelled gets 3 us from the end of the reset
+instead of 2 us from the request.
 
 Runs
 ----
@@ -266,11 +283,12 @@ Runs
 Sign-off runs the twelve entries of the bench's plusargs in
 ``design.json`` and appends ``+period_ns``. ``tb/runs.txt`` holds the same
 list for a local run. A run
-ends with ``BENCH PASS`` or ``BENCH FAIL: N errors``, and every error is
-printed at once as a line that starts with ``BENCH FAIL``. A watchdog ends a
-run after 60 us of simulated time (150 us for workload, ownership and
-cases). After its traffic, each run drains every bag, releases every rank
-and expects STATUS to show IDLE with no rank owned and no abort.
+ends with ``BENCH PASS`` or ``BENCH FAIL: N errors``. The first 20 errors of
+a run, and of each named case of the cases run, are printed at once as lines
+that start with ``BENCH FAIL``. A watchdog ends a run after 60 us of
+simulated time (150 us for workload and ownership, 200 us for cases).
+After its traffic, each run drains every bag, releases every rank and
+expects STATUS to show IDLE with no rank owned and no abort.
 
 .. list-table::
    :header-rows: 1
@@ -283,8 +301,9 @@ and expects STATUS to show IDLE with no rank owned and no abort.
      - Lookups are queued first, then the four ranks are granted with
        REF_LIMIT - 1 refreshes postponed and timers a quarter of tREFI
        apart. Each rank reaches the limit at its first expiry and from then
-       on must refresh once per tREFI. Rows step through the 32 banks in
-       order, so no bank is reused within 16 lookups. Bags of 8 to 40
+       on must refresh once per tREFI. Lookups step through the 32 banks
+       in order, each to a random row, so every lookup opens its own row
+       and no bank is reused within 16 lookups. Bags of 8 to 40
        lookups, at most 512 lookups outstanding. After 1 us, reads and
        REFabs are counted over 4 tREFI plus 0.4 us (16.0 us). The run fails
        below 88% of the lane rate, or when a rank issued fewer REFabs than
@@ -348,9 +367,10 @@ and expects STATUS to show IDLE with no rank owned and no abort.
        ``host_res_ready`` low.
      - DR-5, DR-17
    * - cases
-     - Traffic and scheduler cases first, then the ownership cases listed
-       below. Every case ends with the abort sequence finished, STATUS read
-       and the rank's owner agreed between the design and the model.
+     - Traffic and scheduler cases first, then the ownership cases, then the
+       timing set, STATUS.LOST and refresh cases, as listed below. Every
+       case ends with the abort sequence finished, STATUS read and the
+       rank's owner agreed between the design and the model.
      - corner cases, Bench cases of the Scheduler and Rank ownership
        documents
 
@@ -416,6 +436,65 @@ The cases run works through these steps in order.
      - TRC 40 with tRAS 18 and tRP 10, then REF_LIMIT written again so that
        TRC is not the last timing write. Row conflicts on 20 bags, in which
        only tRC holds back the second ACT to a bank.
+   * - Two timing writes while owned (write_pair, write_pair_trcd)
+     - Every rank granted and reading, then RD_LATENCY 10 followed by TRCD
+       rewritten with its own value, and in the second case TRCD 23
+       followed by TCCD_L 6. The ranks are drained, released, granted again
+       1 us later and sent lookups, which must run on the whole set
+       (``rddata_en`` 10 cycles after each RD, tRCD 23).
+   * - Replay while owned (replay_owned)
+     - RD_LATENCY 6 with every rank owned, then cfg_rst_n low for 8 cfg_clk
+       cycles. After the abort sequence the ranks are released, granted
+       again 1 us later and must run on the reset values, which the replay
+       wrote while they were owned.
+   * - Release with reads in flight (release_in_flight)
+     - Row hits with RD_LATENCY 9, then RD_LATENCY 8 written while owned and
+       every rank released with reads in flight. After a new grant the same
+       with RD_LATENCY 10. Each read's ``rddata_en`` keeps the latency of the
+       ownership it was issued in, and the next ownership uses the new one.
+   * - Grant after a dfi reset (grant_after_dfi_reset)
+     - tRCD 20, tRP 22, tRAS 40, tRC 60, tRRD_S 6, tRRD_L 8, tFAW 30, tCCD_S 4,
+       tCCD_L 6 and tRTP 10 programmed, rank 0 not owned and dfi_rst_n0 low
+       for 6 cycles. Rank 0 is granted 12 dfi_clk cycles (22 ns) after the
+       reset rises. The bridge no longer sees the reset by then, so the
+       grant must be taken, its first command must wait tRP 22, and lookups
+       run on the whole set. Run twice, the second time after one more
+       timing write.
+   * - Grant during the replay (grant_in_replay)
+     - The same set with RD_LATENCY 5, no rank owned, core_rst_n low for 6
+       core_clk cycles, and ranks 0 to 3 granted 30, 60, 90 and 120 ns after
+       it rises. STATUS is read throughout, and at least one grant must
+       fall between the first and the last read with REPLAY set. After the
+       abort the lookups must run on the programmed set, which the dfi
+       copies keep in a core reset.
+   * - Host reset after a lost acknowledge (host_reset_lost)
+     - Rank 0 owned, dfi_rst_n0 low for 6 cycles, STATUS.LOST cleared and
+       read back as 0, every rank released, then host_rst_n alone for 8
+       cycles. No rank has been handed back since the clear, so STATUS.LOST
+       must read 0. Run twice.
+   * - Lost acknowledge at the start of a host reset (lost_near_host_reset)
+     - Rank 2 owned, dfi_rst_n2 low for 6 cycles, and host_rst_n low for 8
+       cycles from 3.0 to 5.5 ns later in steps of 0.125 ns, 21 times. Every
+       lost-state acknowledge that reaches the port must have set
+       STATUS.LOST, and at least one must reach it.
+   * - Refresh at the least TREFI (refresh_progress)
+     - tRCD 20, tRAS 55, tRTP 1 (written directly), tRP 39, tRC 63 (the
+       field's largest value), tRFC 470 and REF_LIMIT 1, first with TREFI
+       573 and then with 565, the least that the Rank ownership document
+       allows (tRFC + max(tRC, max(tRAS, tRCD + 1) + tRTP + tRP)). Every rank
+       granted and 33 lookups sent, which every rank must read within 35
+       tREFI (36.5 and 36.0 us). The Rank scheduler document has at least
+       one lookup read between two REFabs, so the bench allows one tREFI for
+       each lookup and two more.
+   * - REF_LIMIT and lost acknowledges (ref_limit_lost)
+     - REF_LIMIT 3 raised to 8 while one rank is owned, and a dfi reset of
+       that rank 5.5 to 4.0 ns before the new value is due, so that its
+       lost-state acknowledge rises within a host_clk cycle or two of that
+       time, once on each rank. At least one must rise at or after it. Then 8 lowered to 3 while rank 0 stays owned, so the
+       acknowledge must carry 8, and a dfi reset of rank 1 granted after a
+       cycle with no rank owned, which must carry 3. Last, a cfg reset with
+       REF_LIMIT 3 and rank 2 owned, and an acknowledge just after the
+       reset value 4 is due.
 
 Figures
 ~~~~~~~
@@ -444,7 +523,11 @@ From the project root::
 
 The kit cells behind ``ndp_clock_gate`` and ``ndp_lockup_latch`` need a
 simulation model, which sign-off supplies. ``+trace_rank=N`` prints every
-command of rank N with its cycle and the postponed count.
+command of rank N with its cycle and the postponed count. ``+test=cases
++case=NAME`` runs one named case of the cases run (write_pair to
+ref_limit_lost in the table above) after the bring-up, then drains and
+releases as every run does. Each named case ends with a note of its error
+count and simulated time.
 
 Status
 ------
@@ -479,6 +562,13 @@ conditions), of which ownership takes 7.4 s and cases 5.6 s.
    * - all others
      - pass, release acknowledges at most 4.29 to 4.98 host_clk cycles
      - 1.2 to 5.6 s
+
+The table predates the timing set, STATUS.LOST and refresh cases of the
+cases run. With them, run directly with Verilator on the RTL of commit
+c02af53, all twelve runs pass and take 26.6 s of processor time together,
+of which cases takes
+7.3 s (122 us simulated, of which the two refresh_progress rounds take 2.4
+and 11.5 us) and ownership 7.3 s.
 
 Sign-off keeps ``release_ack_host_cycles`` from the workload run only
 (4.59). The longest over all runs is 5.00 cycles, against the
@@ -729,3 +819,14 @@ Open points
   the device has no C10 and the Interface document gives no value.
 * Timing is checked in whole dfi_clk cycles, as the Interface document
   states, with each command kind held to its phase.
+* A REF_LIMIT write is a crossing from cfg_clk into host_clk, and a
+  simulation without delays never shows a metastable flop on it. The
+  ref_limit_lost case checks only the time from which the Interface
+  document says the new value is reported.
+* The grant_in_replay case depends on the replay after a core reset lasting
+  past the first grants (about 19 to 119 ns after the reset in the runs so
+  far). It fails, rather than passing unchecked, when no grant falls in it.
+* The lost_near_host_reset case finds the cycle in which the acknowledge
+  and the start of the host reset meet by a sweep of the delay. The steps
+  are a seventh of a host_clk period, but which delays hit it depends on the
+  phase of dfi_clk2 at that point of the run.

@@ -28,13 +28,14 @@ package craton_ndp_bench_pkg;
     int ref_limit;
   } timing_t;
 
-  // Error count and reporting
+  // Error count and reporting. A run that goes through named cases prints the first errors of each.
   int errors = 0;
+  int errors_before_case = 0;
   string run_name = "";
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= MAX_REPORTED) begin
+    if (errors - errors_before_case <= MAX_REPORTED) begin
       $display("BENCH FAIL %0.3f ns %s: %s", $realtime, run_name, message);
     end
   endfunction
@@ -211,5 +212,36 @@ package craton_ndp_bench_pkg;
   realtime     preab_time[RANKS] = '{default: -1.0};
   int          lost_acks[RANKS] = '{default: 0};
   bit          taken_back[RANKS] = '{default: 0};
+  int          lost_count[RANKS] = '{default: 0};
+  realtime     lost_raised[RANKS] = '{default: -1.0};
+
+  // REF_LIMIT as a lost-state acknowledge reports it. An acknowledge raised before lost_limit_from may
+  // still carry the previous value. A smaller value is not reported before a host_clk cycle with no rank
+  // owned, and while it waits for one the previous value is the only one allowed.
+  localparam realtime NEVER = 1.0e12;
+  int          lost_limit = 4;
+  int          lost_limit_before = 4;
+  realtime     lost_limit_from = 0.0;
+  realtime     lost_limit_settles = 0.0;
+  bit          lost_limit_waits = 0;
+
+  // A lost-state acknowledge that leaves the port in a cfg reset, or soon after it, need not set STATUS.LOST
+  realtime     cfg_reset_fell = -1.0e9;
+  realtime     lost_unrecorded_until = -1.0e9;
+
+  function automatic void ref_limit_changed(int value, realtime settles);
+    lost_limit_before = lost_limit;
+    lost_limit_waits = value < lost_limit;
+    lost_limit = value;
+    lost_limit_settles = settles;
+    lost_limit_from = lost_limit_waits ? NEVER : settles;
+  endfunction
+
+  function automatic bit lost_limit_ok(int value, realtime raised);
+    if (lost_limit_waits) begin
+      return value == lost_limit_before;
+    end
+    return value == lost_limit || (value == lost_limit_before && raised < lost_limit_from);
+  endfunction
 
 endpackage

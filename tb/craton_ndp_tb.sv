@@ -105,6 +105,7 @@ module craton_ndp_tb;
   string test_name = "workload";
   int    lanes = 4;
   int    own_us = 20;
+  string only_case = "";
 
   // Clock generation
   initial begin
@@ -308,6 +309,7 @@ module craton_ndp_tb;
   } own_request_t;
 
   own_request_t own_requests [$];
+  realtime      grant_sent = -1.0e9;
 
   always @(posedge host_clk) begin
     own_request_t request;
@@ -319,11 +321,63 @@ module craton_ndp_tb;
         host_release_valid <= 1;
         host_release_rank <= 2'(request.rank);
       end else begin
+        grant_sent = $realtime;
         host_grant_valid <= 1;
         host_grant_rank <= 2'(request.rank);
         host_grant_timer <= 12'(request.timer < 0 ? refresh_timer[request.rank] : request.timer);
         host_grant_postponed <= 4'(request.count < 0 ? refresh_count[request.rank] : request.count);
       end
+    end
+  end
+
+  // REF_LIMIT as reported by lost-state acknowledges
+  realtime bvalid_raised = 0.0;
+
+  function automatic realtime edge_after(realtime after, longint first_ps, longint period_ps, int n);
+    longint steps;
+    steps = (longint'($rtoi(after * 1000.0 + 0.5)) - first_ps) / period_ps + longint'(n);
+    return real'(first_ps + steps * period_ps) / 1000.0;
+  endfunction
+
+  function automatic realtime host_edge_after(realtime after, int n);
+    return edge_after(after, 455, 909, n);
+  endfunction
+
+  function automatic realtime cfg_edge_after(realtime after, int n);
+    longint first;
+    first = longint'($rtoi(core_period * 500.0 + 0.5));
+    return edge_after(after, first, 4 * first, n);
+  endfunction
+
+  always @(posedge axil_bvalid) begin
+    bvalid_raised = $realtime;
+  end
+
+  always @(negedge cfg_rst_n) begin
+    if (monitor_on) begin
+      ref_limit_changed(RESET_VALUES.ref_limit, NEVER);
+      cfg_reset_fell = $realtime;
+      lost_unrecorded_until = NEVER;
+    end
+  end
+
+  // The cfg domain leaves reset on the fourth or fifth cfg_clk edge
+  always @(posedge cfg_rst_n) begin
+    if (monitor_on) begin
+      lost_unrecorded_until = host_edge_after(cfg_edge_after($realtime, 10), 4);
+      lost_limit_settles = host_edge_after(cfg_edge_after($realtime, 8), 7);
+      if (!lost_limit_waits) begin
+        lost_limit_from = lost_limit_settles;
+      end
+    end
+  end
+
+  // A rank counts as owned from its grant pulse, a few cycles before its model sees the grant
+  always @(posedge host_clk) begin
+    if (lost_limit_waits && own_requests.size() == 0 && $realtime - grant_sent > 5.0
+        && !(engine_owned[0] || engine_owned[1] || engine_owned[2] || engine_owned[3])) begin
+      lost_limit_waits = 0;
+      lost_limit_from = lost_limit_settles > $realtime ? lost_limit_settles : $realtime;
     end
   end
 
@@ -390,6 +444,9 @@ module craton_ndp_tb;
       end else if (address >= TIMING0 && address < TIMING0 + 4 * TIMING_FIELDS) begin
         index = (address - TIMING0) / 4;
         set_field(programmed, index, int'(data) & ((1 << field_bits(index)) - 1));
+        if (index == 13) begin
+          ref_limit_changed(programmed.ref_limit, host_edge_after(cfg_edge_after(bvalid_raised, 4), 7));
+        end
       end
     end
   endtask
@@ -1333,6 +1390,12 @@ module craton_ndp_tb;
     phy_latency[2] = 5;
     phy_latency[3] = 2;
     bring_up(timing, 0);
+    if (only_case != "") begin
+      timing_case(only_case);
+      grant_rest();
+      finish_run();
+      return;
+    end
 
     // Bases near the top of the address space wrap
     for (int t = 0; t < 8; t++) begin
@@ -1407,6 +1470,9 @@ module craton_ndp_tb;
     tccd_floor();
     same_group_reads();
     row_cycle_bound();
+    foreach (TIMING_CASES[i]) begin
+      timing_case(TIMING_CASES[i]);
+    end
     finish_run();
   endtask
 
@@ -1446,7 +1512,8 @@ module craton_ndp_tb;
       if (!status[4 + r] && engine_owned[r]) begin
         taken_back[r] = 1;
       end
-      if (lost_acks[r] != lost_before[r] && !status[8 + r]) begin
+      if (lost_acks[r] != lost_before[r] && !status[8 + r]
+          && !(lost_raised[r] >= cfg_reset_fell && lost_raised[r] < lost_unrecorded_until)) begin
         fail($sformatf("%s: lost-state acknowledge of rank %0d without STATUS.LOST", label, r));
       end
       if (r != rank && (status[8 + r] || status[4 + r] != engine_owned[r])) begin
@@ -1666,13 +1733,442 @@ module craton_ndp_tb;
     wait_drained();
   endtask
 
+  // Timing set and STATUS.LOST cases, also run alone with +case=NAME
+  localparam string TIMING_CASES [10] = '{"write_pair", "write_pair_trcd", "replay_owned", "release_in_flight",
+                                          "grant_after_dfi_reset", "grant_in_replay", "host_reset_lost",
+                                          "lost_near_host_reset", "refresh_progress", "ref_limit_lost"};
+
+  task automatic timing_case(string name);
+    realtime start;
+    start = $realtime;
+    run_name = {test_name, " ", name};
+    errors_before_case = errors;
+    case (name)
+      "write_pair": write_pair_owned(12, 10, 0, -1);
+      "write_pair_trcd": write_pair_owned(0, 23, 8, 6);
+      "replay_owned": replay_while_owned();
+      "release_in_flight": release_in_flight();
+      "grant_after_dfi_reset": grant_after_dfi_reset();
+      "grant_in_replay": grant_in_replay();
+      "host_reset_lost": host_reset_after_lost();
+      "lost_near_host_reset": lost_near_host_reset();
+      "refresh_progress": refresh_progress();
+      "ref_limit_lost": ref_limit_lost();
+      default: fail($sformatf("unknown case %s", name));
+    endcase
+    note($sformatf("%0d errors in %0.1f us", errors - errors_before_case, ($realtime - start) / 1000.0));
+    run_name = test_name;
+    errors_before_case = errors;
+  endtask
+
+  task automatic reprogram(timing_t timing);
+    release_all();
+    program_timing(timing);
+    #100.0;
+  endtask
+
+  task automatic grant_rest();
+    for (int r = 0; r < 4; r++) begin
+      if (!engine_owned[r]) begin
+        grant(r);
+      end
+    end
+  endtask
+
+  task automatic send_bags(pattern_t kind, int bags);
+    pattern = kind;
+    bag_min = 6;
+    bag_max = 12;
+    start_traffic(bags);
+    wait_bags_made();
+    wait_drained();
+  endtask
+
+  // tRCD to tRTP away from their reset values, for the reset cases
+  function automatic timing_t slow_set();
+    timing_t timing;
+    timing = DDR5_4400;
+    timing.trcd = 20;
+    timing.trp = 22;
+    timing.tras = 40;
+    timing.trc = 60;
+    timing.trrd_s = 6;
+    timing.trrd_l = 8;
+    timing.tfaw = 30;
+    timing.tccd_s = 4;
+    timing.tccd_l = 6;
+    timing.trtp = 10;
+    return timing;
+  endfunction
+
+  // Two timing writes while every rank is owned and reading. Both must reach the ranks at the release.
+  // A second value of -1 rewrites that field with its own value.
+  task automatic write_pair_owned(int first_field, int first_value, int second_field, int second_value);
+    reprogram(DDR5_4400);
+    if (second_value < 0) begin
+      second_value = get_field(programmed, second_field);
+    end
+    grant_staggered();
+    pattern = SPREAD;
+    bag_min = 8;
+    bag_max = 16;
+    start_traffic(6);
+    #200.0;
+    reg_write(TIMING0 + 8'(4 * first_field), 32'(first_value));
+    reg_write(TIMING0 + 8'(4 * second_field), 32'(second_value));
+    wait_bags_made();
+    wait_drained();
+    #100.0;
+    release_all();
+    #1000.0;
+    grant_staggered();
+    send_bags(SPREAD, 3);
+  endtask
+
+  // The replay after a cfg reset rewrites the reset values, which the owned ranks take at their release
+  task automatic replay_while_owned();
+    timing_t timing;
+    timing = DDR5_4400;
+    timing.rd_latency = 6;
+    reprogram(timing);
+    grant_staggered();
+    send_bags(SPREAD, 2);
+    @(posedge cfg_clk);
+    #(DRIVE_SKEW) cfg_rst_n = 0;
+    repeat (8) @(posedge cfg_clk);
+    programmed = RESET_VALUES;
+    for (int t = 0; t < 8; t++) begin
+      table_base[t] = '0;
+    end
+    #(DRIVE_SKEW) cfg_rst_n = 1;
+    recover(4'b0000);
+    release_all();
+    #1000.0;
+    grant_staggered();
+    send_bags(SPREAD, 3);
+  endtask
+
+  // Releases with reads in flight, after RD_LATENCY was lowered and then raised while owned.
+  // Those reads keep the latency they were issued under.
+  task automatic release_in_flight();
+    int outstanding_limit;
+    reprogram(DDR5_4400);
+    outstanding_limit = u_stream.max_outstanding;
+    u_stream.max_outstanding = 64;
+    for (int b = 0; b < 32; b++) begin
+      hit_rows[b] = 16'($urandom);
+    end
+    grant_staggered();
+    pattern = ROW_HITS;
+    bag_min = 8;
+    bag_max = 16;
+    start_traffic();
+    for (int i = 0; i < 2; i++) begin
+      #400.0;
+      reg_write(TIMING0 + 8'(4 * 12), i == 0 ? 32'd8 : 32'd10);
+      #100.0;
+      for (int r = 0; r < 4; r++) begin
+        if (reads_in_flight[r] == 0) begin
+          fail($sformatf("rank %0d: no read in flight at the release", r));
+        end
+      end
+      release_together();
+      #100.0;
+      grant_staggered();
+    end
+    #400.0;
+    wait_drained();
+    u_stream.max_outstanding = outstanding_limit;
+  endtask
+
+  // A rank granted soon after a dfi reset runs on the programmed set from its first command. The
+  // second round follows one more timing write, so the reset comes after both an odd and an even
+  // number of updates.
+  task automatic grant_after_dfi_reset();
+    int lost_before [4];
+    reprogram(slow_set());
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        release_all();
+        reg_write(TIMING0, 32'(programmed.trcd + 1));
+        #100.0;
+      end
+      lost_before = lost_acks;
+      pulse_dfi_reset(0, 6);
+      repeat (12) @(posedge dfi_clk[0]);
+      request_grant(0, 300, 1);
+      resolve_owners(0, lost_before, "grant 12 dfi_clk cycles after a dfi reset");
+      if (!engine_owned[0]) begin
+        fail("rank 0: the grant after the dfi reset was not taken, so the case did not run");
+      end
+      grant_rest();
+      send_bags(SPREAD, 2);
+    end
+  endtask
+
+  // Ranks granted 30 to 120 ns after a core reset, while the replay runs, hold the programmed set.
+  // RD_LATENCY 5 makes rddata_en show a set left at reset values.
+  task automatic grant_in_replay();
+    timing_t timing;
+    logic [31:0] status;
+    realtime released, first_replay, last_replay;
+    int granted_inside;
+    timing = slow_set();
+    timing.rd_latency = 5;
+    reprogram(timing);
+
+    // The host has every rank closed and refreshed, so no grant below waits for it
+    while (!(grant_ok[0] && grant_ok[1] && grant_ok[2] && grant_ok[3])) begin
+      @(posedge host_clk);
+    end
+    @(posedge core_clk);
+    #(DRIVE_SKEW) core_rst_n = 0;
+    repeat (6) @(posedge core_clk);
+    #(DRIVE_SKEW) core_rst_n = 1;
+    released = $realtime;
+    first_replay = -1.0;
+    last_replay = -1.0;
+    fork
+      for (int r = 0; r < 4; r++) begin
+        if ($realtime < released + 30.0 * (r + 1)) begin
+          #(released + 30.0 * (r + 1) - $realtime);
+        end
+        request_grant(r, -1, -1);
+      end
+      while ($realtime < released + 200.0) begin
+        read_status(status);
+        if (status[2]) begin
+          last_replay = $realtime - released;
+          if (first_replay < 0.0) begin
+            first_replay = last_replay;
+          end
+        end
+      end
+    join
+
+    // The grants are sampled on the host_clk edge after their request
+    granted_inside = 0;
+    for (int r = 0; r < 4; r++) begin
+      if (first_replay >= 0.0 && 30.0 * (r + 1) > first_replay && 30.0 * (r + 1) + 1.0 < last_replay) begin
+        granted_inside++;
+      end
+    end
+    note($sformatf("STATUS.REPLAY read 1 from %0.1f to %0.1f ns after the core reset, %0d grants inside it",
+                   first_replay, last_replay, granted_inside));
+    if (granted_inside == 0) begin
+      fail("no grant fell inside the replay, so the case did not run");
+    end
+    settle_after_reset(status);
+    clear_abort(4'b0000);
+    send_bags(SPREAD, 4);
+  endtask
+
+  // A host reset alone hands no rank back, so it must not set STATUS.LOST again after a clear.
+  // Two rounds, so that the host reset follows both an odd and an even number of lost-state acknowledges.
+  task automatic host_reset_after_lost();
+    int lost_before [4];
+    logic [31:0] status;
+    reprogram(DDR5_4400);
+    for (int round = 0; round < 2; round++) begin
+      grant(0);
+      #100.0;
+      lost_before = lost_acks;
+      pulse_dfi_reset(0, 6);
+      resolve_owners(0, lost_before, "dfi reset of owned rank 0");
+      if (lost_acks[0] == lost_before[0]) begin
+        fail("rank 0: no lost-state acknowledge for the dfi reset");
+      end
+      release_all();
+      pulse_host_reset(8);
+      repeat (24) @(posedge host_clk);
+      settle_after_reset(status);
+      if (status[11:8] != 0) begin
+        fail($sformatf("STATUS 0x%08h: LOST %04b after a host reset alone", status, status[11:8]));
+      end
+      clear_abort(status[11:8]);
+    end
+  endtask
+
+  // A host reset starting 3 to 5.5 ns after a dfi reset of owned rank 2, in steps of 0.125 ns.
+  // The lost-state acknowledge leaves the port in some of them, and each one that does must set STATUS.LOST.
+  task automatic lost_near_host_reset();
+    int lost_before [4];
+    int acknowledged;
+    realtime delay;
+    reprogram(DDR5_4400);
+    acknowledged = 0;
+    for (int i = 0; i < 21; i++) begin
+      delay = 3.0 + 0.125 * i;
+      if (!engine_owned[2]) begin
+        grant(2);
+      end
+      #100.0;
+      lost_before = lost_acks;
+      @(posedge dfi_clk[2]);
+      #(DRIVE_SKEW) dfi_rst_n[2] = 0;
+      fork
+        begin
+          repeat (6) @(posedge dfi_clk[2]);
+          #(DRIVE_SKEW) dfi_rst_n[2] = 1;
+        end
+        begin
+          #(delay) host_rst_n = 0;
+          repeat (8) @(posedge host_clk);
+          #(DRIVE_SKEW) host_rst_n = 1;
+        end
+      join
+      resolve_owners(2, lost_before, $sformatf("host reset %0.3f ns after a dfi reset", delay));
+      if (lost_acks[2] != lost_before[2]) begin
+        acknowledged++;
+      end
+    end
+    if (acknowledged == 0) begin
+      fail("no lost-state acknowledge reached the port, so STATUS.LOST was not checked");
+    end
+  endtask
+
+  // REF_LIMIT 1 and a TREFI 8 cycles above the least that the Rank ownership document allows, then at
+  // that least, tRFC + max(tRC, max(tRAS, tRCD + 1) + tRTP + tRP) = 565. TRC is at its field's largest
+  // value, and tRAS + tRP still spaces ACTs to one bank. TRTP 1 is below the DDR5 minimum and is written
+  // directly.
+  task automatic refresh_progress();
+    timing_t timing;
+    int reads_before [4];
+    int intervals [2] = '{573, 565};
+    realtime start, limit;
+    timing = DDR5_4400;
+    timing.trcd = 20;
+    timing.tras = 55;
+    timing.trp = 39;
+    timing.trc = 63;
+    timing.trfc = 470;
+    timing.ref_limit = 1;
+    foreach (intervals[i]) begin
+      timing.trefi = intervals[i];
+      reprogram(timing);
+      reg_write(TIMING0 + 8'(4 * 9), 32'd1);
+      #100.0;
+      grant_staggered();
+      reads_before = rd_count;
+      pattern = SPREAD;
+      make_bag(33);
+      u_stream.flush();
+      u_stream.hold = 0;
+
+      // At least one lookup is read between two REFabs, so the bound allows a tREFI for each and two more
+      start = $realtime;
+      limit = 35.0 * real'(programmed.trefi) * 1.818;
+      wait_drained(limit);
+      for (int r = 0; r < 4; r++) begin
+        if (rd_count[r] - reads_before[r] != 33) begin
+          fail($sformatf("TREFI %0d: rank %0d: %0d of 33 lookups read in %0.1f us", intervals[i], r,
+                         rd_count[r] - reads_before[r], limit / 1000.0));
+        end
+      end
+      note($sformatf("TREFI %0d: 33 lookups read in %0.1f us", intervals[i], ($realtime - start) / 1000.0));
+      reprogram(DDR5_4400);
+      grant_staggered();
+      wait_drained();
+    end
+  endtask
+
+  task automatic dfi_reset_now(int rank);
+    dfi_rst_n[rank] = 0;
+    repeat (6) @(posedge dfi_clk[rank]);
+    #(DRIVE_SKEW) dfi_rst_n[rank] = 1;
+  endtask
+
+  task automatic wait_until(realtime moment);
+    if ($realtime < moment) begin
+      #(moment - $realtime);
+    end
+  endtask
+
+  // REF_LIMIT changed while a rank is owned, then a dfi reset of that rank, so that its lost-state
+  // acknowledge falls near the time from which the new value is due. The lost-state check of the
+  // rank models holds each acknowledge to the value due at its rising edge.
+  task automatic ref_limit_lost();
+    timing_t timing;
+    int lost_before [4];
+    int after_bound;
+    realtime due;
+    timing = DDR5_4400;
+    timing.ref_limit = 3;
+    reprogram(timing);
+
+    // A larger value, with the dfi reset 5.5 to 4.0 ns before it is due, one rank each
+    after_bound = 0;
+    for (int r = 0; r < 4; r++) begin
+      grant(r);
+      #100.0;
+      reg_write(TIMING0 + 8'(4 * 13), 32'd8);
+      due = lost_limit_from;
+      lost_before = lost_acks;
+      wait_until(due - 5.5 + 0.5 * r);
+      dfi_reset_now(r);
+      resolve_owners(r, lost_before, "dfi reset after a larger REF_LIMIT");
+      if (lost_acks[r] != lost_before[r]) begin
+        note($sformatf("rank %0d: lost-state acknowledge %0.3f ns after REF_LIMIT 8 was due, count %0d", r,
+                       lost_raised[r] - due, lost_count[r]));
+        if (lost_raised[r] >= due) begin
+          after_bound++;
+        end
+      end
+      reg_write(TIMING0 + 8'(4 * 13), 32'd3);
+    end
+    if (after_bound == 0) begin
+      fail("no lost-state acknowledge rose after REF_LIMIT 8 was due, so the case did not run");
+    end
+
+    // A smaller value while rank 0 stays owned, then with no rank owned for a cycle
+    reg_write(TIMING0 + 8'(4 * 13), 32'd8);
+    #100.0;
+    grant(0);
+    #100.0;
+    reg_write(TIMING0 + 8'(4 * 13), 32'd3);
+    #40.0;
+    lost_before = lost_acks;
+    dfi_reset_now(0);
+    resolve_owners(0, lost_before, "dfi reset after a smaller REF_LIMIT, rank owned throughout");
+    grant(1);
+    #100.0;
+    lost_before = lost_acks;
+    dfi_reset_now(1);
+    resolve_owners(1, lost_before, "dfi reset after a smaller REF_LIMIT, no rank owned in between");
+
+    // The reset value after a cfg reset, with the acknowledge just after it is due
+    grant(2);
+    #100.0;
+    @(posedge cfg_clk);
+    #(DRIVE_SKEW) cfg_rst_n = 0;
+    repeat (8) @(posedge cfg_clk);
+    programmed = RESET_VALUES;
+    for (int t = 0; t < 8; t++) begin
+      table_base[t] = '0;
+    end
+    #(DRIVE_SKEW) cfg_rst_n = 1;
+    #(DRIVE_SKEW);
+    due = lost_limit_from;
+    wait_until(due - 4.5);
+    lost_before = lost_acks;
+    dfi_reset_now(2);
+    resolve_owners(2, lost_before, "dfi reset after a cfg reset");
+    if (lost_acks[2] != lost_before[2]) begin
+      note($sformatf("rank 2: lost-state acknowledge %0.3f ns after the reset value was due, count %0d",
+                     lost_raised[2] - due, lost_count[2]));
+      if (lost_raised[2] < due) begin
+        fail("the lost-state acknowledge rose before the reset value was due, so the check did not run");
+      end
+    end
+  endtask
+
   // Watchdog
   initial begin
     realtime limit;
     limit = 60000.0;
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "workload" || test_name == "ownership" || test_name == "cases") begin
-      limit = 150000.0;
+      limit = 200000.0;
     end
     #(limit);
     fail($sformatf("watchdog: run still going after %0.0f ns", limit));
@@ -1714,6 +2210,7 @@ module craton_ndp_tb;
     void'($value$plusargs("lanes=%d", lanes));
     void'($value$plusargs("seed=%d", data_seed));
     void'($value$plusargs("release_ack_limit=%d", release_ack_limit));
+    void'($value$plusargs("case=%s", only_case));
     if ($value$plusargs("phy_latency=%d", phy_latency[0])) begin
       for (int r = 1; r < 4; r++) begin
         phy_latency[r] = phy_latency[0];

@@ -605,9 +605,11 @@ module ndp_tb_dram #(
           note($sformatf("%s: lost-state acknowledge %0.1f ns after the dfi reset", rank_text(),
                          $realtime - reset_time));
           lost_acks[RANK]++;
-          if (ack_timer != 0 || int'(ack_postponed) != programmed.ref_limit) begin
+          lost_count[RANK] = int'(ack_postponed);
+          lost_raised[RANK] = host_launch_time;
+          if (ack_timer != 0 || !lost_limit_ok(int'(ack_postponed), host_launch_time)) begin
             fail($sformatf("%s: lost-state acknowledge with timer %0d and count %0d, expected 0 and %0d",
-                           rank_text(), ack_timer, ack_postponed, programmed.ref_limit));
+                           rank_text(), ack_timer, ack_postponed, lost_limit_waits ? lost_limit_before : lost_limit));
           end
         end else begin
           if (lost_expected) begin
