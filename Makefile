@@ -103,7 +103,7 @@ $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),route,flo
 
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),eco_func,flow/eco_func.tcl,build/$(block)/route.odb,build/$(block)/route.spef flow/summary.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),eco_shift_ff,flow/eco_shift_ff.tcl,build/$(block)/eco_func.odb,build/$(block)/route.spef flow/summary.tcl flow/shift_mode.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)) $($(block)_SHIFT_SDC))))
-$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),eco,flow/eco.tcl,build/$(block)/eco_shift_ff.odb,build/$(block)/eco_func_changes.txt build/$(block)/eco_shift_ff_changes.txt build/$(block)/route.spef flow/route_repair.tcl flow/summary.tcl flow/shift_mode.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)) $($(block)_SHIFT_SDC),$($(block)_ROUTE_THREADS))))
+$(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),eco,flow/eco.tcl,build/$(block)/eco_shift_ff.odb,build/$(block)/eco_func_changes.txt build/$(block)/eco_shift_ff_changes.txt build/$(block)/route.spef flow/route_repair.tcl flow/eco_round.tcl flow/summary.tcl flow/shift_mode.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)) $($(block)_SHIFT_SDC),$($(block)_ROUTE_THREADS))))
 # Files that a stage writes beside its database
 build/%/route.spef: build/%/route.odb ;
 build/%/eco_func_changes.txt: build/%/eco_func.odb ;

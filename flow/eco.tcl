@@ -7,6 +7,7 @@
 # flow/eco_shift_ff.tcl) changed are routed again.
 source flow/openroad.tcl
 source flow/route_repair.tcl
+source flow/eco_round.tcl
 source flow/summary.tcl
 set corners {SS FF}
 load_stage eco_shift_ff $corners
@@ -64,6 +65,18 @@ foreach inst [$db_block getInsts] {
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+
+# Slew on the extraction
+# The earlier stages repair slew on placement estimates. On the partition of
+# c02af53 sign-off read 343 ps at SS on the SE pins of the first flush
+# column's clock-gate copies, against 320, so in the partition signal pins
+# over the rounds' limit on this session's extraction get repeaters toward
+# their loads. The top does this in its closing rounds (flow/eco_close.tcl).
+set wire_repeaters 0
+if {$design eq "ndp_rank"} {
+  set wire_repeaters [repair_signal_wires $signal_pin_slew $signal_wire_cell]
+  puts "eco: $wire_repeaters repeaters on long signal wires"
+}
 
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
@@ -167,4 +180,4 @@ report_worst_slack -max > $report
 report_worst_slack -min >> $report
 report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded >> $report
 report_checks -path_delay min -scenes SS -group_path_count 5 -format full_clock_expanded >> $report
-write_summary eco_shift $corners [list changed_nets $rerouted unrouted_nets $unrouted access_retries $access_retries full_reroute $full_reroute route_violations $route_violations]
+write_summary eco_shift $corners [list changed_nets $rerouted unrouted_nets $unrouted access_retries $access_retries full_reroute $full_reroute route_violations $route_violations wire_repeaters $wire_repeaters]
