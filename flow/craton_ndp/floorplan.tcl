@@ -69,7 +69,10 @@ if {[array size partition] != 4} {
 # Outline
 # The die is 2:1 and large enough for the area at the planned utilization,
 # for the partition row with its channels, and for the south strip, the
-# partitions and the 84 um result SRAMs stacked up the die.
+# partitions and the 84 um result SRAMs stacked up the die. The area's
+# height is rounded down to the grid, as the partition's sides are, so the
+# utilization lands at or just above the plan's: rounded up, the top of
+# c02af53 came out 12.6 um2 over its outline.
 set sram_master [$db findMaster fakeram_256x128]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
@@ -77,7 +80,7 @@ set core_area [expr {($std_area * $area_growth + $macro_area) / $core_utilizatio
 set area_height [expr {sqrt($core_area * $aspect_ratio) + 2.0 * $core_margin}]
 set stack_height [expr {2.0 * $core_margin + $south_strip + $rank_height + $sram_height + 2.0 * $macro_halo}]
 set row_width [expr {2.0 * $core_margin + 4.0 * $rank_width + 3.0 * $partition_channel}]
-set die_height [snap [expr {max($area_height, $stack_height, $row_width * $aspect_ratio)}] 0.54]
+set die_height [expr {max(0.54 * floor($area_height / 0.54 + 1e-9), [snap [expr {max($stack_height, $row_width * $aspect_ratio)}] 0.54])}]
 set die_width [expr {$die_height / $aspect_ratio}]
 puts [format "Top outline %.2f x %.2f um (area %.1f, stack %.1f, row %.1f um)" $die_width $die_height $area_height $stack_height $row_width]
 initialize_floorplan -site asap7sc7p5t \
