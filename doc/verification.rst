@@ -495,6 +495,29 @@ The cases run works through these steps in order.
        cycle with no rank owned, which must carry 3. Last, a cfg reset with
        REF_LIMIT 3 and rank 2 owned, and an acknowledge just after the
        reset value 4 is due.
+   * - Reads held by tCCD_L (same_group_rate)
+     - TCCD_L 5 and tREFI 4,095, every rank granted with a timer of 4,095
+       and nothing postponed, and row hits in bank group 0 only, with at
+       most 128 lookups outstanding. From 0.6 us after the traffic starts,
+       each rank must make at least 90% of the reads that the lanes or
+       tCCD_L allow in 1.5 us, whichever is fewer. At 4 lanes that is the
+       lanes' 150, and reads 7 cycles apart would give 118. TCCD_L 5 is
+       chosen because its bit 1 is clear, unlike the 3 and 6 of the other
+       runs.
+   * - Release after a host reset (release_hold_off)
+     - Each rank in turn granted with one refresh postponed, so that it
+       refreshes at once, and released as soon as the REFab is seen, so
+       that the release waits for tRFC. A host reset of 4 cycles starts 14
+       ns before tRFC ends. The rank sees it while the release waits and
+       drops the release, the bridge keeps ``own_req`` low through so short
+       a reset, and the rank takes the release up again after its
+       hold-off. The synchronized host reset rises on the fourth host_clk
+       edge after ``host_rst_n`` at the earliest, and the rank sees it two
+       dfi_clk edges later and then acts on no request for HOLD = 6
+       cycles. The closing PREab may therefore reach the DFI model no
+       earlier than the tenth dfi_clk edge after that host_clk edge, and
+       the acknowledge must follow. A PREab more than 8 ns later fails too,
+       because tRFC and not the hold-off would then have held it back.
 
 Figures
 ~~~~~~~
@@ -525,7 +548,7 @@ The kit cells behind ``ndp_clock_gate`` and ``ndp_lockup_latch`` need a
 simulation model, which sign-off supplies. ``+trace_rank=N`` prints every
 command of rank N with its cycle and the postponed count. ``+test=cases
 +case=NAME`` runs one named case of the cases run (write_pair to
-ref_limit_lost in the table above) after the bring-up, then drains and
+release_hold_off in the table above) after the bring-up, then drains and
 releases as every run does. Each named case ends with a note of its error
 count and simulated time.
 

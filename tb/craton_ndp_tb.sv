@@ -1655,7 +1655,8 @@ module craton_ndp_tb;
     end
   endtask
 
-  // Rank 0 is not owned. A grant in the first cycle after its reset may come back lost at once.
+  // Rank 0 is not owned. A grant in the first cycle after its reset may come back lost at once. If it
+  // is taken, the rank waited for its timing set, and RD_LATENCY 4 against the reset value 9 shows it.
   task automatic dfi_reset_not_owned();
     int lost_before [4];
     if (engine_owned[0]) begin
@@ -1666,6 +1667,8 @@ module craton_ndp_tb;
     request_grant(0, 300, 1);
     resolve_owners(0, lost_before, "grant after a dfi reset of a rank not owned");
     if (engine_owned[0]) begin
+      grant_rest();
+      send_bags(SPREAD, 2);
       release_rank(0);
     end
   endtask
@@ -1733,10 +1736,11 @@ module craton_ndp_tb;
     wait_drained();
   endtask
 
-  // Timing set and STATUS.LOST cases, also run alone with +case=NAME
-  localparam string TIMING_CASES [10] = '{"write_pair", "write_pair_trcd", "replay_owned", "release_in_flight",
+  // Timing set, STATUS.LOST, tCCD_L rate and hold-off cases, also run alone with +case=NAME
+  localparam string TIMING_CASES [12] = '{"write_pair", "write_pair_trcd", "replay_owned", "release_in_flight",
                                           "grant_after_dfi_reset", "grant_in_replay", "host_reset_lost",
-                                          "lost_near_host_reset", "refresh_progress", "ref_limit_lost"};
+                                          "lost_near_host_reset", "refresh_progress", "ref_limit_lost",
+                                          "same_group_rate", "release_hold_off"};
 
   task automatic timing_case(string name);
     realtime start;
@@ -1754,6 +1758,8 @@ module craton_ndp_tb;
       "lost_near_host_reset": lost_near_host_reset();
       "refresh_progress": refresh_progress();
       "ref_limit_lost": ref_limit_lost();
+      "same_group_rate": same_group_rate();
+      "release_hold_off": release_hold_off();
       default: fail($sformatf("unknown case %s", name));
     endcase
     note($sformatf("%0d errors in %0.1f us", errors - errors_before_case, ($realtime - start) / 1000.0));
@@ -2159,6 +2165,116 @@ module craton_ndp_tb;
       if (lost_raised[2] < due) begin
         fail("the lost-state acknowledge rose before the reset value was due, so the check did not run");
       end
+    end
+  endtask
+
+  // Row hits in bank group 0 alone, so only tCCD_L spaces the reads. With TCCD_L 5 the DRAM keeps ahead
+  // of 4 lanes, and each rank must read at 90% of the lower of the two rates. A rank that spaced its reads
+  // by 7 cycles would drop to 79% of the lane rate.
+  task automatic same_group_rate();
+    timing_t timing;
+    int reads_before [4];
+    int cycles_before [4];
+    int reads, dfi_limit, outstanding_limit;
+    real lane_limit, expected;
+    realtime start;
+    timing = DDR5_4400;
+    timing.tccd_l = 5;
+    timing.trefi = 4095;
+    reprogram(timing);
+    for (int b = 0; b < 32; b++) begin
+      hit_rows[b] = 16'($urandom);
+    end
+    for (int r = 0; r < 4; r++) begin
+      grant(r, 4095, 0);
+    end
+    pattern = SAME_GROUP;
+    bag_min = 4;
+    bag_max = 8;
+    u_stream.ready_pct = 100;
+    u_stream.valid_gap_pct = 0;
+    outstanding_limit = u_stream.max_outstanding;
+    u_stream.max_outstanding = 128;
+    start_traffic();
+    #600.0;
+
+    // No refresh falls due before the window ends
+    start = $realtime;
+    reads_before = rd_count;
+    cycles_before = dfi_cycles;
+    #1500.0;
+    lane_limit = ($realtime - start) / core_period * real'(lanes) / 32.0;
+    for (int r = 0; r < 4; r++) begin
+      reads = rd_count[r] - reads_before[r];
+      dfi_limit = (dfi_cycles[r] - cycles_before[r]) / programmed.tccd_l;
+      expected = real'(dfi_limit) < lane_limit ? real'(dfi_limit) : lane_limit;
+      note($sformatf("rank %0d: %0d same-group reads in %0d dfi_clk cycles, tCCD_L allows %0d and the lanes %0.1f",
+                     r, reads, dfi_cycles[r] - cycles_before[r], dfi_limit, lane_limit));
+      if (real'(reads) < 0.9 * expected) begin
+        fail($sformatf("rank %0d: %0d same-group reads, expected at least %0.1f", r, reads, 0.9 * expected));
+      end
+    end
+    wait_drained();
+    u_stream.max_outstanding = outstanding_limit;
+  endtask
+
+  // A release that waits for tRFC is cancelled by a host reset of four cycles, which the rank sees before
+  // tRFC ends, and is taken up again after the hold-off. The synchronized host reset rises on the fourth
+  // host_clk edge at the earliest, and the rank sees it two dfi_clk edges later and then acts on no request
+  // for HOLD cycles. The PREab can be launched one edge after that at the earliest, and the DFI model sees
+  // it on the next. The reset is timed so that the hold-off, and not tRFC, holds the PREab back.
+  localparam int HOLD = 6;
+
+  task automatic release_hold_off();
+    int lost_before [4];
+    int refreshes;
+    realtime start, refreshed, reset_start, earliest;
+    reprogram(DDR5_4400);
+    for (int rank = 0; rank < 4; rank++) begin
+      if (engine_owned[rank]) begin
+        release_rank(rank);
+      end
+
+      // One refresh postponed on an idle rank, so it refreshes at once and then owes none
+      refreshes = ref_count[rank];
+      grant(rank, 2000, 1);
+      start = $realtime;
+      while (ref_count[rank] == refreshes && $realtime - start < 2000.0) begin
+        @(posedge host_clk);
+      end
+      if (ref_count[rank] == refreshes) begin
+        fail($sformatf("rank %0d: no refresh after a grant with one postponed, so the case did not run", rank));
+        continue;
+      end
+      refreshed = $realtime;
+      request_release(rank);
+
+      // The rank sees the reset within about 9 ns, so it starts 14 ns before tRFC ends
+      lost_before = lost_acks;
+      reset_start = refreshed + real'(programmed.trfc - 1) * 1.818 - 14.0;
+      wait_until(reset_start);
+      pulse_host_reset(4);
+      repeat (4) @(posedge host_clk);
+      repeat (2 + HOLD + 2) @(posedge dfi_clk[rank]);
+      earliest = $realtime;
+      while (engine_owned[rank] && $realtime - earliest < 2000.0) begin
+        @(posedge host_clk);
+      end
+      if (engine_owned[rank]) begin
+        fail($sformatf("rank %0d: release not acknowledged after a host reset of four cycles", rank));
+      end else if (preab_time[rank] < reset_start) begin
+        fail($sformatf("rank %0d: closing PREab before the host reset, so the case did not run", rank));
+      end else if (preab_time[rank] < earliest - 0.001) begin
+        fail($sformatf("rank %0d: closing PREab %0.3f ns before the end of the hold-off after a host reset",
+                       rank, earliest - preab_time[rank]));
+      end else if (preab_time[rank] > earliest + 8.0) begin
+        fail($sformatf("rank %0d: closing PREab %0.3f ns after the hold-off allows, so tRFC held it and the case did not run",
+                       rank, preab_time[rank] - earliest));
+      end else begin
+        note($sformatf("rank %0d: closing PREab seen %0.3f ns after the hold-off allows", rank,
+                       preab_time[rank] - earliest));
+      end
+      resolve_owners(rank, lost_before, "host reset in a release that waits for tRFC");
     end
   endtask
 
