@@ -132,6 +132,18 @@ foreach net [$db_block getNets] {
   }
 }
 puts "eco: $unrouted nets to route"
+proc reroute_every_wire {drc_report} {
+  global db_block top_routing_layer
+  foreach net [$db_block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+  global_route -allow_congestion -verbose
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -or_seed 1 -verbose 1
+}
 set full_reroute 0
 set access_retries 0
 set drc_report $report_dir/route_drc.rpt
@@ -142,23 +154,24 @@ if {$unrouted > 0} {
   if {!$routed} {
     puts "eco: routing the changed nets stopped, every signal wire is routed again"
     set full_reroute 1
-    foreach net [$db_block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
-    global_route -allow_congestion -verbose
-    file delete $drc_report
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -or_seed 1 -verbose 1
+    reroute_every_wire $drc_report
   }
 }
 # Violations left by the route of this session: their nets are routed
 # again. The full reroute of 3c7faff's partition left 37, between the
-# clock trees' root nets and the rails on M1 and M2.
+# clock trees' root nets and the rails on M1 and M2. Where two such rounds
+# leave violations, every signal wire is routed again: on the top of
+# 4df3676 an access retry left 1,091 in the north strip, and both rounds
+# left the same 1,091.
 set route_violations 0
 if {$unrouted > 0} {
   set route_violations [reroute_violations $drc_report $report_dir/eco_route_messages.txt 2]
+  if {$route_violations > 0 && !$full_reroute} {
+    puts "eco: $route_violations violations left, every signal wire is routed again"
+    set full_reroute 1
+    reroute_every_wire $drc_report
+    set route_violations [reroute_violations $drc_report $report_dir/eco_route_messages.txt 2]
+  }
 } elseif {[file exists $drc_report]} {
   set file [open $drc_report]
   set route_violations [regexp -all -line {^violation type:} [read $file]]
