@@ -421,7 +421,10 @@ The cases run works through these steps in order.
    * - Dfi reset of a rank not owned
      - dfi_rst_n0 for 200 ns with rank 0 not owned, then a grant in the
        first host_clk cycle after. No acknowledge may come for the reset
-       itself, and the grant is either taken or answered lost at once.
+       itself, and the grant is either taken or answered lost at once. A
+       grant that is taken is followed by two bags, whose RD_LATENCY of 4
+       against the reset value 9 shows whether the rank waited for its
+       timing set.
    * - tCCD of 1
      - TCCD_S and TCCD_L written to 1 directly (below the DDR5 minimum, so
        the case checks the design's own floor) and RD_LATENCY 10.
@@ -591,7 +594,12 @@ cases run. With them, run directly with Verilator on the RTL of commit
 c02af53, all twelve runs pass and take 26.6 s of processor time together,
 of which cases takes
 7.3 s (122 us simulated, of which the two refresh_progress rounds take 2.4
-and 11.5 us) and ownership 7.3 s.
+and 11.5 us) and ownership 7.3 s. The same_group_rate and release_hold_off
+cases and the bags after the grant in the case of a dfi reset of a rank not
+owned add 8 us to the cases run (130 us). In the partition's sign-off
+mutant run with this bench, which simulates the RTL as Yosys reads it on a
+machine shared with layout runs, the twelve runs took 36.4 s of processor
+time together, of which cases took 10.2 s and ownership 11.0 s.
 
 Sign-off keeps ``release_ack_host_cycles`` from the workload run only
 (4.59). The longest over all runs is 5.00 cycles, against the
@@ -654,9 +662,8 @@ Mutants
 
 The sign-off mutant runs of both levels were repeated with this bench
 (``--only mutants -j 4``). A rank mutant is placed in all four ranks, and a
-top mutant in one instance. The draw follows each expression's text, so the
-rank's numbers moved when the ``cfg_`` port was registered, and 95 and 104 are
-new to the list.
+top mutant in one instance. The draw follows each expression's text, so a
+mutant keeps its number until the RTL around it changes.
 
 .. list-table::
    :header-rows: 1
@@ -670,15 +677,16 @@ new to the list.
    * - ndp_rank
      - 27
      - 17
-     - 6.2 to 8.7 min
-     - 13, 17, 20, 99, 104, 106
+     - 8.5 to 9.7 min
+     - 11, 13, 21, 95, 101, 107
    * - craton_ndp
-     - 27
+     - 26
      - 17
-     - 14.4 to 16.2 min
-     - 10, 12, 27, 93, 96, 108
+     - 15.3 to 16.3 min
+     - 6, 11, 13, 27, 93, 97, 109
 
-Two survivors of the first run with this bench now have tests:
+These mutants have cases or checks written for them. Each number is the
+one of the draw in which the mutant survived.
 
 * Rank 95 inverts the TRC match in the core-side timing copy, so a
   ``cfg_`` write to any field after TRC, or to a table base, sets tRC. With the DDR5 set, tRAS + tRP (28) already
@@ -690,6 +698,15 @@ Two survivors of the first run with this bench now have tests:
   It only delays reads, and the run average of rowhit_maxlat hid it (124.4
   against a bound of 122.5). Rank 2 alone read 294 of 300, so rowhit_maxlat
   now also holds each rank to 99% of the lane rate.
+* Rank 16 sets bit 1 of TCCD_L in the held copy that the core side sends to
+  the dfi side. The other runs program TCCD_L 3 or 6, which have that bit
+  set already, and the mutant only spaces reads further apart. The
+  same_group_rate case programs 5, which the mutant turns into 7, and each
+  rank then reads 117 to 119 times where 135 are due.
+* Rank 18 shortens the rank's hold-off after a host reset from 6 cycles to
+  3. The release_hold_off case keeps a release waiting through a short host
+  reset, and the mutant's closing PREab reaches the DFI model 3.6 ns before
+  the hold-off allows on every rank.
 
 No test was found for the others. Each is explained below from what the
 ports can show.
@@ -701,21 +718,23 @@ ports can show.
    * - Mutant
      - Change
      - Why no test catches it
+   * - rank 11
+     - Reset value of TRTP in the dfi timing copy 7 instead of 5
+     - A rank runs on its reset set only after a dfi reset that overlaps a
+       core reset, from a grant during the replay until its release. There
+       the mutant moves a PREpb or PREab two cycles later than tRTP allows,
+       which is still legal. The documents give tRTP only as the least
+       distance from RD to PRE. The one upper bound on a precharge, the
+       refresh delay of the Rank scheduler document, counts from
+       ``refresh_urgent``, which the ports do not show, and the reset tREFI
+       of 2,145 leaves refresh progress far from its limit.
    * - rank 13
      - Read-data FIFO word 10 captured on the falling edge of dfi_clk
      - The falling edge comes 0.909 ns after the launching edge, and the
        partition's input budget for ``dfi_rddata`` is 0.88 ns. Read data
        within the DFI timing is already stable at the falling edge, so both
        captures take the same word.
-   * - rank 17
-     - Host hold-off of 3 cycles instead of 6
-     - The hold-off is margin for synchronizers that resolve a cycle late.
-       Without wire delay or metastability the last change of ``own_req``
-       in a host reset and the end of that reset cross in the same cycle,
-       so three cycles still cover it. A release early enough to meet the
-       shorter hold-off would come before the 24 host_clk cycles that the
-       host rules ask after a reset.
-   * - rank 20, 99
+   * - rank 21, 101
      - Reset of ``faw_wait`` and ``pre_wait`` lost
      - Both counters keep running down through the reset. Every bank is
        closed by the reset and ``pre_wait`` is loaded again by the ACT that
@@ -723,24 +742,40 @@ ports can show.
        (at least 2 cycles), the hold-off and tRP, 18 cycles or more, which
        is longer than the bench's tFAW of 8 to 12. With a longer tFAW the mutant only delays that ACT, which is
        still legal.
-   * - rank 104
-     - TRTP of the core-side copy written in every cycle in which
-       ``cfg_addr`` shows TRTP, not only on a write
-     - The ``cfg_`` bus holds the address and data of the last write, so the
-       copy takes the same value again. It differs only when a core reset
-       follows a TRTP write. The copy then holds the register value instead
-       of the reset value until the replay writes that value again.
-   * - rank 106
+   * - rank 95
+     - ``reload_left`` steps by two, so after a dfi reset the rank stops
+       waiting for its timing set after 8 cycles instead of 16
+     - With the core side running, the set is captured within 13 cycles of
+       the end of the reset, and the count matters only for a grant that
+       reaches the rank between 8 cycles and that capture. The grant of
+       grant_after_dfi_reset comes 12 cycles after the reset. In the case
+       of a dfi reset of a rank not owned the grant comes at once, but the
+       set is loaded before the rank can take it. With the core side in
+       reset no set comes, and the rank runs on its reset values either
+       way.
+   * - rank 107
      - ``own_owned`` inverted in the first cycle of a dfi reset
      - The bridge sees the same synchronized reset on ``dfi_rst_n`` one
        dfi_clk cycle earlier, through a synchronizer of the same length. An
        owned rank is then already answered lost, and the bridge ignores
        ``own_owned`` of a rank that it sees in reset.
-   * - top 10
+   * - top 6
+     - Rank 0 waits only for its hold-off after a dfi reset, not for its
+       timing set
+     - This one is visible at the ports. A grant that reaches the rank by
+       the end of its hold-off, 6 cycles after the reset, while the first
+       send slot after the reset comes later than about 3 cycles, is taken
+       on the reset values. The grant of grant_after_dfi_reset arrives too
+       late for that. The case of a dfi reset of a rank not owned grants at
+       once and sends lookups, but there the set is loaded before the rank
+       can take the grant. A sweep of the reset length over one send period
+       (10 core_clk cycles), with lookups after each grant, would reach it.
+       The top's draw passes without it.
+   * - top 11
      - An extra even-SRAM read in step 2 of the readout
      - It reads the address of step 0 again into the same output register,
        so the word is unchanged.
-   * - top 12
+   * - top 13
      - Rank 3's busy flag without the drain term
      - Between the entry of a bag's last element group and the capture of
        its first final sum, only ``draining`` holds busy, for one cycle.
@@ -749,13 +784,13 @@ ports can show.
      - A lockup latch with its clock stuck at 0
      - Only a scan shift can show it, which the bench never does. The scan
        shift simulation covers the latches.
-   * - top 93, 96
+   * - top 93, 97
      - The abort controller sees the readout FIFO empty, and rank 0's link
        opens a few cycles early after a flush
      - The replay of the configuration after every abort lasts longer
        (about 110 ns) than the readout FIFO's discard and the flush
        handshake, and credits are returned only after it.
-   * - top 108
+   * - top 109
      - Rank 3's flush head shifts whenever it is free, even while a bag is
        partly captured
      - Once the first final sum of a bag is captured, the other seven
@@ -853,3 +888,9 @@ Open points
   and the start of the host reset meet by a sweep of the delay. The steps
   are a seventh of a host_clk period, but which delays hit it depends on the
   phase of dfi_clk2 at that point of the run.
+* A dfi reset clears the scheduler's tFAW, tRC and precharge counters,
+  while the DRAM's own windows run on. A rank released, reset while not
+  owned and granted again issues its first ACT about 45 dfi_clk cycles
+  after its last one, so a tFAW programmed above about 50 cycles could be
+  broken there. This is reasoning on the RTL, not a simulated case; at
+  DDR5-4400 values (tFAW 8 to 10, tRC 27) it cannot happen.
