@@ -514,3 +514,33 @@ otherwise.
      - Skew across the hierarchy 138.4 ps, the top's core_clk sinks 418.1
        to 495.3 ps, rank pins 245.4 to 265.0 ps. Not routed in detail.
        Record: Clock spine.
+   * - Both levels of the timing-set repairs, clean checkout,
+       ``RECORD=1 make -j2 signoff``
+     - c02af53
+     - both
+     - partition signoff, whole; top stopped in its last ECO session
+     - +8.1 (partition, func, SS); top host_clk -7.5 after its first ECO
+       session
+     - 0 (partition)
+     - +10.0 (partition)
+     - 0 congested gcells
+     - 0 (kit deck, partition)
+     - 6,760 um2 routed (partition)
+     - ``ndp_rank`` SIGNOFF FAIL on slew (343.3 ps), mutants (83.3%) and
+       die area (12,051 um2). Top outline 128,828.9 um2 over its goal.
+       Record: Build of the timing-set repairs.
+   * - Timing-set repairs, second build: partition from its last ECO
+       session, top from its floorplan
+     - 4df3676 and b4ed29a (flow), ddd6953 (bench)
+     - both
+     - partition signoff, whole; top: see its record
+     - +9.7 (partition, func, SS)
+     - 0 (partition)
+     - +9.9 (partition)
+     - 0 congested gcells
+     - 0 (kit deck, partition)
+     - 6,761 um2 routed (partition)
+     - ``ndp_rank`` SIGNOFF OPEN, 26 passed, die area open. The top's
+       last ECO route left 1,091 violations, and the top was built again
+       from that session with the full reroute (b4ed29a). Record: Build of
+       the timing-set repairs.

@@ -1,0 +1,95 @@
+Build of the timing-set repairs
+===============================
+
+The repairs of the rank's timing-set copy, the refresh progress, STATUS.LOST
+and the REF_LIMIT crossing (247db1c, dbba939), with the top synthesized
+against host_clk (c02af53), change the RTL of both levels, so both were laid
+out again.
+
+First build: c02af53 from empty
+-------------------------------
+
+A clean checkout of c02af53, with ``build/`` a link to an empty folder, ran
+``RECORD=1 make -j2 signoff``. The partition went from RTL to its views in
+52 minutes, and its ECO route of the changed nets went through without a
+retry. Its whole sign-off run said::
+
+    FAIL  electrical   7 of 13 items passed, 102 s
+            fail slew/func/SS: 16 pins over; worst u_reduce.u_flush.g_column[0].u_gate.u_icg_copy2/SE 0.3433 ns (at most 0.32), ...
+    FAIL  mutants      1 of 2 items passed, 1794 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    FAIL  goals        0 of 1 items passed, 0 s
+            fail die_area_um2: 12051 (at most 11820)
+    SIGNOFF FAIL ndp_rank (not signed off): 24 passed; failed: mutants, electrical, goals
+
+Setup was +8.1 ps, hold +10.0 ps and power 10.333 mW. The causes:
+
+* Slew. The net from ``test_mode`` to the SE pins of the first flush
+  column's clock-gate copies read under the resizer's margin on placement
+  estimates and 343 ps on the extraction. The top's closing rounds already
+  repair signal slew on the extraction (``repair_signal_wires``); the
+  partition's last ECO session did not. It now does (704797c): on this
+  database it put 6 repeaters on six nets of 6 to 54 pins that read 281.7
+  to 342.5 ps.
+* Mutants. Five survivors in the draw of all logic, three of them in the
+  new timing-set logic. Better tests followed in the bench.
+* Die area. The goal is the outline of the partition's routed cell area at
+  RTL freeze at 58%. The repairs added a held copy, a shadow copy and their
+  control in every rank: synthesized cells 42,404 to 43,368, routed cell
+  area 6,584.8 to 6,760 um2. The floorplan sizes the core for 58% of the
+  grown area, so the die grew with it to 12,051 um2. The goal's outline
+  would hold the grown area only at about 59.7%, outside the 57 to 59% of
+  the layout targets, so the goal stands in ``signoff/pending`` (c369cbb).
+
+The top's floorplan came out 507.60 x 253.80 um, 128,828.9 um2 against
+its goal of 128,816.3, because the height that holds its area at 52%
+(253.4 um) was rounded up to the 0.54-um grid. It is now rounded down, as
+the partition's sides are (4df3676): 506.52 x 253.26 um. The top's first
+ECO session read host_clk -7.5 ps before its closing rounds. This build
+was stopped during the top's third ECO session, to leave memory to the
+second build.
+
+Second build: the partition from its last ECO session
+-----------------------------------------------------
+
+A checkout of 4df3676 took the first build's partition stages up to its
+second ECO session, whose inputs had not changed, and ``RECORD=1 make -j2
+signoff`` rebuilt the rest: the partition from its last ECO session, the
+top from its floorplan (its synthesis copied, inputs unchanged). The
+first attempt stopped when the kernel killed the partition's detailed
+route (18.4 GB) for memory, with the first build's top route and a trial
+route beside it; the trial and the first build were stopped and the make
+run started again.
+
+The partition's last ECO session put its 6 repeaters in and routed its
+473 changed nets without a retry. Its whole sign-off run, repeated at
+ddd6953 with the bench's two new cases (same layout), said::
+
+    PASS  electrical   13 of 13 items passed, 106 s
+    PASS  mutants      2 of 2 items passed, 2624 s
+            fail die_area_um2: 12051 (at most 11820) [open: ...]
+    SIGNOFF OPEN ndp_rank (not signed off): 26 passed; open: goals
+
+with setup +9.7 ps, hold +9.9 ps, power 10.333 mW, and the mutant check
+at 27 of 30 in all logic (90%) and 17 of 20 in control logic.
+
+=========================== ==================== ====================
+Partition                   c02af53 from empty   second build
+=========================== ==================== ====================
+Slew, worst pin at SS       343.3 ps (16 over)   met
+Mutants, all logic          25 of 30 (83.3%)     27 of 30 (90%)
+Setup, hold at sign-off     +8.1 ps, +10.0 ps    +9.7 ps, +9.9 ps
+Power                       10.333 mW            10.333 mW
+Die area                    12,051 um2           12,051 um2 (open)
+Verdict                     SIGNOFF FAIL         SIGNOFF OPEN
+=========================== ==================== ====================
+
+The top's last ECO session stopped routing its 837 changed nets at
+DRT-1231 (``g_column[0].u_link_fetch.buffer[188]_reg/SE``). The retry,
+which routes the nets of that cell again, ended its 64 iterations at 1,091
+violations, and both rounds of routing the violating nets again (685 nets
+each) left exactly 1,091: shorts and end-of-line spacing on M2 to M7 in
+the north strip, in four clusters over the host pins of the memory
+columns (y from 230 um up). The session now routes every signal wire
+again when those rounds leave violations, as it did when the retries
+fail (b4ed29a), and the top was built again from that session.
