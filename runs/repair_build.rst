@@ -93,3 +93,52 @@ the north strip, in four clusters over the host pins of the memory
 columns (y from 230 um up). The session now routes every signal wire
 again when those rounds leave violations, as it did when the retries
 fail (b4ed29a), and the top was built again from that session.
+
+The session built again from that point repeated the route exactly: the
+retry ended at 1,091 violations, both rounds left 1,091, and then every
+signal wire was routed again, with no overflow in global route
+(``GRT-0096``: total overflow 0, M6 at 12.59% the busiest layer), and the
+detailed route came down from 8,561 violations to the same 1,091, which
+two more rounds left as they were. The router's report places every one
+of them in the 10-um channels between a memory column's odd SRAM and its
+index regfile (x from 81.5 to 91.6 um in column 0, 275.1 to 285.1 um in
+column 2), from y = 230 um to the north edge, 517 of them between 240
+and 250 um::
+
+    violation type: Short
+            srcs: net:host_idx_data[166] net:net5179
+            bbox = (279.2910, 242.2260) - (279.3470, 242.2440) on Layer M2
+    violation type: Short
+            srcs: net:g_column\[3\].u_even_bank.addr_q\[6\] net:host_idx_data[177]
+
+The route stage before the ECO sessions had none, and the first build's
+top, on the earlier outline, stopped its last ECO route at DRT-1231 on a
+register of the same strip (``host_res_data[235]_reg/SE``). Those channels
+carry the host index inputs from the north pins to the regfile's pins on
+its west edge, and the ECO sessions add hold buffers there: the violations
+come from the ECO's cells, not from the order of routing. The next step is
+room for them (a wider channel or a placement density limit there); it
+was not tried in this session, so the top is not closed, its sign-off run
+was not made on this build, and ``top_route`` in ``signoff/pending``
+holds it.
+
+Flat timing at SS in functional mode on the top's last ECO session, with
+the flow's own extraction of that session (a single corner) and the
+partition's sign-off extraction, gave the skew across the hierarchy per
+group, which the flat timing script judges since f78ff21:
+
+============== ========================= ========================= ========
+Group          Top sinks (ps)            Rank sinks (ps)           Skew
+============== ========================= ========================= ========
+core_clk       303.1 to 376.9 (core_clk) 355.2 to 399.8            106.9
+dfi_clk0       299.7 to 346.9            373.0 to 391.9            92.1
+dfi_clk1       295.3 to 353.5            383.4 to 402.3            107.0
+dfi_clk2       292.2 to 346.2            380.4 to 399.3            107.1
+dfi_clk3       309.0 to 445.1            368.6 to 387.6            78.6
+============== ========================= ========================= ========
+
+The rank pins stood at 194.4 to 225.3 ps. These figures rest on a layout
+with the violations above, some of them shorts on clock nets of the north
+strip (``clock_level_net_378``), and on the flow's extraction; they are
+not sign-off figures. Host_clk setup read -168.5 ps there, on the same
+shorted strip.

@@ -20,23 +20,23 @@ craton_ndp,setup_slack_ns,0.030111
 craton_ndp,synth_cells,16308
 craton_ndp,timed_endpoints,27212
 craton_ndp,wire_length_um,379263
-ndp_rank,bench_lookups_per_kcycle,114.3
-ndp_rank,bench_random_lookups_per_kcycle,107.4
+ndp_rank,bench_lookups_per_kcycle,115
+ndp_rank,bench_random_lookups_per_kcycle,108
 ndp_rank,bench_reduce_lanes,4
-ndp_rank,bench_release_ack_host_cycles,4.59
+ndp_rank,bench_release_ack_host_cycles,4.5
 ndp_rank,bench_rowhit_lookups_per_kcycle,125
 ndp_rank,bench_steady_end_ns,17860
 ndp_rank,bench_steady_start_ns,1861
-ndp_rank,cell_area_um2,6584.84
-ndp_rank,core_area_um2,11314.1
-ndp_rank,die_area_um2,11791.4
-ndp_rank,excepted_endpoints,472
+ndp_rank,cell_area_um2,6761.1
+ndp_rank,core_area_um2,11567.9
+ndp_rank,die_area_um2,12050.5
+ndp_rank,excepted_endpoints,474
 ndp_rank,exceptions,15
-ndp_rank,hold_slack_ns,0.002184
+ndp_rank,hold_slack_ns,0.009948
 ndp_rank,max_delays_ns,1.65
 ndp_rank,period_ns,1.25
-ndp_rank,power_mw,10.1225
-ndp_rank,setup_slack_ns,0.063159
-ndp_rank,synth_cells,42404
-ndp_rank,timed_endpoints,35723
-ndp_rank,wire_length_um,233160
+ndp_rank,power_mw,10.3328
+ndp_rank,setup_slack_ns,0.009697
+ndp_rank,synth_cells,43368
+ndp_rank,timed_endpoints,36511
+ndp_rank,wire_length_um,243473

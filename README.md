@@ -10,55 +10,56 @@ placed four times, and a top level (`craton_ndp`) with 16 SRAMs.
 ![craton_ndp routed: the top with its four partitions and 16 memories](runs/craton_ndp_routed.png)
 
 The top as routed in the development build of 516fd8f (clock spine on
-rows off the power straps), drawn from its GDS by `flow/gds_image.py`. The
-partition of the same build is in `runs/ndp_rank_routed.png`, and both
-levels' placements in `runs/craton_ndp_placed.png` and
-`runs/ndp_rank_placed.png`. Release 1.0's pictures are in its tag.
+rows off the power straps), drawn from its GDS by `flow/gds_image.py`; the
+top of the current RTL is not closed (Status). The partition of the
+current RTL, routed in the second build of `runs/repair_build.rst`, is in
+`runs/ndp_rank_routed.png`, and both levels' placements of 516fd8f's build
+in `runs/craton_ndp_placed.png` and `runs/ndp_rank_placed.png`. Release
+1.0's pictures are in its tag.
 
 ## Status
 
-**Development build, not a release.** Release 1.0 (tag `v1.0`, records at
-07c581e) is the last release. Release 1.1 was to be cut from fef13e8: its
-clean checkout, built from an empty `build/` with `RECORD=1 make -j2
-signoff`, rebuilt the partition exactly and signed it off (SIGNOFF PASS,
-and `--release` PASS), but the top's whole sign-off run said SIGNOFF FAIL
-on slew (14 to 17 pins of one test-control net, up to 349.4 ps against
-320), so no release was cut (`doc/release.rst`, with each stage's wall
-time: 3 h 46 min from an empty folder to the end of flat timing).
+**Development build, not signed off.** Release 1.0 (tag `v1.0`, records at
+07c581e) is the last release. Since then the RTL of both levels changed
+after its freeze, each change for a failing case named in its commit: the
+rank's timing-set copy now loads every update whole at the release, after
+the last read and before a grant after a dfi or core reset (247db1c); a
+refresh reads rows already open, so the engine makes progress at the least
+TREFI the documents allow (247db1c); STATUS.LOST is fed by a request and
+an acknowledge that no reset can raise, and REF_LIMIT crosses into host_clk
+as a held bus (dbba939). The top is synthesized against host_clk (909 ps),
+and the period now reaches ABC (c02af53). The bench has a case for each
+repaired fault, each failing on bd750be (252982b, ddd6953).
 
-Since fef13e8 the spine's rows lie in the bands that the M6 power straps
-leave free (d0420ba), so that the detailed router keeps the spine on M6,
-and the ECO rounds repair slew on the extraction as well as on estimates
-(516fd8f). The top was built again from its tree stage with both, on
-the partition views of the development build (the partition's flow is
-unchanged since it signed off), and signed off with
-`scripts/signoff_all.sh`. Figures come from that build unless a row names
-another run:
+Both levels were laid out again (`runs/repair_build.rst`): the partition
+from empty at c02af53 and again from its last ECO session at 704797c's
+flow, the top from its floorplan at 4df3676's flow and again from its last
+ECO session at b4ed29a's. Figures come from that second build:
 
 | Item | Target | Figure | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | **PASS**, 28 checks; setup +63.2 ps, hold +2.2 ps, power 10.12 mW (the same figures from an empty folder in the rebuild of fef13e8, whose `--release` run also passed) | partition's whole run |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; setup +30.1 ps, hold +9.8 ps, power 144.8 mW, slew met; its rows of `runs/signoff.csv` | whole run with `--record` on 516fd8f's database; the rebuild of fef13e8 failed here on slew |
-| Hold buffers | 8% partition, 10% top | **met**: partition 3.00% (1,953), top 7.66% (3,282; release 1.0: 16.35%) | `make layout-targets` |
-| Flat setup | no negative slack | **met** in both modes (release 1.0: -219.2 ps) | `make flat-timing` |
-| Flat hold | no negative slack | functional **met** at SS, TT and FF; shift **missed**: -22.9 ps SS, -26.6 TT, -34.6 FF, inside the ranks (release 1.0: -137.1 and -188.3 ps) | `make flat-timing` |
-| Insertion, top sinks | at most 350 ps | **missed**: core_clk 296.8 to 358.9 ps, dfi_clk0 to 2 up to 392.0 ps; dfi_clk3, host_clk, cfg_clk met (release 1.0: core_clk 490.6 ps) | `make flat-timing` |
-| Skew per domain, across the hierarchy | 80 ps, 100 ps | **met**: at most 79.1 ps (dfi_clk2); across the hierarchy 92.6 ps (release 1.0: 277.0) | `make flat-timing` |
-| Spine | about 40 ps per 100 um, on M6 | 40.7 ps per 100 um on the routed extraction; no spine net has more than 0.5 um on M4 (c95065e: 200.2 um on five nets) | final stage's spine report |
-| Scan shift, four-state reset, scripts' self-test | pass | pass (14 and 63 chains) | `scripts/signoff_all.sh` |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF OPEN**, 26 checks passed, die area open; setup +9.7 ps, hold +9.9 ps, power 10.33 mW, slew met, mutants 27 of 30 | whole run at ddd6953 with `--record` |
+| Die area, partition | 11,820.5 um2 | **missed**: 12,051 um2 at 58%; the goal is the outline of the RTL at freeze, and the repairs grew the cell area 2.7% (`signoff/pending`) | partition's whole run |
+| Die area, top | 128,816.3 um2 | 128,281 um2 (506.52 x 253.26 um) | top floorplan |
+| Top layout | routed clean | **not closed**: the last ECO session leaves 1,091 route violations in the channels between each memory column's odd SRAM and index regfile, also after every wire was routed again (`signoff/pending`, `top_route`) | top's last ECO session |
+| Sign-off, top | SIGNOFF PASS | not run on this build | |
+| Skew across the hierarchy | 100 ps | dfi_clk0 92.1 ps, dfi_clk3 78.6 ps met; core_clk 106.9, dfi_clk1 107.0, dfi_clk2 107.1 ps **missed**, read on the top's last ECO session with the flow's extraction, not a sign-off one (`skew_hierarchy`) | `scripts/flat_timing.tcl`, functional mode at SS |
+| Insertion, top sinks | at most 350 ps | **missed** on the same reading: core_clk up to 376.9 ps, dfi_clk1 353.5, dfi_clk3 445.1, host_clk 365.0 ps | same |
 
-The spine took the skew across the hierarchy from 277.0 ps (release 1.0)
-to 135.7 ps (c95065e) and now 92.6 ps, and the top's
-hold-buffer share from 16.35% to 7.66%. What is still open: the top's
-insertion cap (350 ps) and flat shift-mode
-hold inside the ranks, whose cause is read from the paths: in shift mode a
-rank's core_clk and dfi_clk pins stand apart by the difference of their
-clocks' scan-side delays, which the tree stage sets for the top's own
-trees (`runs/clock_spine.rst`). Each stays in `signoff/pending` with its
-figure and cause. RTL is frozen at 2ad070e.
+What is open: the top's route (above), and with it the top's sign-off
+run, flat timing on a sign-off extraction and the top's hold reports. The
+partition's die area is open because its goal is the outline of the RTL at
+freeze, while the requirements' 58% utilization now needs a larger die.
+The insertion caps, the skew across the hierarchy and flat shift-mode hold
+stay open as before (`signoff/pending`). No release has been cut since
+1.0.
 
-`make ci` passed on a fresh clone of 516fd8f with an empty HOME: 12 of 12
-steps (1,233 s wall, with sign-off runs beside it).
+The figures of release 1.0 and of the development build of 516fd8f are in
+`doc/release.rst` and `runs/clock_spine.rst`.
+
+`make ci` passed on a fresh clone of 5cfffd4 with an empty HOME: 12 of 12
+steps (2,180 s wall, with layout runs beside it, against an aim of 20
+minutes; the mutant steps took 1,215 and 1,631 s).
 
 ### Release 1.0
 
@@ -129,7 +130,7 @@ pytest and numpy, and the ASAP7 platform of OpenROAD-flow-scripts at
 |---|---|
 | `make ci` | the test command: bench and design checks at both levels, model tests, the partition through global placement with its floorplan and scan check, and the early constraint checks |
 | `make rank-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of one level |
-| `make rank-final`, `make top-final` | the level on through its clock tree (at the top, the clock spine), global and detailed route, the three ECO sessions (functional-mode hold on the extracted route, shift-mode hold at FF alone, then shift-mode hold at SS and FF; each gives its changed nets new guides, and the last routes only those, or every wire again if that route stops), at the top four closing rounds on the routed layout (functional mode at SS and FF, shift mode at FF and SS, one session each, whose changed nets alone are routed again) and four trim rounds the same way on their routed extraction, at the top a session that moves port registers far after their clock's mean ahead of their leaf delay buffer, then SLVT swaps on paths with under 5 ps of setup and fill to its GDS and routed picture; detailed routing and the ECO sessions that route run at 14 threads in the partition and 12 at the top |
+| `make rank-final`, `make top-final` | the level on through its clock tree (at the top, the clock spine), global and detailed route, the three ECO sessions (functional-mode hold on the extracted route, shift-mode hold at FF alone, then shift-mode hold at SS and FF; each gives its changed nets new guides, and the last routes only those, or every wire again if that route stops or two rounds of rerouting leave violations), at the top four closing rounds on the routed layout (functional mode at SS and FF, shift mode at FF and SS, one session each, whose changed nets alone are routed again) and four trim rounds the same way on their routed extraction, at the top a session that moves port registers far after their clock's mean ahead of their leaf delay buffer, then SLVT swaps on paths with under 5 ps of setup and fill to its GDS and routed picture; detailed routing and the ECO sessions that route run at 14 threads in the partition and 12 at the top |
 | `make flat-timing-dev`, `make hold-buffers-dev` | flat timing and the hold-buffer classes on any stage's databases (`DEV_STAGE=cts` or `global_route`, estimated parasitics), to judge a tree before routing (`doc/checks.rst`) |
 | `make rank-abstract` | the partition's LEF and its Liberty views at SS, TT and FF, one OpenROAD session each, from the routed database |
 | `make -j2 signoff` | every level to GDS from a clean checkout, then `scripts/signoff_all.sh`: the whole `signoff` run of each level and the project's own scripts below; the partition's run goes beside the top's build, and the top's beside the scripts; the summary goes to `build/signoff/summary.txt` |
