@@ -115,12 +115,23 @@ The route stage before the ECO sessions had none, and the first build's
 top, on the earlier outline, stopped its last ECO route at DRT-1231 on a
 register of the same strip (``host_res_data[235]_reg/SE``). Those channels
 carry the host index inputs from the north pins to the regfile's pins on
-its west edge, and the ECO sessions add hold buffers there: the violations
-come from the ECO's cells, not from the order of routing. The next step is
-room for them (a wider channel or a placement density limit there); it
-was not tried in this session, so the top is not closed, its sign-off run
-was not made on this build, and ``top_route`` in ``signoff/pending``
-holds it.
+its west edge. The cause was not found. The ECO sessions changed the cells
+in the channels above y = 215 um little:
+
+========== ========== ========== ========== ==========
+Stage      Column 0   Column 1   Column 2   Column 3
+========== ========== ========== ========== ==========
+route      823        1,007      990        974
+eco        917        1,014      1,045      974
+========== ========== ========== ========== ==========
+
+Column 3's channel kept its cells, and 138 violations stand there too. A
+full reroute that ends at exactly the count of the incremental one points
+at shapes that the router cannot move rather than at the order of
+routing; reading them (cell and macro obstructions, the pin shapes at the
+north edge) is the next step. The top is therefore not closed, its
+sign-off run was not made on this build, and ``top_route`` in
+``signoff/pending`` holds it.
 
 Flat timing at SS in functional mode on the top's last ECO session, with
 the flow's own extraction of that session (a single corner) and the
