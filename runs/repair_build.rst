@@ -153,3 +153,18 @@ with the violations above, some of them shorts on clock nets of the north
 strip (``clock_level_net_378``), and on the flow's extraction; they are
 not sign-off figures. Host_clk setup read -168.5 ps there, on the same
 shorted strip.
+
+A partial sign-off run of the top, ``--only lock,structure,equiv,crossings``
+with its own ``--out`` and a copy of the top's configuration whose
+database is the last ECO session's ``eco.odb`` (the final stage did not
+exist yet), said::
+
+    PASS  structure    7 of 7 items passed, 27 s
+    PASS  equiv        6 of 6 items passed, 27 s
+    PASS  crossings    10 of 10 items passed, 48 s
+    SIGNOFF PARTIAL craton_ndp_eco (not signed off): 4 passed
+
+so the REF_LIMIT copy, handed into host_clk as a held bus with
+``limit_valid``, and the LOST request and acknowledge pass the crossing
+check with the configuration of dbba939. The top's whole run, its flat
+timing on a sign-off extraction and its hold reports were not made.

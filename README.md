@@ -42,7 +42,7 @@ ECO session at b4ed29a's. Figures come from that second build:
 | Die area, partition | 11,820.5 um2 | **missed**: 12,051 um2 at 58%; the goal is the outline of the RTL at freeze, and the repairs grew the cell area 2.7% (`signoff/pending`) | partition's whole run |
 | Die area, top | 128,816.3 um2 | 128,281 um2 (506.52 x 253.26 um) | top floorplan |
 | Top layout | routed clean | **not closed**: the last ECO session leaves 1,091 route violations in the channels between each memory column's odd SRAM and index regfile, also after every wire was routed again; cause not found (`signoff/pending`, `top_route`) | top's last ECO session |
-| Sign-off, top | SIGNOFF PASS | not run on this build | |
+| Sign-off, top | SIGNOFF PASS | whole run not made on this build; `--only lock,structure,equiv,crossings` on the last ECO session's database passed: crossings 10 of 10 with the REF_LIMIT held bus and the LOST request and acknowledge, equivalence 6 of 6 | partial run, own `--out`, the top's configuration with its database pointed at `eco.odb` |
 | Skew across the hierarchy | 100 ps | dfi_clk0 92.1 ps, dfi_clk3 78.6 ps met; core_clk 106.9, dfi_clk1 107.0, dfi_clk2 107.1 ps **missed**, read on the top's last ECO session with the flow's extraction, not a sign-off one (`skew_hierarchy`) | `scripts/flat_timing.tcl`, functional mode at SS |
 | Insertion, top sinks | at most 350 ps | **missed** on the same reading: core_clk up to 376.9 ps, dfi_clk1 353.5, dfi_clk3 445.1, host_clk 365.0 ps | same |
 
