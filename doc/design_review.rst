@@ -265,10 +265,12 @@ review of its own (Review of the lane-count change, below).
        The budget row now counts 32 ps. Putting the partitions' boundary
        registers early and the top's late would leave margin; that is not
        done.
-     - flat timing (``skew_hierarchy``), sign-off setup and hold
-     - open: read flat on the top of e4d7979, the skew across the
-       hierarchy is 279.8 ps at SS against 100 (cfg_clk flops near 300 ps,
-       the ranks' flops up to 576.5 ps; Top closing rounds and leaf slew)
+     - flat timing (``skew_hierarchy_core_clk`` and
+       ``skew_hierarchy_dfi_clk0`` to ``3``), sign-off setup and hold
+     - open: read flat on the last ECO session of the top of the
+       timing-set repairs, with the flow's extraction, core_clk 106.9 ps,
+       dfi_clk1 107.0 ps and dfi_clk2 107.1 ps against 100, dfi_clk0
+       92.1 ps and dfi_clk3 78.6 ps (Build of the timing-set repairs)
    * - DR-21
      - Memory clock pins scheduled 30 to 40 ps early stand at 280 ps, 140 ps
        before the latest partition sink and 70 ps (95 ps with OCV) before
