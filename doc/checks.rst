@@ -328,7 +328,9 @@ count from.
      - 80 ps
      - FAIL
    * - skew between the top's core_clk and cfg_clk sinks and the ranks'
-       core_clk sinks
+       core_clk sinks (``skew_hierarchy_core_clk``), and between the top's
+       dfi_clkN sinks and rank N's dfi_clk sinks
+       (``skew_hierarchy_dfi_clkN``)
      - 100 ps
      - FAIL
    * - earliest and latest of the top's sinks, each clock
