@@ -918,14 +918,12 @@ Outline at 58% and 52%       86.36 x 136.88 um,       505.42 x 254.87 um,
 ============================ ======================== =========================
 
 Those outlines are goals on ``die_area_um2`` in each level's sign-off
-configuration. The partition as built is 1.0% over its goal: its core was
-sized from the growth of an earlier routed run (5%) and both sides were
-rounded up to the placement grid. The floorplan now rounds both sides
-down, which gives 85.968 x 137.16 um (11,791.4 um2, a core of 83.808 x
-135.0 um) for the same cell area; the goal stands in ``signoff/pending``
-until a partition built on that floorplan is judged.
-The top as built is 0.8% under its goal; its ECO sessions add hold
-buffers to the standard cells above.
+configuration. Both floorplans round the sides that hold the area down to
+the placement grid, so the utilization lands at or just above the plan's.
+The repairs of the timing-set path after freeze (247db1c) grew the
+partition's routed cell area to 6,761 um2, which at 58% takes a die of
+12,051 um2, 2.0% over its goal (``signoff/pending``). The top of the same
+RTL comes out at 128,281 um2, under its goal.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
