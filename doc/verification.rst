@@ -894,3 +894,8 @@ Open points
   after its last one, so a tFAW programmed above about 50 cycles could be
   broken there. This is reasoning on the RTL, not a simulated case; at
   DDR5-4400 values (tFAW 8 to 10, tRC 27) it cannot happen.
+* A REF_LIMIT lowered, or written twice within about 10 ns, just before a
+  grant can leave the granted rank running under the older, larger value
+  while the bridge's copy already holds the smaller one, so a lost-state
+  acknowledge of that ownership would report too few postponed refreshes.
+  This is reasoning on the RTL, not a simulated case.
