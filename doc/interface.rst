@@ -499,14 +499,17 @@ the cfg domain's reset unless the table says otherwise.
      - RW
      - 4
      - Postponed-refresh limit. Values 1 to 8 only; any other value returns
-       SLVERR and changes nothing. A lost-state acknowledge carries a new
-       value if its ``host_ack_valid`` rises 4 cfg_clk cycles and then 7
-       host_clk cycles (16.4 ns) or more after the cfg_clk edge that raises
-       the write's ``axil_bvalid``. After a cfg reset it carries the reset
-       value from 7 host_clk cycles after the eighth cfg_clk rising edge that
-       follows the rise of ``cfg_rst_n`` (26.4 ns). An acknowledge raised
-       earlier carries the old or the new value. A smaller value also waits
-       for a cycle in which no rank is owned (Colliding requests).
+       SLVERR and changes nothing. A lost-state acknowledge of rank r never
+       carries less than the REF_LIMIT under which rank r runs. It carries a
+       larger new value if its ``host_ack_valid`` rises 4 cfg_clk cycles and
+       then 7 host_clk cycles (16.4 ns) or more after the cfg_clk edge that
+       raises the write's ``axil_bvalid``; an acknowledge raised earlier
+       carries the old or the new value. After a cfg reset the same holds
+       for a reset value larger than the old one, counted from 7 host_clk
+       cycles after the eighth cfg_clk rising edge that follows the rise of
+       ``cfg_rst_n`` (26.4 ns). A smaller value, written or from a cfg
+       reset, is carried only once rank r has loaded it (Colliding
+       requests).
 
 Each rank keeps its own copy of the table bases and the timing set. A
 timing write reaches a rank's scheduler only while that rank is not owned,
@@ -634,16 +637,28 @@ Resets section of the Craton-NDP specification.
    * - Timing write while a rank is not owned
      - The rank's scheduler loads the whole set within about 30 ns (16
        dfi_clk cycles) of the write reaching the rank, and not before its
-       last read has ended. After a core reset it loads nothing until the
-       replay has written every timing field again.
+       last read has ended. A REF_LIMIT value leaves for the ranks only once
+       the ownership bridge has it, 7 cfg_clk cycles after the edge that
+       raises the write's ``axil_bvalid``, where other fields leave after 1.
+       After a core reset the scheduler loads nothing until the replay has
+       written every timing field again.
    * - REF_LIMIT write while a rank is owned
-     - A lost-state acknowledge reports a larger value after the delay given
-       under REF_LIMIT, and a smaller one only after a host_clk cycle in which
-       no rank is owned (STATUS.OWNED clear, as the host port sees it),
-       because an owned rank keeps the limit it was granted under until its
-       release. The rank's own refresh limit changes at its release, as for
-       every timing field. The reset value after a cfg reset is taken the
-       same way.
+     - A rank runs under the REF_LIMIT of its dfi copy, which it loads only
+       while it is not owned, so the bridge keeps a count for each rank. A
+       larger value raises every rank's count after the delay given under
+       REF_LIMIT. A smaller one lowers rank r's count only once rank r has
+       been the host's for 128 host_clk cycles (116 ns) with its dfi domain
+       out of reset, the engine not held (no abort under way and STATUS.ABORT
+       clear) and no further change, which is time enough for the rank to
+       load it (about 40 ns). Until then a lost-state acknowledge of rank r
+       reports the larger earlier value. The same holds for the reset value
+       after a cfg reset, which the ranks take only with the replay, and for
+       a value written after a core reset, which they take only once the
+       replay has rewritten every field. A dfi reset returns a rank's copy to
+       the reset value 4, so from a dfi reset of rank r, once it is not owned,
+       its count is at least 4 until it has loaded the programmed set again,
+       and so is every count after power-up. The rank's own refresh limit
+       changes at its release, as for every timing field.
 
 Scan and test
 -------------

@@ -197,7 +197,8 @@ STATUS.OWNED, STATUS.LOST request     host to cfg       levels in ``ndp_sync``
 STATUS.LOST taken (``lost_taken``)    cfg to host       level in ``ndp_sync``
 REF_LIMIT into the bridge             cfg to host       held bus, ``limit_valid`` in
                                                         ``ndp_sync``
-STATUS.ABORT into the host port       cfg to host       level in ``ndp_sync``
+Engine hold (abort, STATUS.ABORT)     core to host      level in ``ndp_sync``, read by
+                                                        the host port and the bridge
 ``cfg_`` port into the ranks          cfg to core       timed synchronous path
 Replay request, IDLE, abort state     core and cfg      timed synchronous path,
                                                         levels only
@@ -251,16 +252,47 @@ is bounded like every crossing into host_clk, and two for the synchronizer,
 so the two cycles (5 ns) keep the copy stable whenever it may be loaded.
 
 An acknowledge raised 4 cfg_clk and 7 host_clk cycles after the write's
-response, or later, carries the new value. The registers take one cycle to
-see the change and three more to hand it over. The bridge needs at most one
-cycle for the path, one for a sampling edge that misses, two for the
-synchronizer, one to load its copy, one to take it as the reported limit and
-one to register the acknowledge. The bridge takes a larger value at once and a smaller one only
-in a cycle in which no rank is owned. A rank runs under the REF_LIMIT of its
-dfi copy until its release. Say REF_LIMIT is written from 8 to 3 while rank 2
-is owned. Rank 2 may then have postponed 8 refreshes, and its lost-state
-acknowledge must still report 8. A value that is too large only costs the
-host a few refreshes.
+response, or later, carries a larger new value. The registers take one cycle
+to see the change and three more to hand it over. The bridge needs at most
+one cycle for the path, one for a sampling edge that misses, two for the
+synchronizer, one to load its copy, one to raise the counts and one to
+register the acknowledge.
+
+A rank runs under the REF_LIMIT of its dfi copy until its release, and loads
+a new value only while it is not owned. Say REF_LIMIT is written from 8 to 3
+while rank 2 is owned. Rank 2 may then have postponed 8 refreshes, and its
+lost-state acknowledge must still report 8. The bridge therefore keeps a
+count for each rank that is never below the value of that rank's dfi copy:
+
+* The registers send a REF_LIMIT value on ``cfg_`` only once ``limit_valid``
+  has been high for two cycles with it, 7.5 ns after it rises, and by then
+  the bridge has raised every count below it (six host_clk cycles, 5.5 ns).
+  No rank can load a value before the bridge counts it.
+* A smaller value lowers rank r's count only after rank r has been the
+  host's for 128 host_clk cycles (116 ns) in a row with its dfi domain out of
+  reset, the engine not held and the bridge's copy unchanged. A rank that is
+  not owned loads a new value within about 40 ns of the bridge taking it
+  (the send 7.5 ns, the rank's send slot 12.5 ns, the dfi side's capture
+  8.5 ns and its load 5.4 ns), and a rank that has just been released within
+  22 ns of the bridge seeing the release, once its last read has ended.
+* The engine is held, as the bridge sees it through the synchronized
+  ``hold``, from any domain's reset until the replay has ended and
+  STATUS.ABORT is cleared. A cfg reset returns REF_LIMIT to 4 at once, but
+  the ranks keep their values until the replay, and after a core reset a
+  rank loads nothing until the replay has rewritten every field. Neither can
+  lower a count before the rank has the value.
+* A dfi reset returns the rank's copy to 4, which it keeps if no reload comes
+  from a core side in reset. Rank r's count is raised to at least 4 with its
+  lost-state acknowledge, or while its dfi domain is in reset and it is not
+  owned.
+* Power-up can leave any value in the counts and on the held bus until the
+  cfg reset has run. A count outside 1 to 8 becomes 8 at once, and the
+  bridge takes only values from 1 to 8. Every power-up has a dfi reset, so
+  each count is then at least 4.
+
+The counts have no reset: a host reset changes no rank's limit, and a cfg
+reset changes none until the replay. A value that is too large only costs
+the host a few refreshes.
 
 Clock tree windows
 ~~~~~~~~~~~~~~~~~~

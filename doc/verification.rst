@@ -249,20 +249,63 @@ state. A dfi reset of an owned rank must bring a lost-state acknowledge
 within 40 ns with timer 0, unless a host reset overlaps it, because the
 bridge sends nothing while the host domain is in reset.
 
-The count of a lost-state acknowledge must be the REF_LIMIT that the
-Interface document's REF_LIMIT row gives for the host_clk edge that raises
-it. The bench takes the cfg_clk edge that raises ``axil_bvalid`` for each
-REF_LIMIT write and counts 4 cfg_clk and then 7 host_clk rising edges from
-it. An acknowledge raised before that edge may still carry the previous
-value. After a cfg reset the count starts at the eighth cfg_clk edge after
-``cfg_rst_n`` rises, and the reset value is 4. A smaller value is not
-accepted until a host_clk cycle in which no rank is owned, and only the
-previous value is accepted before it. From that cycle, or from the counted
-edge if it comes later, only the new value is accepted. The bench counts a
-rank as owned from its grant pulse until its model has seen the
-acknowledge. It applies a write's value when the write response arrives, so
-a lost-state acknowledge between ``axil_bvalid`` and the response is held to
-the previous value alone. No run puts one there.
+The count of a lost-state acknowledge is checked rank by rank against the
+REF_LIMIT row of the Interface document's register table and its Colliding
+requests table. For each rank the bench keeps the REF_LIMIT values that the
+rank's own copy may hold and the counts that the bridge may report, and an
+acknowledge fails on any of these:
+
+* A count below the REF_LIMIT under which the rank runs. At each grant the
+  rank's model takes the largest value that the rank's copy may hold as the
+  REF_LIMIT of its checked set, which also bounds its postponed refreshes.
+* A count below the number of refreshes that the model had postponed when
+  the dfi reset came.
+* A count that the rule does not allow. The rule allows the current value,
+  and also an earlier larger one, 4 after a dfi reset or any count from 4 to
+  8 after power-up as long as the conditions for lowering have not all held
+  for the rank. A larger value, and the reset value 4 when it is larger, is
+  counted from the edge that the REF_LIMIT row gives (4 cfg_clk and then 7
+  host_clk rising edges after the cfg_clk edge that raises ``axil_bvalid``,
+  or 7 host_clk edges after the eighth cfg_clk edge that follows the rise of
+  ``cfg_rst_n``), and from that edge every smaller count is replaced by it.
+  An acknowledge raised before that edge may carry either. A dfi reset adds
+  4 at once for a rank that is not owned, from its lost-state acknowledge
+  for one that is, and from the hand-back for one that a host reset takes
+  back with no acknowledge.
+
+The bench cannot see the synchronized ``hold`` or the bridge's cycle count,
+so it tracks the conditions for lowering conservatively. A rank counts as
+busy from its grant pulse until its model has seen the acknowledge, and
+while its ``dfi_rst_n`` is low. The engine counts as held from the fall of
+any reset until a STATUS read that shows ABORT clear and that started at
+least 30 ns after that fall. A rank's quiet time runs from the end of its
+last busy or held cycle, or from the edge at which a changed value is due if
+that comes later. The bridge lowers after 128 host_clk cycles (116.4 ns) of
+quiet, so the bench accepts the smaller count from 90 ns of quiet on and
+refuses the earlier larger ones from 150 ns on, and both pass in between.
+The margins cover the synchronizers and the STATUS read, which returns a few
+cfg_clk cycles after the write that clears ABORT.
+
+The rank's copy is taken to hold the current value after 80 ns of quiet,
+where a rank that is not owned needs about 40 ns to load it. A rank granted
+before then is taken to run under the largest value that its copy may hold,
+including a value due at the bridge up to 5 ns after the grant. The copy
+keeps 4 after a dfi reset only if the core domain is in reset as well,
+because otherwise the rank reloads the programmed set.
+
+A bridge that lowers a count too early is therefore caught only when the
+acknowledge comes before 90 ns of quiet or reports less than the rank runs
+under, and one that lowers too late only when the acknowledge comes after
+150 ns. The bench applies a write's value when the write response arrives,
+so a lost-state acknowledge between ``axil_bvalid`` and the response is held
+to the earlier counts alone. No run puts one there.
+
+``+lost_count_margin=N`` raises the least count accepted by N for a local
+run, which is how the check was seen to fail (the limit_after_cfg_reset case
+alone, ``+test=cases +case=limit_after_cfg_reset``, with N = 1)::
+
+    BENCH FAIL 20956.541 ns cases limit_after_cfg_reset: rank 0: lost-state acknowledge with count 8, below 9, as the rank may run under REF_LIMIT 8
+    BENCH FAIL: 1 errors in cases
 
 A host reset can end an ownership with no acknowledge, so after each one the
 bench waits the 24 host_clk cycles of the host rules, lets the abort
@@ -493,11 +536,36 @@ The cases run works through these steps in order.
      - REF_LIMIT 3 raised to 8 while one rank is owned, and a dfi reset of
        that rank 5.5 to 4.0 ns before the new value is due, so that its
        lost-state acknowledge rises within a host_clk cycle or two of that
-       time, once on each rank. At least one must rise at or after it. Then 8 lowered to 3 while rank 0 stays owned, so the
-       acknowledge must carry 8, and a dfi reset of rank 1 granted after a
-       cycle with no rank owned, which must carry 3. Last, a cfg reset with
-       REF_LIMIT 3 and rank 2 owned, and an acknowledge just after the
-       reset value 4 is due.
+       time, once on each rank. Each rank is first left to the host for
+       200 ns, so that its count has come down to 3. At least one
+       acknowledge must rise at or after the due edge. Then 8 lowered to 3
+       while rank 0 stays owned, so its acknowledge must carry 8. Rank 1 is
+       granted as soon as the abort that follows has ended, before its
+       count may come down, and must carry 8 as well, and rank 3 is granted
+       200 ns later and must carry 3. Last, rank 2 is granted after 200 ns
+       with the host, a cfg reset follows with REF_LIMIT 3, and its
+       acknowledge rises just after the reset value 4 is due and must carry
+       4.
+   * - REF_LIMIT through a cfg reset (limit_after_cfg_reset)
+     - Every timing field at its reset value except REF_LIMIT 8, the table
+       bases written and every rank left to the host for 1.5 us, so that
+       every rank has loaded 8. cfg_rst_n low for 8 cfg_clk cycles, and
+       46 ns after it rises rank 0 is granted with timer 1,036 and nothing
+       postponed, ranks 1 to 3 on the next host_clk edges. STATUS must then
+       read 0xF7, which shows the grants inside the replay, so every rank
+       keeps 8 until its release. After the abort the bases are written
+       again and bank-spread lookups run on every rank. 18.5 us after the
+       grant dfi_rst_n0 is low for 6 cycles. Rank 0 must have postponed more
+       than 4 refreshes (5 with tREFI 2,145), and its acknowledge must carry
+       8.
+   * - REF_LIMIT written just before a grant (limit_write_at_grant)
+     - TREFI 400 and REF_LIMIT 8, loaded by every rank, and bank-spread
+       lookups waiting. TRCD rewritten with its own value, REF_LIMIT 3 written
+       at once after it, and 10 ns after the write returns rank 0 is granted
+       with timer 43 and nothing postponed, ranks 1 to 3 on the next
+       edges. The ranks take the grants before 3 can reach them and run
+       under 8. 4.1 us later dfi_rst_n0 is low for 6 cycles. Rank 0 must have
+       postponed more than 3 refreshes, and its acknowledge must carry 8.
    * - Reads held by tCCD_L (same_group_rate)
      - TCCD_L 5 and tREFI 4,095, every rank granted with a timer of 4,095
        and nothing postponed, and row hits in bank group 0 only, with at
@@ -894,8 +962,3 @@ Open points
   after its last one, so a tFAW programmed above about 50 cycles could be
   broken there. This is reasoning on the RTL, not a simulated case; at
   DDR5-4400 values (tFAW 8 to 10, tRC 27) it cannot happen.
-* A REF_LIMIT lowered, or written twice within about 10 ns, just before a
-  grant can leave the granted rank running under the older, larger value
-  while the bridge's copy already holds the smaller one, so a lost-state
-  acknowledge of that ownership would report too few postponed refreshes.
-  This is reasoning on the RTL, not a simulated case.

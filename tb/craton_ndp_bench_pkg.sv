@@ -214,34 +214,198 @@ package craton_ndp_bench_pkg;
   bit          taken_back[RANKS] = '{default: 0};
   int          lost_count[RANKS] = '{default: 0};
   realtime     lost_raised[RANKS] = '{default: -1.0};
-
-  // REF_LIMIT as a lost-state acknowledge reports it. An acknowledge raised before lost_limit_from may
-  // still carry the previous value. A smaller value is not reported before a host_clk cycle with no rank
-  // owned, and while it waits for one the previous value is the only one allowed.
-  localparam realtime NEVER = 1.0e12;
-  int          lost_limit = 4;
-  int          lost_limit_before = 4;
-  realtime     lost_limit_from = 0.0;
-  realtime     lost_limit_settles = 0.0;
-  bit          lost_limit_waits = 0;
+  int          lost_run_limit[RANKS] = '{default: 0};
+  int          lost_postponed[RANKS] = '{default: -1};
 
   // A lost-state acknowledge that leaves the port in a cfg reset, or soon after it, need not set STATUS.LOST
   realtime     cfg_reset_fell = -1.0e9;
   realtime     lost_unrecorded_until = -1.0e9;
 
-  function automatic void ref_limit_changed(int value, realtime settles);
-    lost_limit_before = lost_limit;
-    lost_limit_waits = value < lost_limit;
-    lost_limit = value;
-    lost_limit_settles = settles;
-    lost_limit_from = lost_limit_waits ? NEVER : settles;
+  // Count of a lost-state acknowledge, per rank. count_allowed holds the counts that the bridge may
+  // report (bit v for count v), and run_possible the REF_LIMIT values that the rank's own copy may hold.
+  // Power-up leaves any count from 4 to 8, and the copy holds its reset value 4.
+  localparam realtime NEVER = 1.0e12;
+  localparam int RESET_LIMIT = 4;
+
+  // After the bridge's conditions for lowering have held this long, as the bench sees them, the rank
+  // surely holds the current value (LOAD_NS), the count may have been lowered (LOWER_EARLY_NS) and must
+  // have been (LOWER_LATE_NS). The bridge waits 128 host_clk cycles (116.4 ns). The margins cover the
+  // synchronizers and the read of STATUS that shows the bench the end of the engine hold.
+  localparam realtime LOAD_NS = 80.0;
+  localparam realtime LOWER_EARLY_NS = 90.0;
+  localparam realtime LOWER_LATE_NS = 150.0;
+
+  typedef struct {
+    int      value;
+    realtime from;
+  } limit_step_t;
+
+  int          limit_now = RESET_LIMIT;
+  limit_step_t limit_steps [$];
+  int          steps_applied [RANKS] = '{default: 0};
+  logic [15:0] count_allowed [RANKS] = '{default: 16'h01F0};
+  logic [15:0] run_possible [RANKS] = '{default: 16'h0010};
+  realtime     quiet_from [RANKS] = '{default: 0.0};
+  realtime     reset_raise_at [RANKS] = '{default: NEVER};
+  bit          engine_held = 1;
+  realtime     reset_fell = -1.0e9;
+  bit          core_in_reset = 1;
+
+  // Raised by +lost_count_margin to show the check failing
+  int          lost_count_margin = 0;
+
+  function automatic logic [15:0] raise_all(logic [15:0] counts, int value);
+    logic [15:0] result;
+    result = '0;
+    for (int v = 0; v < 16; v++) begin
+      if (counts[v]) begin
+        result[v > value ? v : value] = 1'b1;
+      end
+    end
+    return result;
   endfunction
 
-  function automatic bit lost_limit_ok(int value, realtime raised);
-    if (lost_limit_waits) begin
-      return value == lost_limit_before;
+  function automatic int largest(logic [15:0] counts);
+    for (int v = 15; v > 0; v--) begin
+      if (counts[v]) begin
+        return v;
+      end
     end
-    return value == lost_limit || (value == lost_limit_before && raised < lost_limit_from);
+    return 0;
+  endfunction
+
+  function automatic string count_list(logic [15:0] counts);
+    string text;
+    text = "";
+    for (int v = 0; v < 16; v++) begin
+      if (counts[v]) begin
+        text = {text, text == "" ? "" : " or ", $sformatf("%0d", v)};
+      end
+    end
+    return text;
+  endfunction
+
+  // A REF_LIMIT value reaches the bridge by the host_clk edge from, and the ranks only after it. A
+  // cfg reset enters its value with from NEVER, and limit_due sets the time once the reset ends.
+  function automatic void ref_limit_written(int value, realtime from);
+    limit_steps.push_back('{value: value, from: from});
+    if (value != limit_now && from != NEVER) begin
+      for (int r = 0; r < RANKS; r++) begin
+        if (quiet_from[r] < from) begin
+          quiet_from[r] = from;
+        end
+      end
+    end
+    limit_now = value;
+  endfunction
+
+  function automatic void limit_due(realtime from);
+    foreach (limit_steps[i]) begin
+      if (limit_steps[i].from == NEVER) begin
+        limit_steps[i].from = from;
+        for (int r = 0; r < RANKS; r++) begin
+          if (quiet_from[r] < from) begin
+            quiet_from[r] = from;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void reset_asserted(realtime now);
+    engine_held = 1;
+    reset_fell = now;
+  endfunction
+
+  // A STATUS read that shows ABORT clear ends the engine hold, unless a reset fell so shortly before the
+  // read started that ABORT may not have been set yet
+  function automatic void abort_seen_clear(realtime read_start);
+    if (reset_fell < read_start - 30.0) begin
+      engine_held = 0;
+    end
+  endfunction
+
+  // Called on every host_clk edge by each rank model, with busy set while the bridge may see the rank
+  // owned or in reset
+  function automatic void limit_tick(int rank, realtime now, bit busy);
+    realtime quiet;
+    if (busy || engine_held) begin
+      if (quiet_from[rank] < now) begin
+        quiet_from[rank] = now;
+      end
+    end
+    while (steps_applied[rank] < limit_steps.size() && limit_steps[steps_applied[rank]].from + 2.0 <= now) begin
+      count_allowed[rank] = raise_all(count_allowed[rank], limit_steps[steps_applied[rank]].value);
+      run_possible[rank][limit_steps[steps_applied[rank]].value] = 1'b1;
+      steps_applied[rank]++;
+    end
+    if (now >= reset_raise_at[rank]) begin
+      if (!busy) begin
+        count_allowed[rank] = raise_all(count_allowed[rank], RESET_LIMIT);
+      end
+      reset_raise_at[rank] = NEVER;
+    end
+    quiet = now - quiet_from[rank];
+    if (steps_applied[rank] == limit_steps.size()) begin
+      if (quiet >= LOAD_NS) begin
+        run_possible[rank] = 16'(1) << limit_now;
+      end
+      if (quiet >= LOWER_EARLY_NS) begin
+        count_allowed[rank][limit_now] = 1'b1;
+      end
+      if (quiet >= LOWER_LATE_NS) begin
+        count_allowed[rank] = 16'(1) << limit_now;
+      end
+    end
+  endfunction
+
+  // A dfi reset returns the rank's copy to 4, which it keeps only if no reload comes from a core side in
+  // reset. The bridge raises the count to at least 4 with the lost-state acknowledge of an owned rank, or
+  // within a few host_clk cycles if the rank is not owned. A grant sent in those cycles may leave it
+  // unraised until the acknowledge, so either count is allowed until then.
+  function automatic void dfi_reset_seen(int rank, realtime now, bit owned);
+    if (!owned) begin
+      count_allowed[rank] |= raise_all(count_allowed[rank], RESET_LIMIT);
+      reset_raise_at[rank] = now + 5.0;
+    end
+  endfunction
+
+  // A host reset that takes a rank back with no acknowledge may come after the bridge has raised its count
+  function automatic void rank_taken_back(int rank);
+    count_allowed[rank] |= raise_all(count_allowed[rank], RESET_LIMIT);
+  endfunction
+
+  function automatic void lost_acknowledged(int rank);
+    count_allowed[rank] = raise_all(count_allowed[rank], RESET_LIMIT);
+    reset_raise_at[rank] = NEVER;
+  endfunction
+
+  // Largest REF_LIMIT that a rank taking a grant now may run under. A value due at the bridge up to 5 ns
+  // later is counted, because the rank takes the grant a few cycles after the bench sends it.
+  function automatic int run_limit(int rank, realtime now);
+    logic [15:0] possible;
+    possible = run_possible[rank];
+    for (int i = steps_applied[rank]; i < limit_steps.size(); i++) begin
+      if (limit_steps[i].from <= now + 5.0) begin
+        possible[limit_steps[i].value] = 1'b1;
+      end
+    end
+    return largest(possible);
+  endfunction
+
+  // Counts allowed for an acknowledge raised on the host_clk edge raised. A step not yet applied counts
+  // from its edge on, and before it either value is allowed.
+  function automatic logic [15:0] counts_at(int rank, realtime raised);
+    logic [15:0] counts;
+    counts = count_allowed[rank];
+    for (int i = steps_applied[rank]; i < limit_steps.size(); i++) begin
+      if (limit_steps[i].from <= raised) begin
+        counts = raise_all(counts, limit_steps[i].value);
+      end else begin
+        counts |= raise_all(counts, limit_steps[i].value);
+      end
+    end
+    return counts;
   endfunction
 
 endpackage

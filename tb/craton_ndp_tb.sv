@@ -309,7 +309,6 @@ module craton_ndp_tb;
   } own_request_t;
 
   own_request_t own_requests [$];
-  realtime      grant_sent = -1.0e9;
 
   always @(posedge host_clk) begin
     own_request_t request;
@@ -321,7 +320,6 @@ module craton_ndp_tb;
         host_release_valid <= 1;
         host_release_rank <= 2'(request.rank);
       end else begin
-        grant_sent = $realtime;
         host_grant_valid <= 1;
         host_grant_rank <= 2'(request.rank);
         host_grant_timer <= 12'(request.timer < 0 ? refresh_timer[request.rank] : request.timer);
@@ -355,7 +353,7 @@ module craton_ndp_tb;
 
   always @(negedge cfg_rst_n) begin
     if (monitor_on) begin
-      ref_limit_changed(RESET_VALUES.ref_limit, NEVER);
+      ref_limit_written(RESET_VALUES.ref_limit, NEVER);
       cfg_reset_fell = $realtime;
       lost_unrecorded_until = NEVER;
     end
@@ -365,20 +363,18 @@ module craton_ndp_tb;
   always @(posedge cfg_rst_n) begin
     if (monitor_on) begin
       lost_unrecorded_until = host_edge_after(cfg_edge_after($realtime, 10), 4);
-      lost_limit_settles = host_edge_after(cfg_edge_after($realtime, 8), 7);
-      if (!lost_limit_waits) begin
-        lost_limit_from = lost_limit_settles;
-      end
+      limit_due(host_edge_after(cfg_edge_after($realtime, 8), 7));
     end
   end
 
-  // A rank counts as owned from its grant pulse, a few cycles before its model sees the grant
-  always @(posedge host_clk) begin
-    if (lost_limit_waits && own_requests.size() == 0 && $realtime - grant_sent > 5.0
-        && !(engine_owned[0] || engine_owned[1] || engine_owned[2] || engine_owned[3])) begin
-      lost_limit_waits = 0;
-      lost_limit_from = lost_limit_settles > $realtime ? lost_limit_settles : $realtime;
-    end
+  // Every reset holds the engine until STATUS.ABORT is cleared
+  always @(negedge core_rst_n or negedge cfg_rst_n or negedge host_rst_n or negedge dfi_rst_n[0]
+           or negedge dfi_rst_n[1] or negedge dfi_rst_n[2] or negedge dfi_rst_n[3]) begin
+    reset_asserted($realtime);
+  end
+
+  always @(core_rst_n) begin
+    core_in_reset = !core_rst_n;
   end
 
   // Register access
@@ -445,7 +441,7 @@ module craton_ndp_tb;
         index = (address - TIMING0) / 4;
         set_field(programmed, index, int'(data) & ((1 << field_bits(index)) - 1));
         if (index == 13) begin
-          ref_limit_changed(programmed.ref_limit, host_edge_after(cfg_edge_after(bvalid_raised, 4), 7));
+          ref_limit_written(programmed.ref_limit, host_edge_after(cfg_edge_after(bvalid_raised, 4), 7));
         end
       end
     end
@@ -453,10 +449,15 @@ module craton_ndp_tb;
 
   task automatic reg_read(logic [7:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
     logic [1:0] response;
+    realtime start;
+    start = $realtime;
     @(posedge cfg_clk);
     u_axil.read(address, data, response);
     if (response !== expected) begin
       fail($sformatf("read of 0x%02h: response %b, expected %b", address, response, expected));
+    end
+    if (address == STATUS && response == OKAY && !data[0]) begin
+      abort_seen_clear(start);
     end
   endtask
 
@@ -1737,10 +1738,11 @@ module craton_ndp_tb;
   endtask
 
   // Timing set, STATUS.LOST, tCCD_L rate and hold-off cases, also run alone with +case=NAME
-  localparam string TIMING_CASES [12] = '{"write_pair", "write_pair_trcd", "replay_owned", "release_in_flight",
+  localparam string TIMING_CASES [14] = '{"write_pair", "write_pair_trcd", "replay_owned", "release_in_flight",
                                           "grant_after_dfi_reset", "grant_in_replay", "host_reset_lost",
                                           "lost_near_host_reset", "refresh_progress", "ref_limit_lost",
-                                          "same_group_rate", "release_hold_off"};
+                                          "limit_after_cfg_reset", "limit_write_at_grant", "same_group_rate",
+                                          "release_hold_off"};
 
   task automatic timing_case(string name);
     realtime start;
@@ -1758,6 +1760,8 @@ module craton_ndp_tb;
       "lost_near_host_reset": lost_near_host_reset();
       "refresh_progress": refresh_progress();
       "ref_limit_lost": ref_limit_lost();
+      "limit_after_cfg_reset": limit_after_cfg_reset();
+      "limit_write_at_grant": limit_write_at_grant();
       "same_group_rate": same_group_rate();
       "release_hold_off": release_hold_off();
       default: fail($sformatf("unknown case %s", name));
@@ -2090,9 +2094,33 @@ module craton_ndp_tb;
     end
   endtask
 
+  // The count of a case's lost-state acknowledge against the one that the documented rule gives
+  function automatic void expect_lost_count(int rank, int lost_before [4], int expected, string label);
+    if (lost_acks[rank] == lost_before[rank]) begin
+      fail($sformatf("%s: no lost-state acknowledge of rank %0d, so the case did not run", label, rank));
+      return;
+    end
+    note($sformatf("%s: rank %0d: count %0d, REF_LIMIT up to %0d, %0d refreshes postponed at the dfi reset",
+                   label, rank, lost_count[rank], lost_run_limit[rank], lost_postponed[rank]));
+    if (lost_count[rank] != expected) begin
+      fail($sformatf("%s: rank %0d: lost-state acknowledge with count %0d, the rule gives %0d", label, rank,
+                     lost_count[rank], expected));
+    end
+  endfunction
+
+  // Rank 0 must have postponed more refreshes than the smaller REF_LIMIT allows, or the case shows nothing
+  function automatic void rank0_postponed(int refreshes, int smaller);
+    note($sformatf("rank 0: %0d REFabs since the grant, %0d refreshes postponed with REF_LIMIT up to %0d at the dfi reset",
+                   refreshes, refresh_count[0], rank_model[0].u_dram.checked.ref_limit));
+    if (refresh_count[0] <= smaller) begin
+      fail($sformatf("rank 0: %0d refreshes postponed, not above %0d, so the case did not run", refresh_count[0],
+                     smaller));
+    end
+  endfunction
+
   // REF_LIMIT changed while a rank is owned, then a dfi reset of that rank, so that its lost-state
   // acknowledge falls near the time from which the new value is due. The lost-state check of the
-  // rank models holds each acknowledge to the value due at its rising edge.
+  // rank models holds each acknowledge to the counts allowed at its rising edge.
   task automatic ref_limit_lost();
     timing_t timing;
     int lost_before [4];
@@ -2102,13 +2130,15 @@ module craton_ndp_tb;
     timing.ref_limit = 3;
     reprogram(timing);
 
-    // A larger value, with the dfi reset 5.5 to 4.0 ns before it is due, one rank each
+    // A larger value, with the dfi reset 5.5 to 4.0 ns before it is due, one rank each. Each rank is
+    // first left to the host for 200 ns, so that its count has come down to 3.
     after_bound = 0;
     for (int r = 0; r < 4; r++) begin
+      #200.0;
       grant(r);
       #100.0;
       reg_write(TIMING0 + 8'(4 * 13), 32'd8);
-      due = lost_limit_from;
+      due = limit_steps[$].from;
       lost_before = lost_acks;
       wait_until(due - 5.5 + 0.5 * r);
       dfi_reset_now(r);
@@ -2126,9 +2156,10 @@ module craton_ndp_tb;
       fail("no lost-state acknowledge rose after REF_LIMIT 8 was due, so the case did not run");
     end
 
-    // A smaller value while rank 0 stays owned, then with no rank owned for a cycle
+    // A smaller value while rank 0 stays owned. Rank 1 is granted as soon as the abort that follows has
+    // ended, before its count may come down, and rank 3 after 200 ns more.
     reg_write(TIMING0 + 8'(4 * 13), 32'd8);
-    #100.0;
+    #200.0;
     grant(0);
     #100.0;
     reg_write(TIMING0 + 8'(4 * 13), 32'd3);
@@ -2136,13 +2167,24 @@ module craton_ndp_tb;
     lost_before = lost_acks;
     dfi_reset_now(0);
     resolve_owners(0, lost_before, "dfi reset after a smaller REF_LIMIT, rank owned throughout");
+    expect_lost_count(0, lost_before, 8, "smaller REF_LIMIT, rank owned throughout");
     grant(1);
     #100.0;
     lost_before = lost_acks;
     dfi_reset_now(1);
-    resolve_owners(1, lost_before, "dfi reset after a smaller REF_LIMIT, no rank owned in between");
+    resolve_owners(1, lost_before, "dfi reset after a smaller REF_LIMIT, rank granted after the abort");
+    expect_lost_count(1, lost_before, 8, "smaller REF_LIMIT, rank granted after the abort");
+    #200.0;
+    grant(3);
+    #100.0;
+    lost_before = lost_acks;
+    dfi_reset_now(3);
+    resolve_owners(3, lost_before, "dfi reset after a smaller REF_LIMIT, rank the host's for 200 ns");
+    expect_lost_count(3, lost_before, 3, "smaller REF_LIMIT, rank the host's for 200 ns");
 
-    // The reset value after a cfg reset, with the acknowledge just after it is due
+    // The reset value after a cfg reset, with the acknowledge just after it is due. Rank 2 is left to the
+    // host for 200 ns first, so that its count has come down to 3.
+    #200.0;
     grant(2);
     #100.0;
     @(posedge cfg_clk);
@@ -2154,7 +2196,7 @@ module craton_ndp_tb;
     end
     #(DRIVE_SKEW) cfg_rst_n = 1;
     #(DRIVE_SKEW);
-    due = lost_limit_from;
+    due = limit_steps[$].from;
     wait_until(due - 4.5);
     lost_before = lost_acks;
     dfi_reset_now(2);
@@ -2166,6 +2208,112 @@ module craton_ndp_tb;
         fail("the lost-state acknowledge rose before the reset value was due, so the check did not run");
       end
     end
+    expect_lost_count(2, lost_before, 4, "cfg reset with REF_LIMIT 3");
+  endtask
+
+  // Every rank runs under REF_LIMIT 8 when a cfg reset returns the register to 4, and all four are
+  // granted before the replay, so they keep 8 until their release. The other fields stay at their
+  // reset values, which the replay writes again. Rank 0 is granted with none postponed, because it is
+  // idle until the abort has ended and would pay them back at once. It reads from then on and has
+  // postponed 5 refreshes after 18.5 us.
+  task automatic limit_after_cfg_reset();
+    timing_t timing;
+    logic [31:0] status;
+    int lost_before [4];
+    int refreshes;
+    realtime released, granted;
+    timing = RESET_VALUES;
+    timing.ref_limit = 8;
+    reprogram(timing);
+    program_bases(1);
+    #1500.0;
+
+    @(posedge cfg_clk);
+    #(DRIVE_SKEW) cfg_rst_n = 0;
+    repeat (8) @(posedge cfg_clk);
+    programmed = RESET_VALUES;
+    for (int t = 0; t < 8; t++) begin
+      table_base[t] = '0;
+    end
+    #(DRIVE_SKEW) cfg_rst_n = 1;
+    released = $realtime;
+    wait_until(released + 46.0);
+    refreshes = ref_count[0];
+    request_grant(0, 1036, 0);
+    for (int r = 1; r < 4; r++) begin
+      request_grant(r, -1, 0);
+    end
+    granted = $realtime;
+    #13.0;
+    read_status(status);
+    note($sformatf("STATUS 0x%08h %0.1f ns after the grants", status, $realtime - granted));
+    if (status[7:0] !== 8'hF7) begin
+      fail($sformatf("STATUS 0x%08h after the grants, expected 0x000000F7, so the grants did not fall in the replay",
+                     status));
+    end
+    settle_after_reset(status);
+    note($sformatf("abort sequence ended %0.1f ns after the cfg reset", $realtime - released));
+    program_bases(1);
+    clear_abort(4'b0000);
+    pattern = SPREAD;
+    bag_min = 8;
+    bag_max = 16;
+    start_traffic();
+
+    wait_until(granted + 18500.0);
+    lost_before = lost_acks;
+    cut_stream();
+    @(posedge dfi_clk[0]);
+    #(DRIVE_SKEW);
+    rank0_postponed(ref_count[0] - refreshes, RESET_VALUES.ref_limit);
+    dfi_reset_now(0);
+    resolve_owners(0, lost_before, "dfi reset 18.5 us after a grant in the replay");
+    expect_lost_count(0, lost_before, 8, "grant in the replay after a cfg reset");
+  endtask
+
+  // A grant about 10 ns after a REF_LIMIT write from 8 to 3, which reaches the rank only after the
+  // take, so rank 0 runs under 8. TRCD is rewritten first with its own value.
+  task automatic limit_write_at_grant();
+    timing_t timing;
+    int lost_before [4];
+    int refreshes;
+    realtime granted;
+    timing = DDR5_4400;
+    timing.trefi = 400;
+    timing.ref_limit = 8;
+    reprogram(timing);
+
+    // The host has every rank closed and refreshed, so no grant below waits for it
+    while (!(grant_ok[0] && grant_ok[1] && grant_ok[2] && grant_ok[3])) begin
+      @(posedge host_clk);
+    end
+    #200.0;
+
+    // Lookups wait at the grant, so rank 0 does not pay back its first refresh at once
+    pattern = SPREAD;
+    bag_min = 8;
+    bag_max = 16;
+    start_traffic();
+    #100.0;
+    refreshes = ref_count[0];
+    reg_write(TIMING0, 32'(programmed.trcd));
+    reg_write(TIMING0 + 8'(4 * 13), 32'd3);
+    #10.0;
+    request_grant(0, 43, 0);
+    for (int r = 1; r < 4; r++) begin
+      request_grant(r, -1, 0);
+    end
+    granted = $realtime;
+
+    wait_until(granted + 4100.0);
+    lost_before = lost_acks;
+    cut_stream();
+    @(posedge dfi_clk[0]);
+    #(DRIVE_SKEW);
+    rank0_postponed(ref_count[0] - refreshes, 3);
+    dfi_reset_now(0);
+    resolve_owners(0, lost_before, "dfi reset 4.1 us after a grant just after a REF_LIMIT write");
+    expect_lost_count(0, lost_before, 8, "grant just after REF_LIMIT 8 to 3");
   endtask
 
   // Row hits in bank group 0 alone, so only tCCD_L spaces the reads. With TCCD_L 5 the DRAM keeps ahead
@@ -2326,6 +2474,7 @@ module craton_ndp_tb;
     void'($value$plusargs("lanes=%d", lanes));
     void'($value$plusargs("seed=%d", data_seed));
     void'($value$plusargs("release_ack_limit=%d", release_ack_limit));
+    void'($value$plusargs("lost_count_margin=%d", lost_count_margin));
     void'($value$plusargs("case=%s", only_case));
     if ($value$plusargs("phy_latency=%d", phy_latency[0])) begin
       for (int r = 1; r < 4; r++) begin

@@ -95,6 +95,7 @@ module ndp_tb_dram #(
   realtime  reset_time = 0.0;
   realtime  reset_end_time = -1.0e9;
   realtime  host_reset_time = -1.0e9;
+  int       postponed_at_reset = 0;
   int       host_ack_cycle = LONG_AGO;
   bit       host_closed = 1;
   int       host_pre_cycle = LONG_AGO;
@@ -399,6 +400,10 @@ module ndp_tb_dram #(
     if (grant_event) begin
       grant_event = 0;
       checked = programmed;
+      checked.ref_limit = run_limit(RANK, $realtime);
+      if (checked.ref_limit < programmed.ref_limit) begin
+        checked.ref_limit = programmed.ref_limit;
+      end
       engine_owned = 1;
       grant_cycle = cycle;
       first_command_due = 1;
@@ -410,6 +415,7 @@ module ndp_tb_dram #(
     end
     if (taken_back[RANK]) begin
       taken_back[RANK] = 0;
+      rank_taken_back(RANK);
       ack_event = engine_owned;
       ack_event_lost = 1;
       lost_expected = 0;
@@ -426,8 +432,12 @@ module ndp_tb_dram #(
       end
     end
 
-    // Refresh duty, counted against time
-    limit = engine_owned ? checked.ref_limit : programmed.ref_limit;
+    // Refresh duty, counted against time. The host may take a rank back with up to the REF_LIMIT that it
+    // ran under postponed, even when the register now holds a smaller value.
+    limit = checked.ref_limit;
+    if (!engine_owned && programmed.ref_limit > limit) begin
+      limit = programmed.ref_limit;
+    end
     interval = engine_owned ? checked.trefi : programmed.trefi;
     refresh_timer--;
     if (refresh_timer <= 0) begin
@@ -562,10 +572,27 @@ module ndp_tb_dram #(
     reads_in_flight = issued_reads.size() + returns_pending;
   end
 
+  // Count of a lost-state acknowledge
+  always @(negedge dfi_rst_n) begin
+    if (monitor_on) begin
+      postponed_at_reset = refresh_count;
+      dfi_reset_seen(RANK, $realtime, engine_owned || grant_event);
+    end
+  end
+
+  always @(posedge host_clk) begin
+    if (!dfi_rst_n && core_in_reset) begin
+      run_possible[RANK][RESET_LIMIT] = 1'b1;
+    end
+    limit_tick(RANK, $realtime, engine_owned || grant_event || lost_expected || !dfi_rst_n
+                                || (grant_valid && grant_rank == 2'(RANK)));
+  end
+
   // Grant, release and acknowledge on the host port
   always @(posedge host_clk) begin
     real latency;
     int limit, granted_deadline, true_deadline;
+    logic [15:0] counts;
     host_launch_time = host_edge_time;
     host_edge_time = $realtime;
     if (monitor_on) begin
@@ -607,10 +634,24 @@ module ndp_tb_dram #(
           lost_acks[RANK]++;
           lost_count[RANK] = int'(ack_postponed);
           lost_raised[RANK] = host_launch_time;
-          if (ack_timer != 0 || !lost_limit_ok(int'(ack_postponed), host_launch_time)) begin
-            fail($sformatf("%s: lost-state acknowledge with timer %0d and count %0d, expected 0 and %0d",
-                           rank_text(), ack_timer, ack_postponed, lost_limit_waits ? lost_limit_before : lost_limit));
+          lost_run_limit[RANK] = checked.ref_limit;
+          lost_postponed[RANK] = lost_expected ? postponed_at_reset : -1;
+          counts = counts_at(RANK, host_launch_time);
+          if (ack_timer != 0) begin
+            fail($sformatf("%s: lost-state acknowledge with timer %0d", rank_text(), ack_timer));
           end
+          if (int'(ack_postponed) < checked.ref_limit + lost_count_margin) begin
+            fail($sformatf("%s: lost-state acknowledge with count %0d, below %0d, as the rank may run under REF_LIMIT %0d",
+                           rank_text(), ack_postponed, checked.ref_limit + lost_count_margin, checked.ref_limit));
+          end else if (!counts[ack_postponed]) begin
+            fail($sformatf("%s: lost-state acknowledge with count %0d, expected %s", rank_text(), ack_postponed,
+                           count_list(counts)));
+          end
+          if (lost_expected && int'(ack_postponed) < postponed_at_reset) begin
+            fail($sformatf("%s: lost-state acknowledge with count %0d, %0d refreshes were postponed at the dfi reset",
+                           rank_text(), ack_postponed, postponed_at_reset));
+          end
+          lost_acknowledged(RANK);
         end else begin
           if (lost_expected) begin
             fail($sformatf("%s: acknowledge after a dfi reset without host_ack_lost", rank_text()));

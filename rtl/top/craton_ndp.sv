@@ -351,6 +351,7 @@ module craton_ndp (
     .limit_valid          (limit_valid),
     .limit_held           (limit_held),
     .lost_taken           (lost_taken),
+    .held                 (hold_host),
     .owned                (owned_host),
     .lost_req             (lost_req)
   );

@@ -29,6 +29,7 @@ module ndp_own_bridge (
   input  logic        limit_valid,
   input  logic [3:0]  limit_held,
   input  logic [3:0]  lost_taken,
+  input  logic        held,
   output logic [3:0]  owned,
   output logic [3:0]  lost_req
 );
@@ -37,6 +38,18 @@ module ndp_own_bridge (
   // the reset and its own_owned has crossed back, so no rank acts on a change
   // of own_req that we make while following.
   localparam int TRACK_AFTER = 12;
+
+  // host_clk cycles (116 ns) for which a rank must be the host's, with the
+  // engine running and the copy unchanged, before its reported limit may
+  // fall. A rank that is not owned loads a new value within about 60 ns of
+  // the bridge taking it (the send waits until the bridge can have it, then
+  // the cfg_ port, the rank's send slot, the dfi side's capture and any read
+  // still due from its last ownership).
+  localparam logic [6:0] SETTLE_CYCLES = 7'd127;
+
+  // REF_LIMIT of the dfi copies after a dfi reset
+  localparam logic [3:0] RESET_LIMIT = 4'd4;
+  localparam logic [3:0] MAX_LIMIT = 4'd8;
 
   logic                   grant_valid_q;
   logic [1:0]             grant_rank_q;
@@ -62,7 +75,14 @@ module ndp_own_bridge (
   logic [3:0]             taken_sync;
   logic                   limit_enable;
   logic [3:0]             limit_host;
-  logic [3:0]             lost_limit;
+  logic [3:0]             limit_last;
+  logic                   limit_change;
+  logic                   limit_legal;
+  logic [3:0]             settle_run;
+  logic [6:0]             settle_count [4];
+  logic [3:0]             settled;
+  logic [3:0]             reset_seen;
+  logic [3:0]             rank_limit [4];
 
   // Port registers
   always_ff @(posedge clk) begin
@@ -237,10 +257,23 @@ module ndp_own_bridge (
   end
 
   // Postponed limit of a lost acknowledge
-  // Neither register has a reset. The registers hand REF_LIMIT over again
-  // after a cfg reset, and a host reset changes no rank's limit. An owned
-  // rank keeps the limit it was granted under until its release, so a
-  // smaller one is taken only while no rank is owned.
+  // rank_limit[r] is never below the REF_LIMIT of rank r's dfi copy. The
+  // registers send a REF_LIMIT value to the ranks only after we can have
+  // taken it, so a larger value is taken for every rank at once. A smaller
+  // one is taken for rank r only once rank r has been the host's for
+  // SETTLE_CYCLES cycles with its dfi domain up, the engine not held and our
+  // copy unchanged, so that rank r has loaded it. The engine is held from a
+  // core, cfg, host or dfi reset until the replay has ended and STATUS.ABORT
+  // is cleared, which covers a cfg reset (the ranks keep the old value until
+  // the replay) and a core reset (a rank loads nothing until the replay has
+  // rewritten every field). A dfi reset returns the rank's copy to its reset
+  // value, 4, which it keeps if no reload comes, so rank_limit[r] is raised
+  // to at least 4 once the rank is not owned, or with its lost acknowledge.
+  // Power-up can leave any value in these registers and on the held bus
+  // until the cfg reset has run, so a count outside 1 to 8 becomes 8 and
+  // only a value of 1 to 8 is taken.
+  // None of these registers has a reset: the registers hand REF_LIMIT over
+  // again after a cfg reset, and a host reset changes no rank's limit.
   always_ff @(posedge clk) begin
     if (limit_enable) begin
       limit_host <= limit_held;
@@ -248,8 +281,50 @@ module ndp_own_bridge (
   end
 
   always_ff @(posedge clk) begin
-    if (engine == 4'd0 || limit_host >= lost_limit) begin
-      lost_limit <= limit_host;
+    limit_last <= limit_host;
+  end
+
+  assign limit_change = (limit_host != limit_last);
+  assign limit_legal = (limit_host >= 4'd1) && (limit_host <= MAX_LIMIT);
+  assign reset_seen = (~dfi_ok & ~engine) | serve_lost;
+
+  for (genvar rank = 0; rank < 4; rank++) begin : g_limit
+    assign settle_run[rank] = !engine[rank] && dfi_ok[rank] && !held && !limit_change;
+    assign settled[rank] = settle_run[rank] && (settle_count[rank] == SETTLE_CYCLES);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !settle_run[rank]) begin
+        settle_count[rank] <= '0;
+      end else if (settle_count[rank] != SETTLE_CYCLES) begin
+        settle_count[rank] <= settle_count[rank] + 7'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (settled[rank] && limit_legal) begin
+        rank_limit[rank] <= limit_host;
+      end else begin
+        case (rank_limit[rank])
+          4'd1, 4'd2, 4'd3: begin
+            if (limit_legal && limit_host > RESET_LIMIT) begin
+              rank_limit[rank] <= limit_host;
+            end else if (reset_seen[rank]) begin
+              rank_limit[rank] <= RESET_LIMIT;
+            end else if (limit_legal && limit_host > rank_limit[rank]) begin
+              rank_limit[rank] <= limit_host;
+            end
+          end
+          4'd4, 4'd5, 4'd6, 4'd7, 4'd8: begin
+            if (limit_legal && limit_host > rank_limit[rank]) begin
+              rank_limit[rank] <= limit_host;
+            end
+          end
+          // Only power-up leaves a value outside 1 to 8
+          default: begin
+            rank_limit[rank] <= MAX_LIMIT;
+          end
+        endcase
+      end
     end
   end
 
@@ -264,7 +339,7 @@ module ndp_own_bridge (
           host_ack_rank <= rank[1:0];
           if (lost_seen[rank] || !dfi_ok[rank]) begin
             host_ack_timer <= 12'd0;
-            host_ack_postponed <= lost_limit;
+            host_ack_postponed <= rank_limit[rank];
           end else begin
             host_ack_timer <= own_ack_timer[12*rank+:12];
             host_ack_postponed <= own_ack_postponed[4*rank+:4];

@@ -89,6 +89,9 @@ module ndp_registers (
   logic [3:0]  lost_sync;
   logic [3:0]  ref_limit;
   logic [1:0]  limit_quiet;
+  logic [1:0]  limit_age;
+  logic        limit_sent_ok;
+  logic        send_ready;
   logic [3:0]  owned_sync;
   logic [11:0] status;
 
@@ -269,6 +272,21 @@ module ndp_registers (
     end
   end
 
+  // A REF_LIMIT value leaves on cfg_ only once limit_valid has been high for
+  // two cycles with it, so the cfg_ toggle flips three cycles (7.5 ns) after
+  // limit_valid rises. The bridge has then taken the value and raised its
+  // counts (at most six host_clk cycles, 5.5 ns), before any rank can load
+  // it.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !limit_valid) begin
+      limit_age <= '0;
+    end else if (limit_age != 2'd2) begin
+      limit_age <= limit_age + 2'd1;
+    end
+  end
+
+  assign limit_sent_ok = limit_valid && (limit_age == 2'd2) && (limit_held == ref_limit);
+
   // Status bits. An abort in progress keeps ABORT set against a clear, and a
   // LOST event in the cycle of a clear of the same bit leaves it set.
   // lost_taken is held high in reset, so the bridge drops any request then.
@@ -335,7 +353,8 @@ module ndp_registers (
   end
 
   // cfg_ writes and the replay
-  assign send_now = (replay_running | send_pending) & !cfg_wrote;
+  assign send_ready = (send_index != REF_LIMIT_INDEX) | limit_sent_ok;
+  assign send_now = (replay_running | send_pending) & !cfg_wrote & send_ready;
   assign send_index = replay_running ? replay_index : pending_index;
   assign start_replay = replay_req & !replay_running & !replay_ack & !send_pending;
 
