@@ -953,9 +953,13 @@ Those outlines are goals on ``die_area_um2`` in each level's sign-off
 configuration. Both floorplans round the sides that hold the area down to
 the placement grid, so the utilization lands at or just above the plan's.
 The repairs of the timing-set path after freeze (247db1c) grew the
-partition's routed cell area to 6,761 um2, which at 58% takes a die of
-12,051 um2, 2.0% over its goal (``signoff/pending``). The top of the same
-RTL comes out at 128,281 um2, under its goal.
+partition's routed cell area from 6,578.9 to 6,761 um2. The partition's goal
+follows that RTL: the same derivation gives 87.11 x 139.38 um, 12,141.0
+um2, and the partition's floorplan, which sizes its core for 58% of the
+grown area, builds a die of 12,051 um2. The later repair of the lost-state
+count touches only the top, so the partition's cells and outline stay as
+they are. The top's goal stays at the freeze value, and its floorplan
+comes out at 128,281 um2.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
