@@ -825,7 +825,10 @@ with core_clk and dfi_clk at the middle of that edge.
 Above each partition stands its column of the top. It holds the rank's SRAM
 pair with their pin edges facing a logic channel between them (west one MY,
 east one R0), and the rank's index and readout regfiles beside them near the
-north edge. The host port pins run along the north edge, with bits
+north edge, 16 um east of the pair with their pins facing that channel. The
+channel carries the column's host data bits from the north pins to the
+regfiles, with their input flops, result skid flops and hold buffers, and at
+10 um its north end was too dense to route after the hold ECO. The host port pins run along the north edge, with bits
 [64r+63:64r] of both data buses above rank column r, because each rank column
 feeds only its own regfiles. The link fetchers and the readout sequencer sit
 between columns 1 and 2. A 24-um strip west of rank 0 holds the test clock

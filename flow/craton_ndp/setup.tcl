@@ -26,7 +26,12 @@ set partition_channel 10.0
 set south_strip 5.0
 set west_strip 24.0
 set sram_channel 20.0
-set regfile_channel 10.0
+# The regfile channel carries the host data bits of its column between the
+# north pins and the regfiles' west-edge pins, with their input flops,
+# result skid flops and hold buffers. At 10 um its north end held 8.5 to 9
+# signal pins per um2, and routing after the hold ECO left over a thousand
+# shorts there, while the 25-um gap east of the regfiles stood nearly empty.
+set regfile_channel 16.0
 
 # Scan chains by domain
 # The partitions' chains arrive through the RTL's lockup latches and are
