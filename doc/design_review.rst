@@ -108,9 +108,11 @@ review of its own (Review of the lane-count change, below).
        or hands back a count of 0.
      - high
      - The bridge acknowledges that rank at once with the lost-state flag,
-       timer 0 and the count at REF_LIMIT. The host closes the banks and
+       timer 0 and a count never below the REF_LIMIT under which the rank
+       runs (a count kept for each rank). The host closes the banks and
        refreshes before anything else.
-     - reset_dfi2
+     - reset_dfi2; cases (ref_limit_lost, limit_after_cfg_reset,
+       limit_write_at_grant)
      - pass
    * - DR-7
      - A core reset or one dfi reset leaves the ranks at different bags, so

@@ -813,11 +813,11 @@ Read-data FIFO                 12 slices, 24 words    7 slices, 14 words
 Floorplan
 ---------
 
-The top is a 2:1 rectangle routed to M7, 503.28 x 251.64 um as built. The
+The top is a 2:1 rectangle routed to M7, 506.52 x 253.26 um as built. The
 four partitions sit in one row along the south edge in rank order, rank 0
 at the west, 6.5 um above the core's edge, with 10-um channels (12 um at
 most). The strip below them holds the top's DFI port buffers. Each partition
-is 1:1.6 (width to height), 85.968 x 137.16 um, routed to M6. Its DFI pins
+is 1:1.6 (width to height), 86.832 x 138.78 um, routed to M6. Its DFI pins
 are on its south edge right above the top's ``dfiN_`` pins, and its
 ``lk_``, ``fl_``, ``cfg_``, ``own_``, reset and test pins on its north edge,
 with core_clk and dfi_clk at the middle of that edge.

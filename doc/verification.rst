@@ -667,7 +667,11 @@ cases and the bags after the grant in the case of a dfi reset of a rank not
 owned add 8 us to the cases run (130 us). In the partition's sign-off
 mutant run with this bench, which simulates the RTL as Yosys reads it on a
 machine shared with layout runs, the twelve runs took 36.4 s of processor
-time together, of which cases took 10.2 s and ownership 11.0 s.
+time together, of which cases took 10.2 s and ownership 11.0 s. With the two
+REF_LIMIT cases (limit_after_cfg_reset, limit_write_at_grant) the cases run
+simulates 156 us. In the sign-off bench run on the RTL of 539ed20, on a
+machine shared with layout runs, the twelve runs took 33.6 s of wall time,
+of which cases took 13.0 s and ownership 9.4 s.
 
 Sign-off keeps ``release_ack_host_cycles`` from the workload run only
 (4.59). The longest over all runs is 5.00 cycles, against the
