@@ -544,3 +544,20 @@ otherwise.
        last ECO route left 1,091 violations, and the top was built again
        from that session with the full reroute (b4ed29a). Record: Build of
        the timing-set repairs.
+   * - Timing-set repairs and the lost-state count, third build: top from
+       synthesis with the 16-um regfile channel, partition from its last
+       ECO session
+     - 539ed20 (RTL), ff37e80 (floorplan)
+     - both
+     - whole sign-off at both levels, flat timing
+     - +9.7 (partition), +19.4 (top), func, SS; flat -33.9 (dfi_clk3)
+     - 0
+     - +9.9 (partition), +9.2 (top); flat -5.4 (func FF), -44.0 (shift)
+     - 0 overflow (top global route)
+     - 0 (kit deck, both levels)
+     - 6,761 um2 routed (partition), 3,937.4 um2 synthesized (top)
+     - ``ndp_rank`` SIGNOFF PASS, 27 passed. ``craton_ndp`` SIGNOFF FAIL
+       on mutants alone (25 of 30), 28 passed; no route violation left at
+       any top stage. Skew across the hierarchy: core_clk 122.6, dfi_clk0
+       62.1, dfi_clk1 87.7, dfi_clk2 138.8, dfi_clk3 104.9 ps. Record:
+       Build of the timing-set repairs (third build).

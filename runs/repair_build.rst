@@ -168,3 +168,115 @@ so the REF_LIMIT copy, handed into host_clk as a held bus with
 ``limit_valid``, and the LOST request and acknowledge pass the crossing
 check with the configuration of dbba939. The top's whole run, its flat
 timing on a sign-off extraction and its hold reports were not made.
+
+Third build: the lost-state count and the wider regfile channel
+---------------------------------------------------------------
+
+The per-rank count of the lost-state acknowledge (539ed20) changes only the
+top's RTL, and the top's floorplan now leaves 16 um between each SRAM pair
+and its regfiles (ff37e80). The partition's inputs were unchanged, so its
+stages were taken from the second build. Its last ECO session, whose flow
+had changed since (b4ed29a adds a full reroute that runs only when
+violations are left), ran again and wrote an identical ``final.odb`` and
+identical views; only the dates in its SPEF and GDS differ.
+
+The cause of the 1,091 violations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reading the second build's databases by window showed where the router
+ran out of room. The north 21 um of each 10-um regfile channel held 575 to
+756 cells, a quarter of them hold buffers, with the column's index input
+flops (``macro_data``), the result skid flops and their scan-enable and
+clock buffers: 8.3 to 8.9 signal pins per um2, with every one of the
+column's 128 host data bits passing through on its way between the north
+pins and the regfiles' west-edge pins. The 25-um gaps east of the regfiles
+stood at 0 to 5% utilization, because the regfiles face west::
+
+    window (um)              stage   cells   hold   flops   util   pins/um2
+    x 275-285, y 230-251     route   645     129    130     48%    8.28
+    x 275-285, y 230-251     eco     700     184    130     51%    8.80
+    x 293-319, y 230-251     eco     165     16     32      5%     0.90
+
+Widening the channel to 16 um keeps the regfiles 14.8 um short of the next
+partition channel. After placement the channel tops held 2.9 to 6.5 pins
+per um2.
+
+Runs
+~~~~
+
+A trial of the top on the bridge before its power-up fix (the bench of the
+gate-level runs showed a count of 15 surviving power-up, see 539ed20)
+routed every stage with no violation left, and a partial sign-off run of
+that layout (``--only`` the physical and timing checks, own ``--out``)
+passed its 15 checks, routing and drc among them. The top was then built
+again from synthesis on the RTL of 539ed20:
+
+========================= ============== ==========================
+Top stage                 Violations     Setup host_clk, hold FF
+========================= ============== ==========================
+route                     0              +17.3 ps, -6.1 ps
+last ECO session          630, 32, 23, 0 (rounds)
+closing route             4,010 ... 0
+trim route                112 ... 0
+final                     0              +17.3 ps, +9.2 ps
+========================= ============== ==========================
+
+The partition's whole sign-off run at 539ed20 (the bench with the two new
+REF_LIMIT cases and the reworked lost-state check) said::
+
+    PASS  gatesim      24 of 24 items passed, 2374 s
+    PASS  mutants      2 of 2 items passed, 2472 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS ndp_rank: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+with setup +9.7 ps, hold +9.9 ps, power 10.333 mW and a die of 12,051 um2
+against the goal of 12,141.0 um2. A first run, made while the bench was
+still being changed, failed gatesim and coverage on a bench case whose
+timing was later reworked, and on a power-up count of 15 that the
+gate-level runs' random start values left in the bridge (mended in
+539ed20 before the top was built again); its goals check also asked for
+the pending row of the partition's die area to go, which it did
+(f47c8fa).
+
+The top's whole sign-off run at 539ed20 said::
+
+    PASS  slack        42 of 42 items passed, 2779 s
+    FAIL  mutants      1 of 2 items passed, 3050 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+    PASS  drc          3 of 3 items passed, 3252 s
+    PASS  routing      5 of 5 items passed, 4073 s
+    SIGNOFF FAIL craton_ndp (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +19.4 ps, hold +9.2 ps and power 144.7 mW. The mutant draw
+follows the RTL's text, and the bridge's new count moved it: the survivors
+were 6, 8, 12, 14 and 27 in all logic and 93, 97 and 109 in control logic.
+Survivor 8 is in the new count (the arm for counts of 4 to 8 not taken, so
+such a count turns to 8), which every lost-state acknowledge of the bench
+with a count of 4 to 7 still allowed, because each came in a window where
+an earlier 8 or the power-up range was allowed. ``make layout-targets``
+passed at both levels (top hold buffers 8.18% against 10%, utilization
+52.71%; partition 3.00%, 58.89%), scan shift passed through all 14 and 63
+chains, and the four-state check passed.
+
+``make flat-timing`` on both levels' sign-off extractions (the last step
+of ``scripts/signoff_all.sh``) judged the skew across the hierarchy per
+group on this layout, as the flat timing script does since f78ff21:
+
+============== =========================== ==================== ========
+Group          Top sinks (ps)              Rank sinks (ps)      Skew
+============== =========================== ==================== ========
+core_clk       301.6 to 358.9 (core_clk)   367.3 to 413.9       122.6
+dfi_clk0       335.3 to 382.4              378.4 to 397.4       62.1
+dfi_clk1       316.7 to 384.4              385.5 to 404.4       87.7
+dfi_clk2       279.2 to 364.7              399.1 to 418.0       138.8
+dfi_clk3       286.0 to 362.2              372.0 to 390.9       104.9
+============== =========================== ==================== ========
+
+The rank pins stood at 197.8 to 239.6 ps. Three groups miss the 100-ps
+limit (``skew_hierarchy``). The same run missed the top's insertion cap in
+core_clk and every dfi_clkN (358.9 to 384.4 ps against 350), the skew of
+the top's own dfi_clk2 sinks (85.5 ps against 80), flat setup in dfi_clk3
+(-33.9 ps, dfi3_rddata_valid through hold buffers at both levels into
+rank 3's read-FIFO clock gates), functional hold at FF (-5.4 ps, dfi_clk0
+lockup latches to ``scan_out``) and shift-mode hold inside rank 2 (-43.2
+to -44.0 ps), all listed in ``signoff/pending``.

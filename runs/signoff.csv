@@ -1,25 +1,25 @@
 name,figure,value
-craton_ndp,bench_lookups_per_kcycle,114.3
-craton_ndp,bench_random_lookups_per_kcycle,107.4
+craton_ndp,bench_lookups_per_kcycle,115
+craton_ndp,bench_random_lookups_per_kcycle,108
 craton_ndp,bench_reduce_lanes,4
-craton_ndp,bench_release_ack_host_cycles,4.59
+craton_ndp,bench_release_ack_host_cycles,4.5
 craton_ndp,bench_rowhit_lookups_per_kcycle,125
 craton_ndp,bench_steady_end_ns,17860
 craton_ndp,bench_steady_start_ns,1861
-craton_ndp,cell_area_um2,3920.78
-craton_ndp,core_area_um2,123403
-craton_ndp,die_area_um2,126645
-craton_ndp,excepted_endpoints,368
+craton_ndp,cell_area_um2,3937.42
+craton_ndp,core_area_um2,125018
+craton_ndp,die_area_um2,128281
+craton_ndp,excepted_endpoints,378
 craton_ndp,exceptions,27
-craton_ndp,hold_slack_ns,0.009793
+craton_ndp,hold_slack_ns,0.009157
 craton_ndp,max_delays_ns,16.477
 craton_ndp,period_ns,1.25
-craton_ndp,power_mw,144.749
-craton_ndp,reduce_rate_pct,91.44
-craton_ndp,setup_slack_ns,0.030111
-craton_ndp,synth_cells,16308
-craton_ndp,timed_endpoints,27212
-craton_ndp,wire_length_um,379263
+craton_ndp,power_mw,144.716
+craton_ndp,reduce_rate_pct,92
+craton_ndp,setup_slack_ns,0.019386
+craton_ndp,synth_cells,16691
+craton_ndp,timed_endpoints,27498
+craton_ndp,wire_length_um,368761
 ndp_rank,bench_lookups_per_kcycle,115
 ndp_rank,bench_random_lookups_per_kcycle,108
 ndp_rank,bench_reduce_lanes,4
