@@ -542,10 +542,15 @@ The cases run works through these steps in order.
        while rank 0 stays owned, so its acknowledge must carry 8. Rank 1 is
        granted as soon as the abort that follows has ended, before its
        count may come down, and must carry 8 as well, and rank 3 is granted
-       200 ns later and must carry 3. Last, rank 2 is granted after 200 ns
+       200 ns later and must carry 3. Rank 2 is then granted after 200 ns
        with the host, a cfg reset follows with REF_LIMIT 3, and its
        acknowledge rises just after the reset value 4 is due and must carry
-       4.
+       4. Last, each rank in turn is left to the host for 300 ns under
+       REF_LIMIT 4, so that its count is 4 and the bench refuses 8, and is
+       then granted. REF_LIMIT is raised to 6 while it is owned, and a dfi
+       reset 20 ns after the new value is due must give an acknowledge
+       that carries exactly 6. REF_LIMIT goes back to 4 before the next
+       rank.
    * - REF_LIMIT through a cfg reset (limit_after_cfg_reset)
      - Every timing field at its reset value except REF_LIMIT 8, the table
        bases written and every rank left to the host for 1.5 us, so that
@@ -752,13 +757,16 @@ mutant keeps its number until the RTL around it changes.
      - 8.5 to 9.7 min
      - 11, 13, 21, 95, 101, 107
    * - craton_ndp
-     - 26
+     - 25 in the top's whole sign-off run at 539ed20, before the
+       ref_limit_lost step on a count of 4
      - 17
-     - 15.3 to 16.3 min
-     - 6, 11, 13, 27, 93, 97, 109
+     - 15.3 to 16.3 min (the earlier draw)
+     - 6, 8, 12, 14, 27, 93, 97, 109
 
 These mutants have cases or checks written for them. Each number is the
-one of the draw in which the mutant survived.
+one of the draw in which the mutant survived. The bridge's count per rank
+(539ed20) moved the top's draw: its survivors 12 and 14 are the earlier
+draw's 11 and 13, and 8 is new.
 
 * Rank 95 inverts the TRC match in the core-side timing copy, so a
   ``cfg_`` write to any field after TRC, or to a table base, sets tRC. With the DDR5 set, tRAS + tRP (28) already
@@ -779,6 +787,13 @@ one of the draw in which the mutant survived.
   3. The release_hold_off case keeps a release waiting through a short host
   reset, and the mutant's closing PREab reaches the DFI model 3.6 ns before
   the hold-off allows on every rank.
+* Top 8 inverts the compare with 4 in the raise of the bridge's count arm
+  for 4 to 8, in rank 2. A count of exactly 4 then takes a larger REF_LIMIT
+  only once the rank has settled, so an owned rank keeps 4. In the other
+  steps of the ref_limit_lost case a rank holds 3 when a larger value comes,
+  and the count of 4 left by the cfg reset is never raised. The last step
+  raises 4 to 6 while each rank in turn is owned, and the mutant's rank 2
+  then reports 4 where the rule gives 6.
 
 No test was found for the others. Each is explained below from what the
 ports can show.
@@ -843,11 +858,11 @@ ports can show.
        can take the grant. A sweep of the reset length over one send period
        (10 core_clk cycles), with lookups after each grant, would reach it.
        The top's draw passes without it.
-   * - top 11
+   * - top 12
      - An extra even-SRAM read in step 2 of the readout
      - It reads the address of step 0 again into the same output register,
        so the word is unchanged.
-   * - top 13
+   * - top 14
      - Rank 3's busy flag without the drain term
      - Between the entry of a bag's last element group and the capture of
        its first final sum, only ``draining`` holds busy, for one cycle.

@@ -2125,6 +2125,7 @@ module craton_ndp_tb;
     timing_t timing;
     int lost_before [4];
     int after_bound;
+    logic [15:0] allowed;
     realtime due;
     timing = DDR5_4400;
     timing.ref_limit = 3;
@@ -2209,6 +2210,33 @@ module craton_ndp_tb;
       end
     end
     expect_lost_count(2, lost_before, 4, "cfg reset with REF_LIMIT 3");
+
+    // A raise to 6 while one rank is owned with a count of 4, one rank each. The rank must take 6 at
+    // the edge at which it is due, although it has not settled. Every rank is first left to the host
+    // for 300 ns under 4, so that the bench refuses 8 and, once 6 is due, 4 as well.
+    for (int r = 0; r < 4; r++) begin
+      #300.0;
+      allowed = counts_at(r, $realtime);
+      if (allowed != 16'(1) << 4) begin
+        fail($sformatf("rank %0d: the bench allows count %s before REF_LIMIT 6, so the step did not run", r,
+                       count_list(allowed)));
+      end
+      grant(r);
+      #100.0;
+      reg_write(TIMING0 + 8'(4 * 13), 32'd6);
+      due = limit_steps[$].from;
+      wait_until(due + 20.0);
+      allowed = counts_at(r, $realtime);
+      if (allowed != 16'(1) << 6) begin
+        fail($sformatf("rank %0d: the bench allows count %s after REF_LIMIT 6, so the step did not run", r,
+                       count_list(allowed)));
+      end
+      lost_before = lost_acks;
+      dfi_reset_now(r);
+      resolve_owners(r, lost_before, "dfi reset after REF_LIMIT 4 raised to 6");
+      expect_lost_count(r, lost_before, 6, "REF_LIMIT 4 raised to 6, rank owned");
+      reg_write(TIMING0 + 8'(4 * 13), 32'd4);
+    end
   endtask
 
   // Every rank runs under REF_LIMIT 8 when a cfg reset returns the register to 4, and all four are
