@@ -9,57 +9,77 @@ placed four times, and a top level (`craton_ndp`) with 16 SRAMs.
 
 ![craton_ndp routed: the top with its four partitions and 16 memories](runs/craton_ndp_routed.png)
 
-The top as routed in the development build of 516fd8f (clock spine on
-rows off the power straps), drawn from its GDS by `flow/gds_image.py`; the
-top of the current RTL is not closed (Status). The partition of the
-current RTL, routed in the second build of `runs/repair_build.rst`, is in
-`runs/ndp_rank_routed.png`, and both levels' placements of 516fd8f's build
-in `runs/craton_ndp_placed.png` and `runs/ndp_rank_placed.png`. Release
-1.0's pictures are in its tag.
+The top as routed in the third build of `runs/repair_build.rst` (RTL of
+539ed20, flow of ff37e80), drawn from its GDS by `flow/gds_image.py`. The
+partition, whose layout in that build is the second build's to the byte,
+is in `runs/ndp_rank_routed.png`, and the
+placements of the development build of 516fd8f in
+`runs/craton_ndp_placed.png` and `runs/ndp_rank_placed.png`. Release 1.0's
+pictures are in its tag.
 
 ## Status
 
-**Development build, not signed off.** Release 1.0 (tag `v1.0`, records at
-07c581e) is the last release. Since then the RTL of both levels changed
-after its freeze, each change for a failing case named in its commit: the
-rank's timing-set copy now loads every update whole at the release, after
-the last read and before a grant after a dfi or core reset (247db1c); a
-refresh reads rows already open, so the engine makes progress at the least
-TREFI the documents allow (247db1c); STATUS.LOST is fed by a request and
-an acknowledge that no reset can raise, and REF_LIMIT crosses into host_clk
-as a held bus (dbba939). The top is synthesized against host_clk (909 ps),
-and the period now reaches ABC (c02af53). The bench has a case for each
-repaired fault, each failing on bd750be (252982b, ddd6953).
+**Development build: the partition says SIGNOFF PASS, the top SIGNOFF FAIL
+on its mutant bar alone.** Release 1.0 (tag `v1.0`, records at 07c581e) is
+the last release. Since then the RTL of both levels changed after its
+freeze, each change for a failing case named in its commit: the rank's
+timing-set copy loads every update whole at the release, after the last
+read and before a grant after a dfi or core reset (247db1c); a refresh
+reads rows already open, so the engine makes progress at the least TREFI
+the documents allow (247db1c); STATUS.LOST is fed by a request and an
+acknowledge that no reset can raise, and REF_LIMIT crosses into host_clk as
+a held bus (dbba939); the top is synthesized against host_clk (c02af53);
+and the count of a lost-state acknowledge is kept for each rank, never
+below the REF_LIMIT under which that rank runs (539ed20). The bench has a
+case for each repaired fault, each failing on the RTL before its repair.
 
-Both levels were laid out again (`runs/repair_build.rst`): the partition
-from empty at c02af53 and again from its last ECO session at 704797c's
-flow, the top from its floorplan at 4df3676's flow and again from its last
-ECO session at b4ed29a's. Figures come from that second build:
+Both levels were laid out again in one build (`runs/repair_build.rst`,
+third build): the partition's stages were taken from the second build,
+whose inputs had not changed, and its last ECO session ran again on the
+changed flow and wrote an identical layout; the top was built from
+synthesis at 539ed20 with the 16-um regfile channel of ff37e80, which
+removed the 1,091 route violations of the second build. Both whole
+sign-off runs and the project's scripts ran with `scripts/signoff_all.sh`
+on that build. Figures come from it:
 
 | Item | Target | Figure | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | **SIGNOFF OPEN**, 26 checks passed, die area open; setup +9.7 ps, hold +9.9 ps, power 10.33 mW, slew met, mutants 27 of 30 | whole run at ddd6953 with `--record` |
-| Die area, partition | 11,820.5 um2 | **missed**: 12,051 um2 at 58%; the goal is the outline of the RTL at freeze, and the repairs grew the cell area 2.7% (`signoff/pending`) | partition's whole run |
-| Die area, top | 128,816.3 um2 | 128,281 um2 (506.52 x 253.26 um) | top floorplan |
-| Top layout | routed clean | **not closed**: the last ECO session leaves 1,091 route violations in the channels between each memory column's odd SRAM and index regfile, also after every wire was routed again; cause not found (`signoff/pending`, `top_route`) | top's last ECO session |
-| Sign-off, top | SIGNOFF PASS | whole run not made on this build; `--only lock,structure,equiv,crossings` on the last ECO session's database passed: crossings 10 of 10 with the REF_LIMIT held bus and the LOST request and acknowledge, equivalence 6 of 6 | partial run, own `--out`, the top's configuration with its database pointed at `eco.odb` |
-| Skew across the hierarchy | 100 ps | dfi_clk0 92.1 ps, dfi_clk3 78.6 ps met; core_clk 106.9, dfi_clk1 107.0, dfi_clk2 107.1 ps **missed**, read on the top's last ECO session with the flow's extraction, not a sign-off one (`skew_hierarchy`) | `scripts/flat_timing.tcl`, functional mode at SS |
-| Insertion, top sinks | at most 350 ps | **missed** on the same reading: core_clk up to 376.9 ps, dfi_clk1 353.5, dfi_clk3 445.1, host_clk 365.0 ps | same |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks; setup +9.7 ps, hold +9.9 ps, power 10.33 mW, mutants 27 of 30 and 17 of 20 | whole run at 539ed20 with `--record` |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL** on mutants alone, 28 checks passed: all logic 25 of 30 (83.3%, bar 85%), control 17 of 20; setup +19.4 ps, hold +9.2 ps, power 144.7 mW, DRC, LVS, routing and IR pass | whole run at 539ed20 with `--record` |
+| Die area, partition | 12,141.0 um2 | 12,050.5 um2 (86.832 x 138.78 um), 58.89% utilization | partition's whole run; `make layout-targets` |
+| Die area, top | 128,816.3 um2 | 128,281 um2 (506.52 x 253.26 um), 52.71% utilization | top's whole run; `make layout-targets` |
+| Hold buffers | 8% partition, 10% top | partition 3.00%, top 8.18% | `make layout-targets` |
+| Scan shift, four-state reset | every chain shifts; no unknown control output | 14 and 63 chains pass; 30 output ports known | `scripts/scan_shift.sh`, `make fourstate` |
+| Skew across the hierarchy | 100 ps | dfi_clk0 62.1 ps and dfi_clk1 87.7 ps met; core_clk 122.6, dfi_clk2 138.8 and dfi_clk3 104.9 ps **missed** (`skew_hierarchy`) | `make flat-timing` on both levels' sign-off extractions, functional mode at SS |
+| Skew per domain | 80 ps | ranks at most 25.8 ps; top met except dfi_clk2, **85.5 ps** (`insertion_delay`) | same |
+| Insertion, top sinks | at most 350 ps | **missed**: core_clk 358.9 ps, dfi_clk0 to 3 362.2 to 384.4 ps; host_clk 329.2 and cfg_clk 301.1 ps met (`insertion_delay`) | same |
+| Insertion, partition sinks | at most 590 ps | met: 367.3 to 418.0 ps | same |
+| Flat setup and hold | no negative slack | **missed**: func setup -33.9 ps (dfi_clk3), func hold -5.4 ps at FF (dfi_clk0), shift hold -43.2 to -44.0 ps inside rank 2 (`flat_timing`) | `make flat-timing` |
 
-What is open: the top's route (above), and with it the top's sign-off
-run, flat timing on a sign-off extraction and the top's hold reports. The
-partition's die area is open because its goal is the outline of the RTL at
-freeze, while the requirements' 58% utilization now needs a larger die.
-The insertion caps, the skew across the hierarchy and flat shift-mode hold
-stay open as before (`signoff/pending`). No release has been cut since
-1.0.
+The top's mutant bar is missed in that run: the draw follows the RTL's
+text, and the bridge's new count put a mutant in it (all logic, number 8:
+a count of exactly 4 in rank 2 is not raised while the rank is owned) that
+no bench step reached, since every raise in the bench met a count of 3.
+The ref_limit_lost case now ends with a raise from 4 to 6 on each owned
+rank, which fails on that mutant's netlist (count 4 where the rule gives 6)
+and passes on the design; the top's whole run has not been repeated with
+it. The other survivors (6, 12, 14, 27 in all logic; 93, 97, 109 in
+control) are explained in the verification document.
+
+What is open: the top's mutant bar (above); the skew across the hierarchy in
+core_clk, dfi_clk2 and dfi_clk3; the top's insertion cap and dfi_clk2's
+skew; and flat setup and hold across the hierarchy (`signoff/pending`
+gives each figure and cause). The partition's die area is within its
+goal. No release has been cut since 1.0.
 
 The figures of release 1.0 and of the development build of 516fd8f are in
 `doc/release.rst` and `runs/clock_spine.rst`.
 
-`make ci` passed on a fresh clone of 5cfffd4 with an empty HOME: 12 of 12
-steps (2,180 s wall, with layout runs beside it, against an aim of 20
-minutes; the mutant steps took 1,215 and 1,631 s).
+`make ci` ran last on a fresh clone of 5cfffd4 with an empty HOME: 12 of
+12 steps (2,180 s wall, with layout runs beside it, against an aim of 20
+minutes; the mutant steps took 1,215 and 1,631 s). It has not been run
+since on a fresh clone; its top mutant step repeats the top's mutant
+check above.
 
 ### Release 1.0
 
