@@ -757,11 +757,11 @@ mutant keeps its number until the RTL around it changes.
      - 8.5 to 9.7 min
      - 11, 13, 21, 95, 101, 107
    * - craton_ndp
-     - 25 in the top's whole sign-off run at 539ed20, before the
-       ref_limit_lost step on a count of 4
+     - 26 (25 in the top's whole sign-off run at 539ed20, before the
+       ref_limit_lost step on a count of 4)
      - 17
-     - 15.3 to 16.3 min (the earlier draw)
-     - 6, 8, 12, 14, 27, 93, 97, 109
+     - 10.2 min at ``-j 12`` beside another sign-off run
+     - 6, 12, 14, 27, 93, 97, 109 (and 8 before that step)
 
 These mutants have cases or checks written for them. Each number is the
 one of the draw in which the mutant survived. The bridge's count per rank
