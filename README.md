@@ -64,7 +64,7 @@ The ref_limit_lost case now ends with a raise from 4 to 6 on each owned
 rank, which fails on that mutant's netlist (count 4 where the rule gives 6)
 and passes on the design. The top's mutant check run alone with it (`--only
 mutants`, own `--out`, at 8defc85) passed: 26 of 30 in all logic, 17 of 20
-in control. The top's whole run is being repeated with it. The other survivors (6, 12, 14, 27 in all logic; 93, 97, 109 in
+in control. The top's whole run has not been repeated with it. The other survivors (6, 12, 14, 27 in all logic; 93, 97, 109 in
 control) are explained in the verification document.
 
 What is open: the top's mutant bar (above); the skew across the hierarchy in
