@@ -557,7 +557,8 @@ otherwise.
      - 0 (kit deck, both levels)
      - 6,761 um2 routed (partition), 3,937.4 um2 synthesized (top)
      - ``ndp_rank`` SIGNOFF PASS, 27 passed. ``craton_ndp`` SIGNOFF FAIL
-       on mutants alone (25 of 30), 28 passed; no route violation left at
-       any top stage. Skew across the hierarchy: core_clk 122.6, dfi_clk0
+       on mutants alone (25 of 30), 28 passed, and SIGNOFF PASS, 29
+       passed, on the same layout with the bench of 8defc85; no route
+       violation left at any top stage. Skew across the hierarchy: core_clk 122.6, dfi_clk0
        62.1, dfi_clk1 87.7, dfi_clk2 138.8, dfi_clk3 104.9 ps. Record:
        Build of the timing-set repairs (third build).

@@ -280,3 +280,15 @@ the top's own dfi_clk2 sinks (85.5 ps against 80), flat setup in dfi_clk3
 rank 3's read-FIFO clock gates), functional hold at FF (-5.4 ps, dfi_clk0
 lockup latches to ``scan_out``) and shift-mode hold inside rank 2 (-43.2
 to -44.0 ps), all listed in ``signoff/pending``.
+
+The bench then gained a step on a count of 4 raised while the rank is
+owned (8defc85), which catches the top's mutant 8. The top's mutant check
+alone (``--only mutants``, own ``--out``) caught 26 of 30 and 17 of 20, and
+the top's whole run on the same layout with that bench said::
+
+    PASS  mutants      2 of 2 items passed, 2186 s
+    PASS  routing      5 of 5 items passed, 4620 s
+    SIGNOFF PASS craton_ndp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with the same setup, hold and power as the first run. The partition's
+whole run was not repeated with that bench.

@@ -19,8 +19,8 @@ pictures are in its tag.
 
 ## Status
 
-**Development build: the partition says SIGNOFF PASS, the top SIGNOFF FAIL
-on its mutant bar alone.** Release 1.0 (tag `v1.0`, records at 07c581e) is
+**Development build: both levels say SIGNOFF PASS; flat timing across the
+hierarchy is open.** Release 1.0 (tag `v1.0`, records at 07c581e) is
 the last release. Since then the RTL of both levels changed after its
 freeze, each change for a failing case named in its commit: the rank's
 timing-set copy loads every update whole at the release, after the last
@@ -45,7 +45,7 @@ on that build. Figures come from it:
 | Item | Target | Figure | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks; setup +9.7 ps, hold +9.9 ps, power 10.33 mW, mutants 27 of 30 and 17 of 20 | whole run at 539ed20 with `--record` |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL** on mutants alone, 28 checks passed: all logic 25 of 30 (83.3%, bar 85%), control 17 of 20; setup +19.4 ps, hold +9.2 ps, power 144.7 mW, DRC, LVS, routing and IR pass | whole run at 539ed20 with `--record` |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; setup +19.4 ps, hold +9.2 ps, power 144.7 mW, mutants 26 of 30 and 17 of 20; DRC, LVS, routing and IR pass | whole run with `--record` on the same layout with the bench of 8defc85 (the run at 539ed20 failed the mutant bar alone, 25 of 30) |
 | Die area, partition | 12,141.0 um2 | 12,050.5 um2 (86.832 x 138.78 um), 58.89% utilization | partition's whole run; `make layout-targets` |
 | Die area, top | 128,816.3 um2 | 128,281 um2 (506.52 x 253.26 um), 52.71% utilization | top's whole run; `make layout-targets` |
 | Hold buffers | 8% partition, 10% top | partition 3.00%, top 8.18% | `make layout-targets` |
@@ -56,19 +56,19 @@ on that build. Figures come from it:
 | Insertion, partition sinks | at most 590 ps | met: 367.3 to 418.0 ps | same |
 | Flat setup and hold | no negative slack | **missed**: func setup -33.9 ps (dfi_clk3), func hold -5.4 ps at FF (dfi_clk0), shift hold -43.2 to -44.0 ps inside rank 2 (`flat_timing`) | `make flat-timing` |
 
-The top's mutant bar is missed in that run: the draw follows the RTL's
-text, and the bridge's new count put a mutant in it (all logic, number 8:
-a count of exactly 4 in rank 2 is not raised while the rank is owned) that
-no bench step reached, since every raise in the bench met a count of 3.
-The ref_limit_lost case now ends with a raise from 4 to 6 on each owned
-rank, which fails on that mutant's netlist (count 4 where the rule gives 6)
-and passes on the design. The top's mutant check run alone with it (`--only
-mutants`, own `--out`, at 8defc85) passed: 26 of 30 in all logic, 17 of 20
-in control. The top's whole run has not been repeated with it. The other survivors (6, 12, 14, 27 in all logic; 93, 97, 109 in
-control) are explained in the verification document.
+The top's first whole run, at 539ed20, missed the mutant bar: the draw
+follows the RTL's text, and the bridge's new count put a mutant in it (all
+logic, number 8: a count of exactly 4 in rank 2 is not raised while the
+rank is owned) that no bench step reached, since every raise in the bench
+met a count of 3. The ref_limit_lost case now ends with a raise from 4 to 6
+on each owned rank, which fails on that mutant's netlist (count 4 where the
+rule gives 6) and passes on the design, and the top's whole run on the same
+layout with that bench said SIGNOFF PASS. The other survivors (6, 12, 14,
+27 in all logic; 93, 97, 109 in control) are explained in the verification
+document.
 
-What is open: the top's mutant bar (above); the skew across the hierarchy in
-core_clk, dfi_clk2 and dfi_clk3; the top's insertion cap and dfi_clk2's
+What is open: the skew across the hierarchy in core_clk, dfi_clk2 and
+dfi_clk3; the top's insertion cap and dfi_clk2's
 skew; and flat setup and hold across the hierarchy (`signoff/pending`
 gives each figure and cause). The partition's die area is within its
 goal. No release has been cut since 1.0.
@@ -79,8 +79,7 @@ The figures of release 1.0 and of the development build of 516fd8f are in
 `make ci` ran last on a fresh clone of 5cfffd4 with an empty HOME: 12 of
 12 steps (2,180 s wall, with layout runs beside it, against an aim of 20
 minutes; the mutant steps took 1,215 and 1,631 s). It has not been run
-since on a fresh clone; its top mutant step repeats the top's mutant
-check above.
+since on a fresh clone.
 
 ### Release 1.0
 
