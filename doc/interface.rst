@@ -139,7 +139,7 @@ All host port signals are sampled and driven on the rising edge of host_clk.
      - out
      - 1
      - The rank's refresh state was lost by a dfi reset. The timer reads 0
-       and the count reads the postponed-refresh limit.
+       and the count reads the rank's lost-state count (REF_LIMIT row).
 
 Lookup format
 ~~~~~~~~~~~~~

@@ -223,9 +223,8 @@ Dfi reset
 A dfi reset of a rank clears its ownership and its refresh state. The bridge
 sees the reset through ``dfi_rst_n``, lowers ``own_req`` at once and sends the
 acknowledge with ``host_ack_lost`` high, ``host_ack_timer`` 0 and
-``host_ack_postponed`` equal to REF_LIMIT, or to a larger earlier value while
-a rank may still run under it (Colliding requests section of the Interface
-document). The bridge holds ``lost_req`` high for that rank until the
+``host_ack_postponed`` never below the REF_LIMIT under which the rank runs
+(Colliding requests section of the Interface document). The bridge holds ``lost_req`` high for that rank until the
 registers take it, which sets STATUS.LOST. ``own_owned`` falls one cycle
 after the rest of the rank's reset, so the bridge always sees the reset
 before it sees the rank go and never reads a stale hand-back bus.

@@ -1058,10 +1058,11 @@ dfi (rank r) ``dfiN_cs_n`` high, so The rank's dfi side  Rank r's dfi       An o
              rank's lookup and read table, read-data     returns to reset   with
              FIFOs closed on both   FIFO write side).    values and reloads ``host_ack_lost``
              sides.                 Read data discarded  from its core copy high, timer 0 and
-                                    for 24 dfi_clk       before the rank    postponed count
-                                    cycles. Stream       takes a grant.     equal to REF_LIMIT,
-                                    aborted on all four                     and STATUS.LOST[r]
-                                    ranks.                                  is set. Other ranks
+                                    for 24 dfi_clk       before the rank    the postponed count
+                                    cycles. Stream       takes a grant.     kept for the rank
+                                    aborted on all four                     (Crossings), and
+                                    ranks.                                  STATUS.LOST[r] is
+                                                                            set. Other ranks
                                                                             keep their state.
 ============ ====================== ==================== ================== ====================
 
