@@ -136,9 +136,37 @@ build/%/eco_trim_route.spef: build/%/eco_trim_route.odb ;
 $(eval $(call stage_rules,craton_ndp,eco_port,flow/eco_port.tcl,build/craton_ndp/eco_trim_route.odb,build/craton_ndp/eco_trim_route.spef flow/eco_round.tcl flow/route_repair.tcl flow/summary.tcl flow/shift_mode.tcl $(craton_ndp_CHILDREN) $(call SDC_INPUTS,craton_ndp),$(craton_ndp_ROUTE_THREADS)))
 build/%/eco_port.spef: build/%/eco_port.odb ;
 
+# Clock ECO at the top, on the routed port session: spine nets back on the
+# clock layers, then the rank pins, the top's trees and the scan side set
+# against the partitions' registers, whose latency the partition's final
+# database gives; each session routes its changes
+build/ndp_rank/clock_latency.stamp: build/ndp_rank/final.odb FORCE
+	@scripts/stamp.sh $@ "$(SETTINGS)" build/ndp_rank/final.odb build/ndp_rank/final.spef $(FLOW_COMMON) flow/rank_latency.tcl flow/ndp_rank/setup.tcl $(call SDC_INPUTS,ndp_rank)
+
+build/ndp_rank/clock_latency.txt: build/ndp_rank/clock_latency.stamp
+	BLOCK=ndp_rank SDC=$(ndp_rank_SDC) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/rank_latency.tcl \
+	  > build/ndp_rank/logs/clock_latency.log 2>&1 || { tail -n 20 build/ndp_rank/logs/clock_latency.log; exit 1; }
+
+ECO_CLOCK_INPUTS := flow/eco_round.tcl flow/route_repair.tcl flow/clock_measure.tcl flow/summary.tcl build/ndp_rank/clock_latency.txt $(craton_ndp_CHILDREN) $(call SDC_INPUTS,craton_ndp)
+$(eval $(call stage_rules,craton_ndp,eco_spine,flow/eco_spine.tcl,build/craton_ndp/eco_port.odb,build/craton_ndp/eco_port.spef flow/spine_report.tcl $(ECO_CLOCK_INPUTS),$(craton_ndp_ROUTE_THREADS)))
+$(eval $(call stage_rules,craton_ndp,eco_clock,flow/eco_clock.tcl,build/craton_ndp/eco_spine.odb,build/craton_ndp/eco_spine.spef $(ECO_CLOCK_INPUTS),$(craton_ndp_ROUTE_THREADS)))
+$(eval $(call stage_rules,craton_ndp,eco_clock_2,flow/eco_clock.tcl,build/craton_ndp/eco_clock.odb,build/craton_ndp/eco_clock.spef $(ECO_CLOCK_INPUTS),$(craton_ndp_ROUTE_THREADS)))
+build/%/eco_spine.spef: build/%/eco_spine.odb ;
+build/%/eco_clock.spef: build/%/eco_clock.odb ;
+build/%/eco_clock_2.spef: build/%/eco_clock_2.odb ;
+
+# Closing rounds after the clock ECO, on its extraction
+ECO_SETTLE_INPUTS = build/$(1)/eco_clock_2.spef flow/eco_round.tcl flow/route_repair.tcl flow/summary.tcl flow/shift_mode.tcl $($(1)_CHILDREN) $(call SDC_INPUTS,$(1)) $($(1)_SHIFT_SDC)
+$(eval $(call stage_rules,craton_ndp,eco_settle_func_ss,flow/eco_settle.tcl,build/craton_ndp/eco_clock_2.odb,$(call ECO_SETTLE_INPUTS,craton_ndp)))
+$(eval $(call stage_rules,craton_ndp,eco_settle_func_ff,flow/eco_settle.tcl,build/craton_ndp/eco_settle_func_ss.odb,$(call ECO_SETTLE_INPUTS,craton_ndp)))
+$(eval $(call stage_rules,craton_ndp,eco_settle_shift_ff,flow/eco_settle.tcl,build/craton_ndp/eco_settle_func_ff.odb,$(call ECO_SETTLE_INPUTS,craton_ndp)))
+$(eval $(call stage_rules,craton_ndp,eco_settle_shift_ss,flow/eco_settle.tcl,build/craton_ndp/eco_settle_shift_ff.odb,$(call ECO_SETTLE_INPUTS,craton_ndp)))
+$(eval $(call stage_rules,craton_ndp,eco_settle_route,flow/eco_settle.tcl,build/craton_ndp/eco_settle_shift_ss.odb,$(call ECO_SETTLE_INPUTS,craton_ndp),$(craton_ndp_ROUTE_THREADS)))
+build/%/eco_settle_route.spef: build/%/eco_settle_route.odb ;
+
 # The final stage takes the last repaired database of each level
 ndp_rank_LAST_ECO := eco
-craton_ndp_LAST_ECO := eco_port
+craton_ndp_LAST_ECO := eco_settle_route
 $(foreach block,ndp_rank craton_ndp,$(eval $(call stage_rules,$(block),final,flow/final.tcl,build/$(block)/$($(block)_LAST_ECO).odb,build/$(block)/$($(block)_LAST_ECO).spef flow/summary.tcl flow/spine_report.tcl $($(block)_CHILDREN) $(call SDC_INPUTS,$(block)))))
 
 # GDS
