@@ -480,8 +480,9 @@ measured area (the script gives 86.5 x 137.1 um against the present
 since run on the release's final layouts in ``make signoff`` (run record Top
 closing rounds and leaf slew). Those flat figures, and the flat rows above,
 come from the script as it stood before it opened the clock gates in shift
-mode and printed the plan's windows. No run of the script as it now stands
-on the design is recorded yet. A flat session on the placed databases takes
+mode and printed the plan's windows. Its later runs are recorded in the run
+records Build of the timing-set repairs and Clock ECO against the
+partitions' registers. A flat session on the placed databases takes
 about 45 s with ideal clocks. With propagated clocks it took about
 5 minutes, most of it in reading the SDC, whose every mean arrival times the
 whole design.

@@ -269,10 +269,11 @@ review of its own (Review of the lane-count change, below).
        done.
      - flat timing (``skew_hierarchy_core_clk`` and
        ``skew_hierarchy_dfi_clk0`` to ``3``), sign-off setup and hold
-     - open: read flat on the last ECO session of the top of the
-       timing-set repairs, with the flow's extraction, core_clk 106.9 ps,
-       dfi_clk1 107.0 ps and dfi_clk2 107.1 ps against 100, dfi_clk0
-       92.1 ps and dfi_clk3 78.6 ps (Build of the timing-set repairs)
+     - met on nominal arrivals: flat on both levels' sign-off extractions
+       of the clock ECO build, core_clk 93.1 ps, dfi_clk0 to 3 86.8, 87.0,
+       74.7 and 80.3 ps, with sign-off setup and hold passing at both
+       levels; the OCV margin that the finding asks for is not built
+       (run record Clock ECO against the partitions' registers)
    * - DR-21
      - Memory clock pins scheduled 30 to 40 ps early stand at 280 ps, 140 ps
        before the latest partition sink and 70 ps (95 ps with OCV) before

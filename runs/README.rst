@@ -562,3 +562,20 @@ otherwise.
        violation left at any top stage. Skew across the hierarchy: core_clk 122.6, dfi_clk0
        62.1, dfi_clk1 87.7, dfi_clk2 138.8, dfi_clk3 104.9 ps. Record:
        Build of the timing-set repairs (third build).
+   * - Clock ECO against the partitions' registers: top from its port
+       session, partition of the third build
+     - 9486e2b (flow), 539ed20 (RTL)
+     - ``craton_ndp``
+     - whole sign-off, flat timing
+     - +19.2 (top), func, SS; flat +12.8 (core_clk)
+     - 0
+     - +10.0 (top); flat +2.0 (func FF), -18.3 (shift FF)
+     - not run (ECO sessions)
+     - 0 (kit deck)
+     - 3,915.6 um2 (top, sign-off's cell area)
+     - ``craton_ndp`` SIGNOFF PASS, 29 passed; ``ndp_rank`` SIGNOFF PASS,
+       27 passed, again at a9c8d37. Skew across the hierarchy met: core_clk
+       93.1, dfi_clk0 to 3 86.8, 87.0, 74.7, 80.3 ps; top insertion
+       core_clk 356.0 and dfi_clk0 354.1 ps over the cap; shift hold -9.8
+       (TT), -18.3 ps (FF). Record: Clock ECO against the partitions'
+       registers.

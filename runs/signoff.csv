@@ -6,20 +6,20 @@ craton_ndp,bench_release_ack_host_cycles,4.5
 craton_ndp,bench_rowhit_lookups_per_kcycle,125
 craton_ndp,bench_steady_end_ns,17860
 craton_ndp,bench_steady_start_ns,1861
-craton_ndp,cell_area_um2,3937.42
+craton_ndp,cell_area_um2,3915.6
 craton_ndp,core_area_um2,125018
 craton_ndp,die_area_um2,128281
 craton_ndp,excepted_endpoints,378
 craton_ndp,exceptions,27
-craton_ndp,hold_slack_ns,0.009157
+craton_ndp,hold_slack_ns,0.010023
 craton_ndp,max_delays_ns,16.477
 craton_ndp,period_ns,1.25
-craton_ndp,power_mw,144.716
+craton_ndp,power_mw,144.878
 craton_ndp,reduce_rate_pct,92
-craton_ndp,setup_slack_ns,0.019386
+craton_ndp,setup_slack_ns,0.019225
 craton_ndp,synth_cells,16691
 craton_ndp,timed_endpoints,27498
-craton_ndp,wire_length_um,368761
+craton_ndp,wire_length_um,368216
 ndp_rank,bench_lookups_per_kcycle,115
 ndp_rank,bench_random_lookups_per_kcycle,108
 ndp_rank,bench_reduce_lanes,4

@@ -9,77 +9,74 @@ placed four times, and a top level (`craton_ndp`) with 16 SRAMs.
 
 ![craton_ndp routed: the top with its four partitions and 16 memories](runs/craton_ndp_routed.png)
 
-The top as routed in the third build of `runs/repair_build.rst` (RTL of
-539ed20, flow of ff37e80), drawn from its GDS by `flow/gds_image.py`. The
-partition, whose layout in that build is the second build's to the byte,
-is in `runs/ndp_rank_routed.png`, and the
-placements of the development build of 516fd8f in
-`runs/craton_ndp_placed.png` and `runs/ndp_rank_placed.png`. Release 1.0's
-pictures are in its tag.
+The top as routed in the clock ECO build of `runs/clock_eco.rst` (RTL of
+539ed20, flow of 9486e2b), drawn from its GDS by `flow/gds_image.py`. The
+partition, whose layout is the second build's of `runs/repair_build.rst`
+to the byte, is in `runs/ndp_rank_routed.png`, and the placements of the
+development build of 516fd8f in `runs/craton_ndp_placed.png` and
+`runs/ndp_rank_placed.png`. Release 1.0's pictures are in its tag.
 
 ## Status
 
 **Development build: both levels say SIGNOFF PASS; flat timing across the
-hierarchy is open.** Release 1.0 (tag `v1.0`, records at 07c581e) is
-the last release. Since then the RTL of both levels changed after its
-freeze, each change for a failing case named in its commit: the rank's
-timing-set copy loads every update whole at the release, after the last
-read and before a grant after a dfi or core reset (247db1c); a refresh
-reads rows already open, so the engine makes progress at the least TREFI
-the documents allow (247db1c); STATUS.LOST is fed by a request and an
-acknowledge that no reset can raise, and REF_LIMIT crosses into host_clk as
-a held bus (dbba939); the top is synthesized against host_clk (c02af53);
-and the count of a lost-state acknowledge is kept for each rank, never
-below the REF_LIMIT under which that rank runs (539ed20). The bench has a
-case for each repaired fault, each failing on the RTL before its repair.
+hierarchy is met but for shift-mode hold at TT and FF, and the top's
+insertion cap is missed in core_clk and dfi_clk0.** Release 1.0 (tag
+`v1.0`, records at 07c581e) is the last release. Since then the RTL of both
+levels changed after its freeze, each change for a failing case named in
+its commit: the rank's timing-set copy loads every update whole at the
+release, after the last read and before a grant after a dfi or core reset
+(247db1c); a refresh reads rows already open, so the engine makes progress
+at the least TREFI the documents allow (247db1c); STATUS.LOST is fed by a
+request and an acknowledge that no reset can raise, and REF_LIMIT crosses
+into host_clk as a held bus (dbba939); the top is synthesized against
+host_clk (c02af53); and the count of a lost-state acknowledge is kept for
+each rank, never below the REF_LIMIT under which that rank runs (539ed20).
+The bench has a case for each repaired fault, each failing on the RTL
+before its repair.
 
-Both levels were laid out again in one build (`runs/repair_build.rst`,
-third build): the partition's stages were taken from the second build,
-whose inputs had not changed, and its last ECO session ran again on the
-changed flow and wrote an identical layout; the top was built from
-synthesis at 539ed20 with the 16-um regfile channel of ff37e80, which
-removed the 1,091 route violations of the second build. Both whole
-sign-off runs and the project's scripts ran with `scripts/signoff_all.sh`
-on that build. Figures come from it:
+Both levels were laid out again for those changes (`runs/repair_build.rst`,
+third build), and the top was then taken on from its last ECO session by
+the clock ECO stages of 9486e2b (`runs/clock_eco.rst`): the spine nets that
+the router had put on M4 go back to M6, the top's trees are set against the
+partitions' registers, the top's hold cells on the DFI read data come out,
+and each rank's two pins meet in shift mode; the closing rounds then run
+again. The partition's layout is unchanged. Both whole sign-off runs and
+the project's scripts ran with `scripts/signoff_all.sh`; figures come from
+those runs:
 
 | Item | Target | Figure | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks; setup +9.7 ps, hold +9.9 ps, power 10.33 mW, mutants 27 of 30 and 17 of 20 | whole run at 539ed20 with `--record` |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; setup +19.4 ps, hold +9.2 ps, power 144.7 mW, mutants 26 of 30 and 17 of 20; DRC, LVS, routing and IR pass | whole run with `--record` on the same layout with the bench of 8defc85 (the run at 539ed20 failed the mutant bar alone, 25 of 30) |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks; setup +9.7 ps, hold +9.9 ps, power 10.33 mW, mutants 27 of 30 and 17 of 20 | whole run with `--record` at a9c8d37 |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; setup +19.2 ps, hold +10.0 ps, power 144.9 mW, mutants 26 of 30 and 17 of 20; DRC, LVS, routing and IR pass | whole run with `--record` on the layout of 9486e2b |
 | Die area, partition | 12,141.0 um2 | 12,050.5 um2 (86.832 x 138.78 um), 58.89% utilization | partition's whole run; `make layout-targets` |
-| Die area, top | 128,816.3 um2 | 128,281 um2 (506.52 x 253.26 um), 52.71% utilization | top's whole run; `make layout-targets` |
-| Hold buffers | 8% partition, 10% top | partition 3.00%, top 8.18% | `make layout-targets` |
+| Die area, top | 128,816.3 um2 | 128,281 um2 (506.52 x 253.26 um), 52.69% utilization | top's whole run; `make layout-targets` |
+| Hold buffers | 8% partition, 10% top | partition 3.00%, top 7.53% | `make layout-targets` |
 | Scan shift, four-state reset | every chain shifts; no unknown control output | 14 and 63 chains pass; 30 output ports known | `scripts/scan_shift.sh`, `make fourstate` |
-| Skew across the hierarchy | 100 ps | dfi_clk0 62.1 ps and dfi_clk1 87.7 ps met; core_clk 122.6, dfi_clk2 138.8 and dfi_clk3 104.9 ps **missed** (`skew_hierarchy`) | `make flat-timing` on both levels' sign-off extractions, functional mode at SS |
-| Skew per domain | 80 ps | ranks at most 25.8 ps; top met except dfi_clk2, **85.5 ps** (`insertion_delay`) | same |
-| Insertion, top sinks | at most 350 ps | **missed**: core_clk 358.9 ps, dfi_clk0 to 3 362.2 to 384.4 ps; host_clk 329.2 and cfg_clk 301.1 ps met (`insertion_delay`) | same |
-| Insertion, partition sinks | at most 590 ps | met: 367.3 to 418.0 ps | same |
-| Flat setup and hold | no negative slack | **missed**: func setup -33.9 ps (dfi_clk3), func hold -5.4 ps at FF (dfi_clk0), shift hold -43.2 to -44.0 ps inside rank 2 (`flat_timing`) | `make flat-timing` |
+| Skew across the hierarchy | 100 ps | met: core_clk 93.1 ps, dfi_clk0 to 3 86.8, 87.0, 74.7 and 80.3 ps | `make flat-timing` on both levels' sign-off extractions, functional mode at SS |
+| Skew per domain | 80 ps | met: top at most 43.7 ps (core_clk), ranks at most 25.8 ps | same |
+| Insertion, top sinks | at most 350 ps | **missed**: core_clk 356.0 ps, dfi_clk0 354.1 ps; cfg_clk 337.8, host_clk 329.2, dfi_clk1 to 3 333.0, 336.6 and 340.4 ps met (`insertion_delay`) | same |
+| Insertion, partition sinks | at most 590 ps | met: 365.6 to 405.4 ps | same |
+| Flat setup and hold | no negative slack | functional setup and hold met at SS, TT and FF (worst setup +12.8 ps at SS, worst hold +2.0 ps at FF); shift hold met at SS (+2.8 ps), **missed** at TT (-9.8 ps) and FF (-18.3 ps) inside the ranks (`flat_timing`) | `make flat-timing` |
 
-The top's first whole run, at 539ed20, missed the mutant bar: the draw
-follows the RTL's text, and the bridge's new count put a mutant in it (all
-logic, number 8: a count of exactly 4 in rank 2 is not raised while the
-rank is owned) that no bench step reached, since every raise in the bench
-met a count of 3. The ref_limit_lost case now ends with a raise from 4 to 6
-on each owned rank, which fails on that mutant's netlist (count 4 where the
-rule gives 6) and passes on the design, and the top's whole run on the same
-layout with that bench said SIGNOFF PASS. The other survivors (6, 12, 14,
-27 in all logic; 93, 97, 109 in control) are explained in the verification
-document.
+The top's mutant survivors (6, 12, 14 and 27 in all logic; 93, 97 and 109
+in control logic) are those of the third build's run with the same bench,
+explained in the verification document.
 
-What is open: the skew across the hierarchy in core_clk, dfi_clk2 and
-dfi_clk3; the top's insertion cap and dfi_clk2's
-skew; and flat setup and hold across the hierarchy (`signoff/pending`
-gives each figure and cause). The partition's die area is within its
-goal. No release has been cut since 1.0.
+What is open: shift-mode hold inside the ranks at TT and FF
+(`flat_timing`) and the top's insertion cap in core_clk and dfi_clk0
+(`insertion_delay`); `signoff/pending` gives each figure and cause. The
+partition's die area is within its goal. No release has been cut since 1.0.
 
-The figures of release 1.0 and of the development build of 516fd8f are in
-`doc/release.rst` and `runs/clock_spine.rst`.
+The figures of release 1.0, of the development build of 516fd8f and of the
+third build of the timing-set repairs are in `doc/release.rst`,
+`runs/clock_spine.rst` and `runs/repair_build.rst`.
 
-`make ci` ran last on a fresh clone of 5cfffd4 with an empty HOME: 12 of
-12 steps (2,180 s wall, with layout runs beside it, against an aim of 20
-minutes; the mutant steps took 1,215 and 1,631 s). It has not been run
-since on a fresh clone.
+`make ci` ran last on a fresh clone of 9486e2b with an empty HOME, called
+directly rather than through `.ci/run`, beside no layout run: 11 of 12
+steps passed in 1,244 s (the coverage steps 1,198 and 1,244 s, the mutant
+steps 565 and 978 s, against an aim of 20 minutes). The model step failed
+there because pytest, which `.ci/run` installs in its own environment, was
+not on the machine; run alone with that environment it passed its 16 tests.
 
 ### Release 1.0
 
@@ -150,7 +147,7 @@ pytest and numpy, and the ASAP7 platform of OpenROAD-flow-scripts at
 |---|---|
 | `make ci` | the test command: bench and design checks at both levels, model tests, the partition through global placement with its floorplan and scan check, and the early constraint checks |
 | `make rank-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of one level |
-| `make rank-final`, `make top-final` | the level on through its clock tree (at the top, the clock spine), global and detailed route, the three ECO sessions (functional-mode hold on the extracted route, shift-mode hold at FF alone, then shift-mode hold at SS and FF; each gives its changed nets new guides, and the last routes only those, or every wire again if that route stops or two rounds of rerouting leave violations), at the top four closing rounds on the routed layout (functional mode at SS and FF, shift mode at FF and SS, one session each, whose changed nets alone are routed again) and four trim rounds the same way on their routed extraction, at the top a session that moves port registers far after their clock's mean ahead of their leaf delay buffer, then SLVT swaps on paths with under 5 ps of setup and fill to its GDS and routed picture; detailed routing and the ECO sessions that route run at 14 threads in the partition and 12 at the top |
+| `make rank-final`, `make top-final` | the level on through its clock tree (at the top, the clock spine), global and detailed route, the three ECO sessions (functional-mode hold on the extracted route, shift-mode hold at FF alone, then shift-mode hold at SS and FF; each gives its changed nets new guides, and the last routes only those, or every wire again if that route stops or two rounds of rerouting leave violations), at the top four closing rounds on the routed layout (functional mode at SS and FF, shift mode at FF and SS, one session each, whose changed nets alone are routed again) and four trim rounds the same way on their routed extraction, at the top a session that moves port registers far after their clock's mean ahead of their leaf delay buffer, then at the top the clock ECO (spine nets routed again on the clock layers, two sessions that set the top's trees, rank pins and scan side against the partitions' registers, and the four closing rounds again with a route of their changes; `runs/clock_eco.rst`), then SLVT swaps on paths with under 5 ps of setup and fill to its GDS and routed picture; detailed routing and the ECO sessions that route run at 14 threads in the partition and 12 at the top |
 | `make flat-timing-dev`, `make hold-buffers-dev` | flat timing and the hold-buffer classes on any stage's databases (`DEV_STAGE=cts` or `global_route`, estimated parasitics), to judge a tree before routing (`doc/checks.rst`) |
 | `make rank-abstract` | the partition's LEF and its Liberty views at SS, TT and FF, one OpenROAD session each, from the routed database |
 | `make -j2 signoff` | every level to GDS from a clean checkout, then `scripts/signoff_all.sh`: the whole `signoff` run of each level and the project's own scripts below; the partition's run goes beside the top's build, and the top's beside the scripts; the summary goes to `build/signoff/summary.txt` |
