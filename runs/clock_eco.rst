@@ -137,6 +137,11 @@ Attempts in building the stages
   each move by the sinks left outside and the cells changed, at most two
   tap cells and three leaf cells a session.
 
+``flow/eco_settle.tcl`` repeats the round table and stage dispatch of
+``flow/eco_close.tcl`` for a second family of rounds. One script for both
+would change the inputs of the closing rounds, which would then run again
+with every stage after them; it is left for a build that reruns them.
+
 Results
 -------
 
